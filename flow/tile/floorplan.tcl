@@ -33,11 +33,19 @@ foreach library [$db getLibs] {
     if {$found ne "NULL"} { set site $found }
 }
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_side [expr {ceil(sqrt($placed_area / $plan(utilization)) / $row_height) * $row_height}]
+set estimate_core [expr {ceil(sqrt($placed_area / $plan(utilization)) / $row_height) * $row_height}]
 set margin $plan(core_margin)
-set side [expr {$core_side + 2 * $margin}]
-puts [format "outline: logic %.1f um2, scan swap %+.1f um2, port buffers %.1f um2, growth %.0f%%, placed %.1f um2 at %.0f%%, core %.3f um, die %.3f um" \
-    $logic_area $scan_area $port_area [expr {100 * $plan(repair_growth)}] $placed_area [expr {100 * $plan(utilization)}] $core_side $side]
+puts [format "outline estimate: logic %.1f um2, scan swap %+.1f um2, port buffers %.1f um2, growth %.0f%%, placed %.1f um2 at %.0f%%, core %.3f um, die %.3f um" \
+    $logic_area $scan_area $port_area [expr {100 * $plan(repair_growth)}] $placed_area [expr {100 * $plan(utilization)}] $estimate_core [expr {$estimate_core + 2 * $margin}]]
+# The die is the plan's fixed side; its core must hold whole rows.
+set side $plan(die_side)
+set core_side [expr {$side - 2 * $margin}]
+set rows [expr {$core_side / $row_height}]
+if {abs($rows - round($rows)) > 1e-6} {
+    error [format "core side %.3f um is not a whole number of %.3f um rows" $core_side $row_height]
+}
+puts [format "outline: die %.3f um, core %.3f um (%d rows), estimate's share of the core %.1f%%" \
+    $side $core_side [expr {round($rows)}] [expr {100 * $placed_area / ($core_side * $core_side)}]]
 initialize_floorplan -site asap7sc7p5t -die_area "0 0 $side $side" \
     -core_area "$margin $margin [expr {$side - $margin}] [expr {$side - $margin}]"
 source $platform/openRoad/make_tracks.tcl

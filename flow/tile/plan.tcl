@@ -3,6 +3,14 @@
 # Placed cell area over core area once the design is placed and repaired
 set plan(utilization) 0.52
 
+# Die side (um), fixed at RTL freeze. The final cell area of run tile-f2,
+# taps included, is 4,526.7 um2. At 52% that needs a core of 8,705 um2, a
+# side of 93.30 um, rounded up to 346 rows of 0.27 um (93.42 um); with the
+# core margin on each side the die is 94.50 um square (8,930 um2), which is
+# also a whole number of 0.054 um sites (1,750). The floorplan still prints
+# the estimate from the synthesized netlist beside it.
+set plan(die_side) 94.50
+
 # Expected growth of cell area from taps, fanout and hold buffers, the clock
 # tree and sizing, over the scan netlist with port buffers and without
 # synthesis buffers. The first routed run grew 4% in placement repair and
