@@ -23,6 +23,8 @@ behaviour and derives its sizes and margins. A figure measured in a trial run
 names that run (for example run tile-d). Every other size, delay and power
 figure is a planning estimate, unless it is quoted as a requirement.
 
+.. depth-3 figure: two thirds payload, a folded X link packet every ten cycles
+
 The one sizing parameter is ``VC_DEPTH``, the number of flits per virtual
 channel. The requirement plans 3 and accepts 2 to 4, with the packet length
 and the payload share following from the depth. It is 2 in this release,
@@ -192,6 +194,8 @@ direction.
      - credit in the upstream credit input register, upstream allocator may
        grant
 
+.. depth-3 figure: a packet every ten cycles as the folded X link's bound
+
 The last flit of a packet is granted ``VC_DEPTH`` - 1 cycles after its head.
 Its credit reaches the upstream allocator seven cycles after that grant, and
 the grant of the next head on that VC is registered one cycle later. Heads on
@@ -213,6 +217,8 @@ payload share is (``VC_DEPTH`` - 1) / ``VC_DEPTH``, one half at depth 2
 (72 Gb/s). A folded X link carries ``VC_DEPTH`` flits per VC in each loop, so
 with both VCs busy it carries 4 flits in 9 cycles (64 Gb/s) at depth 2. A Y
 link carries 4 flits in 7 cycles.
+
+.. depth-3 figure: two thirds payload, a folded X link packet every ten cycles
 
 The requirement states two thirds payload, and a full packet every ten cycles
 on each VC of a folded X link. Those are the figures of the planned depth of 3.
@@ -243,6 +249,8 @@ depths of 2 to 4 and lets the payload share follow from the depth.
      - 11
      - 0.73
      - 5,200
+
+.. depth-3 figure: a packet every ten cycles as the folded X link's bound
 
 At depth 4 the loop would be eleven cycles, one more than the requirement
 allows, so that depth would also have needed a cycle taken out of the loop.
@@ -627,6 +635,82 @@ its own net under a 20 x 20 um pad.
 The first power estimate at virus load, at TT, is about 25 mW a tile and 245
 mW for the block, which is about 350 mA at 0.7 V.
 
+Power virus
+~~~~~~~~~~~
+
+Power and IR drop are signed off at virus load, which is the run named
+``workload`` in the bench of each level. A run is a power virus when it meets
+all of the following.
+
+* It lasts at most 20,000 cycles.
+* Every input of every tile streams packets of the maximum length, at
+  ``VC_DEPTH`` = 2 a head and one data flit. Every partner that drives an
+  input of the level always has a packet waiting and sends a flit in every
+  cycle in which it holds a credit.
+* The data alternates between two complementary patterns from one data flit
+  of an input to the next, across packet boundaries (for example 0x5555...5
+  and then 0xAAAA...A), so that every data bit toggles at every data flit.
+* Every head is a row-wide multicast. It is a write with ``mcast`` = 1 and
+  ``mc_len`` = 7 whose span begins where the packet enters its destination
+  row (``dest_x`` equal to ``src_x``), so every tile of that row writes it to
+  its core.
+* ``CTRL.cg_force`` is set in every tile, so every clock gate is open.
+* ``CTRL.order`` is YX in every tile, the order under which a multicast that
+  arrives from a Y link is legal.
+
+Its data is checked like that of any other run.
+
+The sign-off command runs the workload again on each level's final netlist,
+without cell delays, so glitch power is left out. Its power and IR checks take
+their activity from that run. In the row's checks every tile counts with the
+power of the tile's own run, so the row's run sets the activity of the row's
+own cells only. The flat IR script reads the same power per instance for both
+levels. The sign-off of runs tile-f2 (after the ECO) and row-f1 gave 23.4 mW a
+tile and 203.0 mW for the block at TT, 15.7 mW of it in the row's own cells.
+
+``make virus-check`` reads the activity that sign-off recorded for each level
+and reports the length of the run and its toggle rate, the mean number of
+toggles per net and cycle over the nets of the flit data ports and over all
+nets. It fails when a run is longer than 20,000 cycles or when the activity is
+missing or cannot be read, and ``make virus-check-fails`` shows both cases.
+
+.. list-table:: Virus runs in the sign-off of runs tile-f2 and row-f1
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Row
+   * - bench run
+     - ``+test=workload``
+     - ``+test=workload +seed=10``
+   * - cycles
+     - 17,059
+     - 17,673
+   * - toggles per net and cycle, data nets
+     - 0.393 (1,280 nets)
+     - 0.066 (16,384 nets)
+   * - toggles per net and cycle, all nets
+     - 0.191 (30,496 nets)
+     - 0.054 (44,011 nets)
+   * - cycles with a flit at an input
+     - 23% to 39%
+     - 0.1% to 6.9% at the row's pins, 12% to 20% at the tiles' X inputs
+   * - clock gates
+     - all 20 open on 99.92% of clock edges
+     - in the tiles, ``CTRL.cg_force`` written and read back in all eight
+
+Neither run meets the definition yet, because the data does not alternate.
+Both benches pick the pattern by the flit's place in its packet, which
+alternates at depth 3 but not at depth 2, where a packet has one data flit.
+Every data flit of the tile's run is 0x5555...5 and every one of the row's run
+0xAAAA...A. A data bit therefore toggles only where a head meets a data flit,
+and 111 of the tile's 1,280 data nets never toggle. The other points hold in
+both runs. The row's run keeps a packet waiting at each of its 24 inputs, but
+the row takes up only 3,521 multicasts in 16,985 cycles, and unevenly: the
+inputs of tiles 0 and 1 carry a flit in 0.1% of cycles and those of tiles 6
+and 7 in 3.4% to 6.9%. Since every packet of the row's run ends in the row,
+its Y outputs stay idle.
+
 IR drop
 ~~~~~~~
 
@@ -836,15 +920,116 @@ tile. The placements made before that choice used depth 3.
      - +10.6 ps
      - depth-3 tile views, taps not counted, ideal clocks
 
-The row's own logic is far above the requirement's estimate of 12,000 cells at
-the top. Most of the difference is the port buffers (6,968) and the inverters
-on the outputs of the QN-only flops. Eight tiles of 25,486 cells after
-synthesis and the row's own 29,500 make about 233,000 cells, against the
-requirement's 204,000 for the block. The depth-2 placements are run tile-t3
-and run row-r2.
+The depth-2 placements are run tile-t3 and run row-r2.
+
+Measured sizes
+~~~~~~~~~~~~~~
+
+The requirement's cell counts (about 24,000 a tile, 12,000 at the top and
+204,000 placed cells for the block) were estimates until trial synthesis. The
+plan now takes the sizes that the implementation measured, below. They count
+standard cells and leave out fill, taps and endcaps. Synthesized is the netlist
+of the flow's synthesis, placed is the database after detailed placement and
+before the clock tree, and final is the routed database, for the tile after
+its ECO.
+
+.. list-table:: Cells at depth 2 (runs tile-f2 and row-f1)
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesized
+     - Placed
+     - Final
+   * - tile (run tile-f2)
+     - about 24,000
+     - 25,635
+     - 26,478
+     - 30,281
+   * - row's own cells (run row-f1)
+     - about 12,000
+     - 20,849
+     - 28,908
+     - 34,613
+   * - block, eight tiles and the row
+     - about 204,000
+     - 225,929
+     - 240,732
+     - 276,861
+
+The synthesized counts include the synthesis buffers (2,438 in the tile and
+1,422 in the row), which global placement removes, all but 24 of the row's.
+Without them and the tie cells, synthesis gives 23,196 cells a tile and 19,425
+in the row, 204,993 over the block. That last figure is the one that the
+sign-off command reports for all levels, and it is not a placed count.
+
+.. list-table:: Cells of the final databases by cause
+   :header-rows: 1
+
+   * - Group
+     - Tile (run tile-f2)
+     - Row (run row-f1)
+   * - scan flops
+     - 5,273
+     - 4,205
+   * - inverters on a flop's QN
+     - 1,917
+     - 3,163
+   * - other synthesized logic
+     - 16,006
+     - 12,105
+   * - port buffers
+     - 1,492
+     - 6,918
+   * - hold cells on scan hops
+     - 1,912
+     - 979
+   * - other hold cells
+     - 927
+     - 4,255
+   * - repair buffers, placement to ECO
+     - 1,394
+     - 2,661
+   * - clock tree
+     - 1,360
+     - 327
+   * - total
+     - 30,281
+     - 34,613
+
+The kit's scan flops have only a QN output, so synthesis puts an inverter
+behind every flop whose true value is used. In the synthesized netlists 1,917
+of the tile's 2,477 inverters and 3,163 of the row's 3,552 sit directly on a
+QN. Every port bit gets one buffer, 1,460 on the tile's functional pins and 32
+on its scan pins, and 6,918 on the row's pins.
+
+Scan swaps each flop for a scan flop one for one, so it adds area (384 um2 in
+the tile) rather than cells. It adds cells through hold repair, because a
+scan hop wires a QN straight to the next SI. Hold cells are counted here by
+the flop or pin that they lead to through buffers and delay cells. The
+tile's other hold cells lead mostly to the D inputs of its flops. In the row,
+2,467 lead to the tiles' ``loc`` and Y inputs and 1,377 to the X link stage
+flops. The repair's own messages give lower counts (2,168 hold buffers
+in run row-f1), so these figures are taken from the databases.
+
+The tile's clock tree contains 540 dummy loads that the tree builder adds to
+balance its leaves. The other synthesized logic includes the tile's 20 clock
+gates and, in the row, 24 tie cells and the 24 synthesis buffers that stay.
+
+The tile's logic without the synthesis buffers (23,196 cells) stays within
+its estimate, and what the flow adds takes it over: 7,085 cells of hold
+repair, port buffers, clock tree and repair buffers. The row's own logic is
+already above its estimate after synthesis, and its port buffers, hold cells
+and QN inverters make up 15,315 of the 22,613 cells by which it exceeds it.
+
+What the flow adds carries no function of its own, and no logic was added to
+reach an estimate or removed to meet one. The counts above are therefore the
+sizes that the floorplans and the power grid are planned for.
 
 Verification figures
 --------------------
+
+.. depth-3 figure: the limit of 10 on bench_xvc_packet_cycles
 
 The benches report three figures, and the sign-off configurations hold their
 limits. The last column is the bench result at depth 2 (run bench).
@@ -875,8 +1060,5 @@ limits. The last column is the bench result at depth 2 (run bench).
      - cycles between heads on one VC of a folded X link under saturation
      - 9
 
-The power-virus run of each level lasts at most 20,000 cycles. Every input
-streams maximum-length packets of alternating data, every head is a row-wide
-multicast, and ``CTRL.cg_force`` is set. It runs under YX order, where
-multicasts arriving from the Y links are legal, and its data is checked like
-that of any other run.
+The power-virus run of each level is defined under Power (section Power
+virus).
