@@ -35,7 +35,11 @@ set netlists $::env(FLAT_NETLISTS)
 set top_spef $::env(FLAT_SPEF)
 set block_spef [expr {[info exists ::env(FLAT_BLOCK_SPEF)] ? $::env(FLAT_BLOCK_SPEF) : ""}]
 set sdc $::env(FLAT_SDC)
-foreach path [list {*}$netlists $top_spef $sdc] {
+set sequential [expr {[info exists ::env(FLAT_SEQ_LIBERTY)] ? $::env(FLAT_SEQ_LIBERTY) : ""}]
+if {![llength $sequential]} {
+    stop "inputs: no sequential Liberty given"
+}
+foreach path [list {*}$netlists $top_spef $sdc {*}$sequential] {
     need_file $path
 }
 if {$block_spef ne ""} {
@@ -45,19 +49,26 @@ puts "flat timing of $top, mode $mode, corner $corner"
 puts "  netlists   $netlists"
 puts "  parasitics $top_spef[expr {$block_spef ne "" ? " and $block_spef for each $block_cell" : ""}]"
 puts "  constraints $sdc"
+puts "  sequential $sequential"
 
 # Liberty
-# LVT and SLVT complete, and the RVT sequential library for the clock gates.
-# Where the kit holds two releases of a group, the earlier is the platform's.
+# LVT and SLVT, and the RVT sequential cells for the clock gates. Where the
+# kit holds two releases of a group, the earlier is the platform's.
+# The sequential libraries are run-time copies without the condition
+# ENA + !ENA*SE on the clock gates' CLK to GCLK fall arc. With SE at 1 that
+# condition is 1, and OpenSTA then disables the gate's unconditional arc, its
+# only rising one, so that no gated register would be clocked in the shift mode.
 suppress_msg 1212
 define_corners $corner
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {LVT SLVT} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
+    foreach group {AO INVBUF OA SIMPLE} {
         read_liberty [lindex [lsort [glob $library_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] 0]
     }
 }
-read_liberty [lindex [lsort [glob $library_dir/asap7sc7p5t_SEQ_RVT_${corner}_nldm_*]] 0]
+foreach path $sequential {
+    read_liberty $path
+}
 
 # Netlists
 foreach netlist $netlists {
@@ -86,18 +97,6 @@ foreach block $blocks {
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-
-# OpenSTA passes no clock edge through an ICG whose test enable is held at 1,
-# which leaves every gated flop unclocked in the shift mode. The shift mode
-# here lifts that case analysis instead, and the functional paths are timed at
-# the shift period as well, which only adds paths to the check. scan_en stays
-# at 1 through a shift, so no path starts at it: timed as a data input with
-# the tester's budget it read -2,136 ps through the functional logic.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set_false_path -from [get_ports scan_en]
-    puts "note: case analysis on scan_en lifted and scan_en held static, see the comment in flat_timing.tcl"
-}
 
 # Annotation
 # A driver without a load, such as an unused input bit, has no parasitics to
