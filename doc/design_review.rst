@@ -4,13 +4,14 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and saw only the requirements and the plan. They worked concrete cases
 through it and recomputed its budgets. Findings R1 to R8 came from that
-review, and S1 to S5 from a second pass over the plan. Each finding below
-held, and the plan and the specification were changed. The last column names
-the run or check that covers each case.
+review, and S1 to S5 from a second pass over the plan. Each of them held, and
+the plan and the specification were changed. The last column names the run or
+check that covers each case.
 
-The cases were found at the planned ``VC_DEPTH`` of 3. Trial synthesis then set
-it to 2 (Leerfish-RTR design specification, section Size). Every case holds at
-both depths, and the fix column says where depth 2 changes its figures.
+These cases were found at the planned ``VC_DEPTH`` of 3. Trial synthesis then
+set it to 2 (Leerfish-RTR design specification, section Size). Every case
+holds at both depths, and the fix column says where depth 2 changes its
+figures. The change of depth had a review round of its own, D1 to D5 below.
 
 .. list-table::
    :header-rows: 1
@@ -176,8 +177,10 @@ both depths, and the fix column says where depth 2 changes its figures.
      - high
      - The local input counts flits, forces a tail on flit ``VC_DEPTH``,
        drops the rest up to the core's tail with their credits returned, and
-       counts ``STATUS.cut``. At depth 2 the extra flit is the third, which
-       reaches the input in cycle 2, after the head's grant.
+       counts ``STATUS.cut``. At depth 2 the extra flit is the third. A core
+       that keeps to its credits can send it only after the head's credit,
+       so it reaches the input link register in cycle 4 at the earliest,
+       three cycles after the head's grant.
      - Tile bench, ``+test=malformed``, with overlong packets under downstream
        backpressure.
 
@@ -198,3 +201,187 @@ The trial runs have since tested two of these estimates. The first tile
 placement missed setup at SS (run tile-t1), and the allocator loop was
 restructured (run tile-t2). The placed row came out at about twice the count
 above (run row-r1). The specification's section Size gives the figures.
+
+Depth-2 round
+-------------
+
+Trial synthesis set ``VC_DEPTH`` to 2, so a packet is now a head and at most
+one data flit. That changes the architecture, and the change got one more
+review round against the requirements and the specification. We worked the
+credit loops of the local link, the folded X link and the Y link cycle by
+cycle, cut-through with two-flit packets, a multicast reservation while one
+of its outputs lacks credit, the forced tail on the local input and the rate
+of a folded X link. The RTL was read only to confirm what the specification
+says. D1 to D3 were each also run as a directed RTL simulation of tile 0 in
+row 0 (Verilator), written for this round and not kept in the repository, and
+D5 comes from model runs. Every row is a case that we worked or ran, and no
+finding is assumed. The RTL is frozen, so each fix is a correction of the
+specification, a limit of use or a proposed ECO, and the fix column says
+which.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - At depth 2 the second flit of a packet is flit ``VC_DEPTH``, and the
+       local input forces a tail only onto a data flit. A core sends on
+       ``loc`` VC 0 a write head for X+ without tail and then, as the second
+       flit, a head for Y+ with tail. The input takes the second head as a
+       new packet, writes it behind the first and loads its route into the
+       VC's route register. If the first head is granted in its first
+       allocator cycle, it leaves on X+ VC 0 with no tail, and X+ VC 0 stays
+       owned, so no later head for it leaves (checked 200 cycles on). If X+
+       VC 0 is busy, the first head takes the second head's route and leaves
+       on Y+, the second leaves with the route of the core's next head, and
+       Y+ VC 0 stays owned. The next tile on the open packet's path holds its
+       output VC in the same way.
+     - high
+     - The frozen RTL has no fix. "Ports and registers" (section Malformed
+       heads) must state the limit: a core ends every packet with ``tail``
+       before its next head on the same VC, and a head inside an open packet
+       blocks an output VC until the tile is reset. Proposed ECO in
+       ``rtr_input_unit``, local input only: a head that arrives while its
+       VC is receiving is written as the tail of the open packet (head bit
+       cleared, tail set), the rest of its own packet is dropped up to its
+       tail with credits returned, and ``STATUS.cut`` counts it. The rule
+       then cuts a packet at flit ``VC_DEPTH`` or at a head, whichever comes
+       first.
+     - Not covered. Tile bench ``+test=malformed`` needs this case on both
+       VCs, once with X+ VC 0 free and once with its receiver withholding
+       credits. After the ECO the first packet arrives with the second flit
+       as its tail, nothing of the second packet leaves, ``STATUS.cut``
+       counts one, every credit returns, and a following packet for X+ VC 0
+       is delivered.
+   * - D2
+     - Round-robin, YX order. A multicast barrier token enters tile 0 on
+       ``yp`` for logical X 0 to 2 along X+, so it needs the local output and
+       X+ VC 0. Meanwhile ``xe``, ``xw`` and ``ym`` stream two-flit writes to
+       the own core, the core streams two-flit writes to logical (1, 0) on
+       X+ VC 0, the core returns each write credit in the next cycle and the
+       X+ receiver each credit five cycles after its flit. In cycle 67 X+
+       VC 0 is free with both credits and the token wins the local output,
+       but ``write_idle`` is low after a write granted in cycle 66. The token
+       only reserves the local output, and the X output grants nothing. In
+       cycle 68 the reservation waits for ``write_idle``, so it is not
+       urgent, and the X output grants the core's unicast head on VC 0. In
+       cycle 69 the reservation ends because VC 0 is owned, and
+       ``write_idle`` rises in cycle 70. This repeats every time VC 0 frees.
+       The token waited 2,950 cycles while about 300 unicast heads took X+
+       VC 0, and 19,950 cycles in a run of 20,000, each time leaving 13 to 17
+       cycles after the writes stopped. In the same traffic a multicast write
+       left at once, and so did the token without the unicast stream.
+     - high
+     - Until an ECO, "Ports and registers" (section Arbitration) must state
+       the limit: under round-robin a multicast barrier token can wait for
+       as long as writes reach its own core and unicasts keep taking its next
+       X VC. A barrier that must finish in bounded time uses unicast tokens,
+       whose reservation of the local output needs no X VC. Proposed ECO in
+       ``rtr_alloc``: while a reservation lives and waits for
+       ``write_idle``, and the X output is not on its own turn, heads of
+       other inputs for the reserved X VC do not request it. The local
+       output stays reserved, so the outstanding writes complete within the
+       core's credit loop and the token then goes. The mask comes from
+       registers but sits on the allocator loop, so the ECO needs its own
+       timing run.
+     - Not covered. Tile bench ``+test=multicast`` needs the traffic above.
+       With the frozen RTL the token leaves only after the write streams
+       stop. After the ECO it must leave within 30 cycles of reaching its VC
+       buffer, and its semaphore must change only after every earlier write
+       has been credited.
+   * - D3
+     - "Ports and registers" (section Arbitration) says that an input with a
+       waiting packet is passed over by at most four grants to other inputs.
+       The arbiters rank the ten input VCs, not the five inputs. Round-robin,
+       tile 0: four writes from the core use up the four write credits, both
+       VCs of all five inputs then get a two-flit write for the own core, and
+       the core starts returning credits. The local output serves ``loc``
+       VC 1, ``xe`` VC 0 and 1, ``xw`` VC 0 and 1, ``yp`` VC 0 and 1, ``ym``
+       VC 0 and 1, and only then ``loc`` VC 0, which waited through eight
+       grants to other inputs. The allocator model with two VCs on its
+       unicast input also found a head passed twice by the same multicast
+       input. In the cycle in which the head's input offered its other VC
+       for that VC's turn, the multicast won the local output again.
+     - medium
+     - Correct "Ports and registers": each arbiter serves the waiting input
+       VC that it granted least recently. A head that its input offers is
+       passed over at most once by each VC of another input, which is up to
+       eight grants at the local output and six at a link output. While its
+       input offers its other VC instead, for that VC's turn, other grants
+       can pass it as well.
+     - Tile bench ``+test=arbitration`` runs both VCs of every input against
+       the local output but checks only delivery. It should check the bound
+       of eight there, and six on ``yp`` fed on both VCs from four inputs.
+       The model's trace is a bench case in "Protocol models".
+   * - D4
+     - The specification's Throughput section gives the folded X and Y links
+       at depth 2 but not the local link. A core that keeps to the interface
+       timing drives a flit in cycle c, sees its credit in cycle c + 3 and
+       can reuse it in cycle c + 4. Per VC that is a head and a data flit
+       every five cycles, and both VCs together carry four flits in five
+       cycles. At depth 3 a VC carried three flits in six cycles, so two VCs
+       kept the port full. At depth 2 no core injects one flit per cycle, and
+       each local input of the power virus runs at 0.8 flits per cycle at
+       most.
+     - low
+     - Add the local link to the Throughput section: ``VC_DEPTH`` + 3 cycles
+       between heads on one VC, 0.8 flits per cycle over both VCs at depth 2
+       (115 Gb/s, half of it payload).
+     - Not measured. Tile bench ``+test=throughput`` could stream
+       maximum-length writes to the own core on both ``loc`` VCs, with the
+       core returning each write credit in the next cycle, and report the
+       flits accepted on ``loc_in`` per 1,000 cycles, expected 800.
+   * - D5
+     - ``make model`` checked the allocator at ``VC_DEPTH`` 3 with one VC
+       buffer per input, and its arbiters ranked inputs. It granted a
+       multicast that only the local output picked in the same cycle, and
+       the X output took its turn only after a reservation that had passed
+       over one of its heads. The RTL works at depth 2, ranks input VCs with
+       a turn between the two VCs of an input, idles the local output for the
+       cycle in which it reserves it, and gives the X output its turn after
+       every reservation. The allocator as built had not been model-checked.
+     - low
+     - ``model/alloc.m`` has a rule 5 that follows the RTL at depth 2, and
+       ``make model`` checks it (246,240 states, no error). With two VCs on
+       the unicast input the model is too large for ``make model``. Run
+       once, it broke the round-robin bound (D3), and without the bounds it
+       found no other error in about 12.2 million states, but its lock-up
+       check did not finish.
+     - ``make model``, and the runs in "Protocol models".
+
+Checked without a fault at depth 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a folded X link the head of a packet is granted in cycle g and its data
+flit in g + 1. The data flit's credit reaches the upstream credit input
+register in g + 9, and the next head on that VC is granted there, nine cycles
+(``VC_DEPTH`` + 7) after the last. Row bench ``+test=xvc`` fails above
+``VC_DEPTH`` + 7 and reported 9 (run bench). A Y link has no stage, so it takes
+``VC_DEPTH`` + 5 = 7 cycles. The credit of an uncontended flit leaves three
+cycles after the flit, which tile bench ``+test=throughput`` checks on every
+input. No VC reaches one flit per cycle at any depth, since a VC carries
+``VC_DEPTH`` flits per round trip. At depth 2 one VC carries a packet every 5
+cycles on the local link, every 7 on a Y link and every 9 on a folded X link.
+
+A head starts only with both credits, so the data flit of a granted packet
+always has its credit and never waits between two buffers, and a VC buffer
+holds one packet at most. A one-flit packet still takes the whole buffer. A
+multicast asks for the local output only while its X VC is free with both
+credits, and once granted its data flit is urgent on the X output and has its
+credit. A write multicast needs one write credit at its head, and while it
+holds a reservation no other packet is granted the local output, so the
+credits can only rise until it goes. At the local input the forced tail falls
+on the second flit and is decided in that flit's cycle 0. The credit of a
+dropped flit waits only for a cycle without a grant credit on its VC, and at
+most two are owed per VC, because the core needs both credits back before its
+next head.
+
+One VC of a folded X link carries a full packet every nine cycles, within the
+requirement's ten. Its payload is one data flit in nine cycles, 16 Gb/s per VC
+and 32 Gb/s for the link with both VCs busy (64 Gb/s of flits), against 28.8
+and 57.6 Gb/s at depth 3.

@@ -7,7 +7,7 @@ ready levels and resets, at the level of messages. ``model/alloc.m`` covers the
 allocator pipeline of one tile cycle by cycle, with multicast. ``make model``
 runs both with Rumur (``model/run.sh``), outside CI, on two threads. A failed
 property, a cover that is never reached or a run longer than five minutes
-fails it.
+fails it. Rumur is the Debian package ``rumur``.
 
 .. list-table:: Results of ``make model``
    :header-rows: 1
@@ -18,19 +18,29 @@ fails it.
      - Result
    * - ``credit.m``
      - 1,299,268
-     - 84 s
+     - 109 s
      - no error
    * - ``alloc.m``
-     - 1,557,953
-     - 188 s
-     - no error, with the multicast rule of "Ports and registers"
+     - 246,240
+     - 34 s
+     - no error, rule 5 (the RTL's allocator) at ``VC_DEPTH`` = 2
+
+These figures come from the commands of ``model/run.sh`` run on one thread,
+with Rumur 2025.02.02, after rule 5 was added. Before that, ``make model``
+checked rule 4 at ``VC_DEPTH`` = 3 (1,557,953 states, 188 s on two threads,
+no error), and ``credit.m`` took 84 s on two threads.
 
 Each kind of check was seen to fail once on a changed copy of its model,
 either a variant that the sections below describe or a change of one line:
 the credit invariant, the checks on arriving flits (overflow, order, first
 flit a head, dateline), both liveness properties, the round-robin bound, the
 limit on all grants that pass a unicast, the pairing of multicast copies and
-the ownership of an output VC.
+the ownership of an output VC. Under rule 5 the round-robin bound failed when
+the X arbiter's order was never updated (146,858 states) and when multicast
+heads went first at the X output (41,973 states). The limit on all grants
+that pass a unicast failed, and with the bounds off the liveness property
+failed, when a multicast could reserve the local output while its X VC lacked
+credits and held it until the VC was ready (233,462 and 220,208 states).
 
 Credit and VC protocol
 ----------------------
@@ -171,27 +181,42 @@ Allocator pipeline
 The model is one tile's allocator, cycle by cycle. Each clock edge takes two
 rules. First the allocator grants on the registers of the cycle, which are
 the input VC buffers, the ownership of the local output and of each X VC, the
-X credit counters and the round-robin state. Then the sources upstream
-drive their flits into the VC buffers. The registered grant and the crossbar
-cycle carry no decision, so a granted flit is checked and handed on at its
-grant. Buffers hold ``VC_DEPTH`` = 3 flits.
+X credit counters, the reservation and the round-robin state. Then the
+sources upstream drive their flits into the VC buffers. The registered grant
+and the crossbar cycle carry no decision, so a granted flit is checked and
+handed on at its grant. Buffers hold ``VC_DEPTH`` = 2 flits.
 
 The inputs are the case of finding R1 in "Design review". The
 X- and Y- inputs receive multicasts that need the local output and X+ VC 0,
 and the Y+ input receives unicasts for the local output, X+ VC 0 or X+ VC 1.
-Packets have one to three flits, with gaps of any length between flits. This
-is the smallest tile at which requests collide: two multicasts that need the
-same two outputs, and a unicast that competes for each output in turn. A
-receiver after X+ returns each credit after any number of cycles, which
-covers the folded link's loop of ``VC_DEPTH`` + 7 cycles and every slower
-receiver. The arbitration is round-robin, or static priority with the unicast
+Packets have one or two flits, with gaps of any length between flits. In
+``make model`` each input has one VC buffer. With ``UNICAST_VCS`` = 2 the Y+
+input has two, fed one flit a cycle on either VC. This is the smallest tile at
+which requests collide: two multicasts that need the same two outputs, and a
+unicast that competes for each output in turn. A receiver after X+ returns
+each credit after any number of cycles, which covers the folded link's loop of
+``VC_DEPTH`` + 7 cycles and every slower receiver. The arbitration is round-robin, or static priority with the unicast
 input at each of the three ranks.
 
-Round-robin serves the input granted least recently first, as a matrix
-arbiter does. A pointer that starts after the last input granted can be
-chosen instead (``LEAST_RECENT`` 0). Under the least-recently-granted order
-the two multicast inputs are alike, so the model keeps only one of each pair
-of mirrored states, and a counterexample may swap them between steps.
+Round-robin serves the input VC granted least recently first, as the RTL's
+matrix arbiters do. With one VC per input that is the input granted least
+recently. A pointer that starts after the last input granted can be chosen
+instead (``LEAST_RECENT`` 0). Under the least-recently-granted order the two
+multicast inputs are alike, so the model keeps only one of each pair of
+mirrored states, and a counterexample may swap them between steps.
+
+Rule 5 follows ``rtr_alloc``. Each input offers one VC a cycle: an urgent flit
+(a multicast data flit, or a reservation that is not waiting for the X
+output's turn) first, then the VC that an output wanted by both ranks higher,
+and otherwise the VC whose turn it is. The turn passes to the other VC at each
+grant of the input. The local and X arbiters then pick among the offers. A
+multicast head that both pick moves at once. One that only the local output
+picks reserves it, and the local output idles in that cycle. The reservation
+is registered and lives while X+ VC 0 stays free with full credits. The X
+output serves it ahead of its own arbitration, except that after every
+reservation it served, its own heads take the next turn while one is waiting.
+Under static priority the two VCs of one input still rank least recently
+granted first.
 
 A second start state has two tiles whose X links face each other, which is
 the case of opposing multicasts ("Leerfish-RTR design specification", section
@@ -209,10 +234,10 @@ Flits and credits between the tiles take any number of cycles.
        waits; the sources may stop, so a head that can never be granted fails
    * - Round-robin bound
      - a head that could move counts the heads of other inputs granted the
-       local output, or its own X VC, while it waits; more than two fails (the
-       model's three inputs less one, as four stands for five inputs in "Ports
-       and registers", section Arbitration); under rule 4 only the grants of
-       the X output's own arbitration count on the X VC
+       local output, or its own X VC, while it waits; more than the VCs of
+       the other inputs fails (two with one VC per input; with two VCs on
+       Y+, three for a multicast and two for a unicast); under rules 4 and 5
+       only the grants of the X output's own arbitration count on the X VC
    * - No unicast starved
      - under round-robin a unicast head that could move also counts every
        head granted its X VC, reservations included; more than two fails
@@ -237,9 +262,10 @@ can start a packet in every cycle, which it cannot do in the design.
 What it found
 ~~~~~~~~~~~~~
 
-``RESERVATION`` in the model selects the multicast rule. Five rules were
-checked, each with the pointer order, and rule 4 also with the
-least-recently-granted order.
+``RESERVATION`` in the model selects the multicast rule. Rules 0 to 4 were
+checked at ``VC_DEPTH`` = 3, each with the pointer order, and rule 4 also with
+the least-recently-granted order. Those runs were not repeated at depth 2.
+Rule 5 was added later and checked at depth 2.
 
 .. list-table:: Multicast rules checked
    :header-rows: 1
@@ -269,6 +295,13 @@ least-recently-granted order.
    * - 4, least-recently-granted order
      - all properties hold
      - all properties hold
+   * - 5: rule 4 as ``rtr_alloc`` builds it, one VC per input
+     - all properties hold
+     - all properties hold
+   * - 5, two VCs on Y+
+     - round-robin bound fails (trace below); without the bounds no other
+       error, lock-up not established
+     - same runs, where Y+ is not used
 
 The traces, in short:
 
@@ -294,15 +327,34 @@ The traces, in short:
   multicast in the pointer's order and wins the local output. This can repeat
   for ever. The least-recently-granted order serves Y- first, because it has
   waited longest.
+* Rule 5, two VCs on Y+. Y+ VC 0 is granted the local output, so its turn
+  passes to VC 1, and then sends a head for the local output. A Y- multicast
+  wins the local output and X+ at once and passes it (first). Y+ VC 1 then
+  sends a head for X+ VC 1, and the next Y- multicast arrives. Y+ offers VC 1
+  for its turn, so its VC 0 head does not ask for the local output. The local
+  arbiter picks the Y- multicast while the X arbiter picks Y+ VC 1, so the
+  multicast reserves the local output and is served in the next cycle
+  (second). An X- multicast then wins the local output (third). The head
+  waited through three grants to other inputs, two of them to the same one,
+  where one VC per other input allows two. The run stopped there, after
+  13,281,235 states and 607 s.
 
-Rule 4 is the rule of "Ports and registers" (section Arbitration), and
-``make model`` checks it with the least-recently-granted order. Under
-round-robin no head is passed over more than twice by the grants of its
-output's own arbitration, and a unicast is passed over no more than twice by
-all the grants of its X VC together, so a stream of multicasts cannot starve
-it. The bound depends on the order at the local output, which "Ports and
-registers" leaves free. A pointer breaks it, as the trace shows, and the
-least-recently-granted order keeps it.
+With two VCs on Y+ and ``CHECK_BOUNDS`` false, every other property was
+checked over the whole state space, about 12.2 million states in 928 s of
+search, with no error and every cover reached. The lock-up check is a second
+pass over those states, and it had proved about 0.4 million of them when we
+stopped it after 25 minutes. Lock-up freedom with two VCs on an input is
+therefore not established by the model. A copy restricted to round-robin and
+one tile was no smaller, at 8.8 million states and still growing.
+
+Rule 4 is the rule of "Ports and registers" (section Arbitration), and rule 5
+is rule 4 as ``rtr_alloc`` builds it, which ``make model`` checks. With one VC
+per input, under round-robin no head is passed over more than twice by the
+grants of its output's own arbitration, and a unicast is passed over no more
+than twice by all the grants of its X VC together, so a stream of multicasts
+cannot starve it. The bound depends on the order at the local output. A
+pointer breaks it, as the trace shows, and the least-recently-granted order
+keeps it.
 
 Under static priority rule 4 serves the reservation first, as "Ports and
 registers" states, whatever the priority of the packets that it passes. A
@@ -337,7 +389,12 @@ Decisions
   reservation that passed over one of its heads, and the turn returns once it
   grants a head. Passing the turn after every reservation (``YIELD`` 1) was
   checked once with the same result (2,129,133 states, 269 s, no error),
-  which leaves too little margin for ``make model``.
+  which leaves too little margin for ``make model``. The RTL passes the turn
+  after every reservation, and so does rule 5.
+* Under rule 5, as in the RTL, the local output idles in the cycle in which a
+  multicast reserves it and in the cycle in which a lapsed reservation is
+  cleared, and a multicast that both arbiters pick moves without a
+  reservation.
 * Counting the own-arbitration grants of the whole X output, rather than
   those of the head's X VC, also gives no error under rule 4.
 * Under rule 3 each X VC keeps its own round-robin pointer for naming heads.
@@ -354,14 +411,30 @@ Decisions
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
-* The core's write buffer credits. The local output accepts a flit in every
-  cycle, as it does once a write packet has been started ("Ports and
-  registers", section Local output and ejection).
+* The core's write buffer credits and barrier tokens. The local output accepts
+  a flit in every cycle, as it does once a write packet has been started
+  ("Ports and registers", section Local output and ejection). A token that
+  reserves the local output while it waits for its writes to complete is
+  therefore outside the model, and finding D2 of "Design review" lies there.
+* The second VC of every input in ``make model``. There each input has one VC
+  buffer, so rule 5's input stage (the urgent flit first, the choice between
+  two VCs that want one output, the turn between them) is not exercised, and
+  the arbiters rank inputs in effect. With ``UNICAST_VCS`` = 2 the Y+ input
+  has two VCs and the input stage is exercised. That model has about 12
+  million states, and its search alone takes about 15 minutes, so it is not
+  part of ``make model``. It was run once with the bounds and once without
+  them.
+* Two VCs on a multicast input, so a reservation is always held by an input
+  with one VC. The RTL's rule that such an input offers a unicast head on its
+  other VC while the X output waits for it is not modelled.
 * The Y outputs, multicasts on X VC 1 and tiles beyond the second.
-* The fixed delays of the pipeline. Head latency and throughput are measured
-  by the testbenches.
-* More than three inputs on one tile. The bound of two stands for the
-  specification's four.
+* Malformed heads, closing tails and ready levels at the allocator.
+* The fixed delays of the pipeline. The RTL's allocator reads registered
+  flags that it prepares for both outcomes of the grant, and the model reads
+  the state itself, which is the same. Head latency and throughput are
+  measured by the testbenches.
+* More than three inputs on one tile. The model's bounds stand for the
+  specification's five inputs.
 
 Bench cases from the counterexamples
 ------------------------------------
@@ -410,3 +483,10 @@ that the specification requires.
        input holds a packet for the local output
      - row bench, multicast run
      - every packet is delivered
+   * - Y+ holds a head for the local output on VC 0 and a unicast for X+ on
+       VC 1 whose turn it is, while multicasts on Y- and X- keep arriving,
+       round-robin (rule 5 trace)
+     - tile bench, arbitration run
+     - every packet is delivered, and the grants that pass the VC 0 head are
+       counted against the bound of "Ports and registers" once it is corrected
+       (finding D3 of "Design review")

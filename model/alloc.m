@@ -8,9 +8,15 @@
 -- VC_DEPTH + 7 cycles and every slower receiver.
 
 const
-  DEPTH: 3;
+  DEPTH: 2;
   FAIRNESS: 2;
-  NONE: 3;
+
+  -- VC buffers of the unicast input: 2 as in the RTL, 1 to fit make model
+  UNICAST_VCS: 1;
+  NONE: 2 + UNICAST_VCS;
+
+  -- Round-robin bounds checked (false leaves the other properties)
+  CHECK_BOUNDS: true;
 
   -- Multicast rule
   -- 0: local output first, a multicast only while its X VC is ready
@@ -19,14 +25,16 @@ const
   -- 3: X VC first, a named multicast holds it until the local output grants
   -- 4: local output first, a multicast holds it while its X VC is ready, and
   --    the X output alternates reservations with its own heads
-  RESERVATION: 4;
+  -- 5: rule 4 as the RTL builds it: a separable allocator over input VCs,
+  --    a registered reservation, and a turn after every reservation
+  RESERVATION: 5;
 
   -- Round-robin order
   -- 0: from the input after the last one granted
   -- 1: the input granted least recently first
   LEAST_RECENT: 1;
 
-  -- Turn of the X output under rule 4 and round-robin
+  -- Turn of the X output under rule 4 and round-robin (rule 5 takes 1)
   -- 0: its own heads go next after a reservation that passed one over
   -- 1: its own heads go next after every reservation
   YIELD: 0;
@@ -34,6 +42,7 @@ const
 type
   Tile: 0..1;
   Input: 0..2;
+  Stream: 0..NONE-1;
   Choice: 0..NONE;
   Port: enum { LOCAL, XPORT };
   Vc: 0..1;
@@ -41,9 +50,10 @@ type
   Kind: enum { MULTICAST, TO_LOCAL, TO_X0, TO_X1 };
   Policy: enum { ROUND_ROBIN, STATIC_PRIORITY };
   Setup: enum { ONE_TILE, TWO_TILES };
-  Rank: 0..2;
+  Rank: 0..NONE-1;
+  Skips: 0..NONE-1;
   Code: 0..6;
-  Candidates: array [Input] of boolean;
+  Candidates: array [Stream] of boolean;
 
   -- A buffer holds one packet at a time, because a sender starts a packet
   -- only when the whole buffer is free. The sender's credit counter is
@@ -55,7 +65,7 @@ type
     waiting: Count;
     granted: Count;
     tailIn: boolean;
-    skipped: array [Port] of 0..FAIRNESS;
+    skipped: array [Port] of Skips;
     passed: 0..FAIRNESS;
   end;
 
@@ -68,19 +78,20 @@ type
   end;
 
   TileState: record
-    buffer: array [Input] of Buffer;
+    buffer: array [Stream] of Buffer;
     localOwned: boolean;
-    localOwner: Input;
+    localOwner: Stream;
     xOwned: array [Vc] of boolean;
-    xOwner: array [Vc] of Input;
+    xOwner: array [Vc] of Stream;
     xCredit: array [Vc] of Count;
     inFlight: array [Vc] of Count;
-    pointer: array [Port] of Input;
-    age: array [Port] of array [Input] of Rank;
-    vcPointer: array [Vc] of Input;
+    pointer: array [Port] of Stream;
+    age: array [Port] of array [Stream] of Rank;
+    vcPointer: array [Vc] of Stream;
     reserved: boolean;
-    reserver: Input;
+    reserver: Stream;
     yielding: boolean;
+    turn: boolean;
     lane: Lane;
   end;
 
@@ -98,7 +109,28 @@ var
 -- local output, X+ VC 0 or X+ VC 1. X+ feeds a receiver.
 -- Two tiles: each tile's core port (input 1) sends multicasts to its own
 -- core and to the other tile, whose X input (input 0) ends their span.
-function fedBySource(t: Tile; i: Input): boolean;
+-- Buffers are numbered by stream: one per input, and UNICAST_VCS on Y+
+-- from stream 2 on.
+function inputOf(i: Stream): Input;
+begin
+  if i < 2 then
+    return i;
+  else
+    return 2;
+  endif;
+end;
+
+-- streams of other inputs, the most that can pass a head on one output
+function otherStreams(i: Stream): Skips;
+begin
+  if i < 2 then
+    return NONE - 1;
+  else
+    return 2;
+  endif;
+end;
+
+function fedBySource(t: Tile; i: Stream): boolean;
 begin
   if setup = ONE_TILE then
     return t = 0;
@@ -107,7 +139,7 @@ begin
   endif;
 end;
 
-function fedByLink(t: Tile; i: Input): boolean;
+function fedByLink(t: Tile; i: Stream): boolean;
 begin
   return setup = TWO_TILES & i = 0;
 end;
@@ -138,17 +170,17 @@ begin
   return kind != TO_LOCAL;
 end;
 
-function front(t: Tile; i: Input): boolean;
+function front(t: Tile; i: Stream): boolean;
 begin
   return tile[t].buffer[i].busy & tile[t].buffer[i].waiting > 0;
 end;
 
-function headAt(t: Tile; i: Input): boolean;
+function headAt(t: Tile; i: Stream): boolean;
 begin
   return front(t, i) & tile[t].buffer[i].granted = 0;
 end;
 
-function kindAt(t: Tile; i: Input): Kind;
+function kindAt(t: Tile; i: Stream): Kind;
 begin
   return tile[t].buffer[i].kind;
 end;
@@ -159,7 +191,7 @@ begin
 end;
 
 -- Every condition of a head met except the arbitration
-function eligible(t: Tile; i: Input): boolean;
+function eligible(t: Tile; i: Stream): boolean;
 var
   kind: Kind;
 begin
@@ -173,27 +205,45 @@ begin
   return true;
 end;
 
+-- The same for rule 5, whose local output also waits for a reservation
+function eligibleRtl(t: Tile; i: Stream): boolean;
+var
+  kind: Kind;
+begin
+  kind := kindAt(t, i);
+  if tile[t].reserved & tile[t].reserver = i then
+    return xReady(t, 0);
+  endif;
+  if needsLocal(kind) & (tile[t].localOwned | tile[t].reserved) then
+    return false;
+  endif;
+  if needsX(kind) & !xReady(t, vcOf(kind)) then
+    return false;
+  endif;
+  return true;
+end;
+
 -- Arbiters
 
-function pickAfter(last: Input; candidates: Candidates): Choice;
+function pickAfter(last: Stream; candidates: Candidates): Choice;
 var
   best: Choice;
-  j: Input;
+  j: Stream;
 begin
   best := NONE;
   if policy = ROUND_ROBIN then
-    for k := 1 to 3 do
-      j := (last + k) % 3;
+    for k := 1 to NONE do
+      j := (last + k) % NONE;
       if best = NONE & candidates[j] then
         best := j;
       endif;
     end;
   else
-    for i: Input do
+    for i: Stream do
       if candidates[i] then
         if best = NONE then
           best := i;
-        elsif rank[i] > rank[best] then
+        elsif rank[inputOf(i)] > rank[inputOf(best)] then
           best := i;
         endif;
       endif;
@@ -202,18 +252,24 @@ begin
   return best;
 end;
 
+-- Under static priority the two VCs of one input rank least recently
+-- granted first, as in the RTL.
 function pick(t: Tile; port: Port; candidates: Candidates): Choice;
 var
   best: Choice;
 begin
-  if policy = STATIC_PRIORITY | LEAST_RECENT = 0 then
+  if policy = ROUND_ROBIN & LEAST_RECENT = 0 then
     return pickAfter(tile[t].pointer[port], candidates);
   endif;
   best := NONE;
-  for i: Input do
+  for i: Stream do
     if candidates[i] then
       if best = NONE then
         best := i;
+      elsif policy = STATIC_PRIORITY & rank[inputOf(i)] != rank[inputOf(best)] then
+        if rank[inputOf(i)] > rank[inputOf(best)] then
+          best := i;
+        endif;
       elsif tile[t].age[port][i] > tile[t].age[port][best] then
         best := i;
       endif;
@@ -222,12 +278,12 @@ begin
   return best;
 end;
 
-procedure serve(t: Tile; port: Port; i: Input);
+procedure serve(t: Tile; port: Port; i: Stream);
 begin
   if LEAST_RECENT = 0 then
     tile[t].pointer[port] := i;
   else
-    for j: Input do
+    for j: Stream do
       if tile[t].age[port][j] < tile[t].age[port][i] then
         tile[t].age[port][j] := tile[t].age[port][j] + 1;
       endif;
@@ -236,9 +292,31 @@ begin
   endif;
 end;
 
+-- Under static priority only the order of the two VCs of the unicast input
+-- matters, so the others keep fixed ages.
+procedure settleAges(t: Tile);
+var
+  later: boolean;
+begin
+  if policy = STATIC_PRIORITY then
+    for p: Port do
+      alias age: tile[t].age[p] do
+        later := UNICAST_VCS = 2 & age[NONE - 1] > age[2];
+        for i: Stream do
+          age[i] := i;
+        end;
+        if later then
+          age[2] := NONE - 1;
+          age[NONE - 1] := 2;
+        endif;
+      end;
+    end;
+  endif;
+end;
+
 procedure clearCandidates(var candidates: Candidates);
 begin
-  for i: Input do
+  for i: Stream do
     candidates[i] := false;
   end;
 end;
@@ -261,7 +339,7 @@ end;
 -- Heads that the X output can start
 procedure xHeads(t: Tile; var candidates: Candidates; multicasts: boolean);
 begin
-  for i: Input do
+  for i: Stream do
     if headAt(t, i) then
       if needsX(kindAt(t, i)) & xReady(t, vcOf(kindAt(t, i)))
          & (kindAt(t, i) != MULTICAST | multicasts) then
@@ -310,6 +388,163 @@ begin
   undefine tile[t].reserver;
 end;
 
+-- Rule 5, the RTL's allocator. Each input offers one VC: an urgent flit
+-- first, else the VC that a shared output ranks higher, else the VC whose
+-- turn it is. The local and X arbiters then pick among the offers. A
+-- multicast head that both pick moves at once. One that only the local
+-- output picks reserves it, and the local output idles in that cycle. The
+-- reservation is registered and lives while X+ VC 0 stays ready, and the X
+-- output serves it ahead of its own heads except on its turn.
+procedure allocateRtl(t: Tile; var localGrant: Choice; var xGrant: Choice;
+                      var reservationGrant: boolean);
+var
+  linkHead: Candidates;
+  linkBody: Candidates;
+  localBody: Candidates;
+  multicastBody: Candidates;
+  localHead: Candidates;
+  reservedReq: Candidates;
+  urgent: Candidates;
+  offer: Candidates;
+  picked: Candidates;
+  localRequest: Candidates;
+  xRequest: Candidates;
+  localWin: Choice;
+  xWin: Choice;
+  reserveBy: Choice;
+  live: boolean;
+  anyUrgent: boolean;
+  heldBack: boolean;
+  multicast: boolean;
+  localOk: boolean;
+  linkWon: boolean;
+  laterVc: boolean;
+  shared: Port;
+  kind: Kind;
+begin
+  localGrant := NONE;
+  xGrant := NONE;
+  reservationGrant := false;
+  reserveBy := NONE;
+
+  alias s: tile[t] do
+    live := s.reserved & xReady(t, 0);
+
+    -- requests of every input VC
+    for i: Stream do
+      linkHead[i] := false;
+      linkBody[i] := false;
+      localBody[i] := false;
+      multicastBody[i] := false;
+      localHead[i] := false;
+      if front(t, i) then
+        kind := kindAt(t, i);
+        if headAt(t, i) then
+          linkHead[i] := (kind = TO_X0 | kind = TO_X1) & xReady(t, vcOf(kind));
+          localHead[i] := (kind = TO_LOCAL | kind = MULTICAST & xReady(t, 0))
+                          & !s.localOwned & !s.reserved;
+        else
+          linkBody[i] := kind = TO_X0 | kind = TO_X1;
+          localBody[i] := kind = TO_LOCAL;
+          multicastBody[i] := kind = MULTICAST;
+        endif;
+      endif;
+      reservedReq[i] := live & s.reserver = i;
+      urgent[i] := multicastBody[i] | reservedReq[i] & !s.yielding;
+      offer[i] := linkHead[i] | linkBody[i] | localBody[i] | multicastBody[i]
+                  | localHead[i] | reservedReq[i];
+      picked[i] := offer[i];
+    end;
+
+    -- input stage of the unicast input
+    if UNICAST_VCS = 2 then
+      if offer[2] & offer[NONE - 1] then
+        if urgent[NONE - 1] then
+          laterVc := true;
+        elsif urgent[2] then
+          laterVc := false;
+        elsif needsLocal(kindAt(t, 2)) = needsLocal(kindAt(t, NONE - 1)) then
+          shared := needsLocal(kindAt(t, 2)) ? LOCAL : XPORT;
+          laterVc := s.age[shared][NONE - 1] > s.age[shared][2];
+        else
+          laterVc := s.turn;
+        endif;
+        picked[2] := !laterVc;
+        picked[NONE - 1] := laterVc;
+      endif;
+    endif;
+
+    -- output stage
+    anyUrgent := exists i: Stream do urgent[i] end;
+    heldBack := s.yielding & exists i: Stream do linkHead[i] end;
+    for i: Stream do
+      localRequest[i] := picked[i] & localHead[i];
+      if anyUrgent then
+        xRequest[i] := picked[i] & urgent[i];
+      else
+        multicast := front(t, i) & kindAt(t, i) = MULTICAST;
+        xRequest[i] := picked[i]
+                       & (linkHead[i] | linkBody[i] | multicast & localHead[i]
+                          | multicast & reservedReq[i] & !heldBack);
+      endif;
+    end;
+    localWin := pick(t, LOCAL, localRequest);
+    xWin := pick(t, XPORT, xRequest);
+
+    -- grants
+    for i: Stream do
+      if picked[i] then
+        multicast := front(t, i) & kindAt(t, i) = MULTICAST;
+        linkWon := xWin = i;
+        localOk := localWin = i;
+        if localBody[i] | multicastBody[i] | localOk & (!multicast | linkWon)
+           | reservedReq[i] & (!multicast | linkWon) then
+          localGrant := i;
+        endif;
+        if linkWon & (!(localHead[i] & multicast) | localOk) then
+          xGrant := i;
+          if reservedReq[i] then
+            reservationGrant := true;
+          endif;
+        endif;
+        if localOk & multicast & !linkWon then
+          reserveBy := i;
+        endif;
+      endif;
+    end;
+
+    -- reservation register
+    if live then
+      if reservationGrant then
+        release(t);
+      endif;
+    elsif reserveBy != NONE then
+      s.reserved := true;
+      s.reserver := reserveBy;
+    else
+      release(t);
+    endif;
+
+    -- turn of the X output, and of the unicast input's two VCs
+    if policy = ROUND_ROBIN then
+      if reservationGrant then
+        s.yielding := true;
+      elsif xGrant != NONE then
+        if headAt(t, xGrant) then
+          s.yielding := false;
+        endif;
+      endif;
+    endif;
+    if UNICAST_VCS = 2 then
+      if localGrant = 2 | xGrant = 2 then
+        s.turn := true;
+      elsif localGrant = NONE - 1 | xGrant = NONE - 1 then
+        s.turn := false;
+      endif;
+    endif;
+  end;
+end;
+
 -- Grants of one tile on the registers of the cycle
 procedure allocate(t: Tile; var localGrant: Choice; var xGrant: Choice;
                    var reservationGrant: boolean);
@@ -328,7 +563,7 @@ begin
     if tile[t].localOwned then
       localGrant := localBody(t);
     else
-      for i: Input do
+      for i: Stream do
         candidates[i] := headAt(t, i) & (kindAt(t, i) = TO_LOCAL
                          | kindAt(t, i) = MULTICAST & xReady(t, 0));
       end;
@@ -352,7 +587,7 @@ begin
         localGrant := tile[t].reserver;
       endif;
     else
-      for i: Input do
+      for i: Stream do
         candidates[i] := headAt(t, i) & needsLocal(kindAt(t, i));
       end;
       localGrant := pick(t, LOCAL, candidates);
@@ -381,7 +616,7 @@ begin
     if tile[t].localOwned then
       localGrant := localBody(t);
     else
-      for i: Input do
+      for i: Stream do
         candidates[i] := headAt(t, i) & needsLocal(kindAt(t, i));
       end;
       localGrant := pick(t, LOCAL, candidates);
@@ -398,7 +633,7 @@ begin
       named[v] := NONE;
       if xReady(t, v) & !(v = 0 & tile[t].reserved) then
         clearCandidates(candidates);
-        for i: Input do
+        for i: Stream do
           candidates[i] := headAt(t, i) & needsX(kindAt(t, i)) & vcOf(kindAt(t, i)) = v;
         end;
         named[v] := pickAfter(tile[t].vcPointer[v], candidates);
@@ -417,7 +652,7 @@ begin
       localGrant := localBody(t);
     else
       clearCandidates(candidates);
-      for i: Input do
+      for i: Stream do
         candidates[i] := headAt(t, i) & kindAt(t, i) = TO_LOCAL;
       end;
       if tile[t].reserved then
@@ -451,7 +686,7 @@ begin
     if tile[t].localOwned then
       localGrant := localBody(t);
     elsif !tile[t].reserved then
-      for i: Input do
+      for i: Stream do
         candidates[i] := headAt(t, i) & (kindAt(t, i) = TO_LOCAL
                          | kindAt(t, i) = MULTICAST & xReady(t, 0));
       end;
@@ -471,7 +706,7 @@ begin
     clearCandidates(candidates);
     xBodies(t, candidates);
     xHeads(t, candidates, false);
-    ownHeads := exists i: Input do candidates[i] & headAt(t, i) end;
+    ownHeads := exists i: Stream do candidates[i] & headAt(t, i) end;
     if tile[t].reserved & !(tile[t].yielding & ownHeads) then
       localGrant := tile[t].reserver;
       xGrant := localGrant;
@@ -491,6 +726,9 @@ begin
         endif;
       endif;
     endif;
+
+  case 5:
+    allocateRtl(t, localGrant, xGrant, reservationGrant);
   endswitch;
 end;
 
@@ -515,7 +753,7 @@ begin
   undefine lane.tail;
 end;
 
-procedure store(t: Tile; i: Input; head: boolean; tail: boolean; kind: Kind);
+procedure store(t: Tile; i: Stream; head: boolean; tail: boolean; kind: Kind);
 begin
   alias b: tile[t].buffer[i] do
     if head then
@@ -538,7 +776,7 @@ begin
 end;
 
 -- A granted flit leaves its buffer
-procedure take(t: Tile; i: Input; local: boolean; x: boolean);
+procedure take(t: Tile; i: Stream; local: boolean; x: boolean);
 var
   head: boolean;
   tail: boolean;
@@ -621,32 +859,35 @@ begin
 end;
 
 -- Round-robin bound. A head that could move counts the heads of other
--- inputs granted the local output, or its X VC, while it waits. Switch
--- cycles that a multicast head takes from another X VC are not counted: one
--- VC starts a packet only every VC_DEPTH + 7 cycles, while this model lets
--- credits return at once. Under rule 4 the bound counts only the X output's
--- own grants. A unicast also counts every head granted its X VC, against a
--- limit of its own.
+-- inputs granted the local output, or its X VC, while it waits, and may see
+-- one grant for each VC of the other inputs. Switch cycles that a multicast
+-- head takes from another X VC are not counted: one VC starts a packet only
+-- every VC_DEPTH + 7 cycles, while this model lets credits return at once.
+-- Under rules 4 and 5 the bound counts only the X output's own grants. A
+-- unicast also counts every head granted its X VC, against a limit of its
+-- own.
 procedure countSkips(t: Tile; localGrant: Choice; xGrant: Choice;
                      reservationGrant: boolean);
 var
   kind: Kind;
 begin
-  for i: Input do
-    if headAt(t, i) & localGrant != i & xGrant != i & eligible(t, i) then
+  for i: Stream do
+    if headAt(t, i) & localGrant != i & xGrant != i
+       & (RESERVATION = 5 ? eligibleRtl(t, i) : eligible(t, i)) then
       kind := kindAt(t, i);
       alias b: tile[t].buffer[i] do
         if needsLocal(kind) & localGrant != NONE then
-          if headAt(t, localGrant) then
-            assert b.skipped[LOCAL] < FAIRNESS
+          if headAt(t, localGrant) & inputOf(localGrant) != inputOf(i) then
+            assert b.skipped[LOCAL] < otherStreams(i)
               "round-robin passes over a packet waiting for the local output too often";
             b.skipped[LOCAL] := b.skipped[LOCAL] + 1;
           endif;
         endif;
         if needsX(kind) & xGrant != NONE then
-          if headAt(t, xGrant) & vcOf(kindAt(t, xGrant)) = vcOf(kind) then
+          if headAt(t, xGrant) & vcOf(kindAt(t, xGrant)) = vcOf(kind)
+             & inputOf(xGrant) != inputOf(i) then
             if !reservationGrant then
-              assert b.skipped[XPORT] < FAIRNESS
+              assert b.skipped[XPORT] < otherStreams(i)
                 "round-robin passes over a packet waiting for its X VC too often";
               b.skipped[XPORT] := b.skipped[XPORT] + 1;
             endif;
@@ -668,19 +909,19 @@ end;
 -- tile are alike, except for the naming pointers of rule 3, so we keep only
 -- one of each pair of mirrored states. A counterexample may therefore swap
 -- inputs 0 and 1 between steps.
-function bufferKey(b: Buffer): 0..1000;
+function bufferKey(b: Buffer): 0..2000;
 begin
   if !b.busy then
     return 0;
   endif;
   return 1 + (b.tailIn ? 1 : 0) + 2 * b.waiting + 8 * b.granted
-         + 32 * b.skipped[LOCAL] + 96 * b.skipped[XPORT] + 288 * b.passed;
+         + 32 * b.skipped[LOCAL] + 128 * b.skipped[XPORT] + 512 * b.passed;
 end;
 
-function mirror(i: Input): Input;
+function mirror(i: Stream): Stream;
 begin
-  if i = 2 then
-    return 2;
+  if i >= 2 then
+    return i;
   else
     return 1 - i;
   endif;
@@ -725,7 +966,7 @@ end;
 procedure initTile(t: Tile);
 begin
   alias s: tile[t] do
-    for i: Input do
+    for i: Stream do
       clearBuffer(s.buffer[i]);
     end;
     s.localOwned := false;
@@ -739,13 +980,14 @@ begin
     end;
     for p: Port do
       s.pointer[p] := 0;
-      for i: Input do
+      for i: Stream do
         s.age[p][i] := i;
       end;
     end;
     s.reserved := false;
     undefine s.reserver;
     s.yielding := false;
+    s.turn := false;
     clearLane(s.lane);
   end;
 end;
@@ -753,7 +995,7 @@ end;
 -- Static priority: the unicast input takes each rank in turn, and the two
 -- multicast inputs, which are alike, keep one order. With two tiles only
 -- the order of the X input and the core port matters.
-ruleset which: Setup; arbitration: Policy; order: Rank do
+ruleset which: Setup; arbitration: Policy; order: 0..2 do
   startstate "tiles empty"
   begin
     granted := false;
@@ -790,8 +1032,10 @@ var
 begin
   for t: Tile do
     allocate(t, localGrant, xGrant, reservationGrant);
-    if policy = ROUND_ROBIN then
+    if policy = ROUND_ROBIN & CHECK_BOUNDS then
       countSkips(t, localGrant, xGrant, reservationGrant);
+    endif;
+    if policy = ROUND_ROBIN | RESERVATION = 5 then
       if localGrant != NONE then
         serve(t, LOCAL, localGrant);
       endif;
@@ -801,8 +1045,9 @@ begin
           tile[t].vcPointer[vcOf(kindAt(t, xGrant))] := xGrant;
         endif;
       endif;
+      settleAges(t);
     endif;
-    for i: Input do
+    for i: Stream do
       if localGrant = i | xGrant = i then
         take(t, i, localGrant = i, xGrant = i);
       endif;
@@ -826,7 +1071,7 @@ begin
   endswitch;
 end;
 
-function canSend(t: Tile; i: Input; code: Code; unicast: boolean): boolean;
+function canSend(t: Tile; i: Stream; code: Code; unicast: boolean): boolean;
 begin
   alias b: tile[t].buffer[i] do
     if code = 0 then
@@ -845,7 +1090,7 @@ begin
   end;
 end;
 
-procedure drive(t: Tile; i: Input; code: Code; unicast: boolean);
+procedure drive(t: Tile; i: Stream; code: Code; unicast: boolean);
 var
   kind: Kind;
 begin
@@ -870,7 +1115,7 @@ begin
   endif;
 end;
 
-function sourceInput(source: 0..2): Input;
+function sourceInput(source: 0..2): Stream;
 begin
   if setup = TWO_TILES then
     return 1;
@@ -879,17 +1124,19 @@ begin
   endif;
 end;
 
-ruleset first: 0..2; second: 0..2; third: Code do
+-- The unicast source drives one flit a cycle, on either of its VCs.
+ruleset first: 0..2; second: 0..2; third: Code; thirdVc: 0..UNICAST_VCS-1 do
   rule "clock edge: sources"
     granted
     & canSend(sourceTile(0), sourceInput(0), first, false)
     & canSend(sourceTile(1), sourceInput(1), second, false)
-    & (setup = ONE_TILE & canSend(0, 2, third, true) | third = 0)
+    & (setup = ONE_TILE & canSend(0, 2 + thirdVc, third, true) | third = 0)
+    & (third != 0 | thirdVc = 0)
   ==>
   begin
     drive(sourceTile(0), sourceInput(0), first, false);
     drive(sourceTile(1), sourceInput(1), second, false);
-    drive(0, 2, third, true);
+    drive(0, 2 + thirdVc, third, true);
     mirrorInputs();
     granted := false;
   end;
@@ -945,7 +1192,7 @@ end;
 -- every waiting head.
 liveness "every waiting head can be granted"
   forall t: Tile do
-    forall i: Input do
+    forall i: Stream do
       !headAt(t, i)
     end
   end;
@@ -955,7 +1202,7 @@ cover "two multicasts and a unicast head wait together"
 
 cover "a multicast body flit waits while a unicast holds the other X VC"
   setup = ONE_TILE & tile[0].xOwned[0] & tile[0].xOwned[1]
-  & exists i: Input do
+  & exists i: Stream do
       front(0, i) & tile[0].buffer[i].granted > 0 & kindAt(0, i) = MULTICAST
       & tile[0].xOwner[0] = i
     end;
