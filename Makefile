@@ -14,6 +14,7 @@ all: tile-place row-place
 -include flow/checks.mk
 -include flow/sim.mk
 -include flow/ir.mk
+-include flow/bench.mk
 -include flow/handoff.mk
 -include flow/docs.mk
 

@@ -424,7 +424,8 @@ an output, and among equal values the lower port number (``loc`` 0, ``xe`` 1,
 ``xw`` 2, ``yp`` 3, ``ym`` 4) wins. Under round-robin each arbiter serves the waiting input that it
 granted least recently, so an input with a waiting packet is
 passed over by at most four grants of its output's own arbitration to other
-inputs, and the two VCs of one input take turns for the same output.
+inputs. Which of the two VCs of one input goes first is given below, and it
+does not depend on ``PRIO``.
 
 A multicast that needs the local output and an X output is granted both in one
 cycle. The local output decides first. A multicast that wins it reserves it
@@ -439,6 +440,48 @@ and a unicast of any priority may wait for as long as reserving multicasts
 keep coming. When two multicasts meet on one
 output the order is free, but both are delivered whole and neither
 interleaves with the other within a VC.
+
+Two VCs of one input
+~~~~~~~~~~~~~~~~~~~~
+
+An input sends at most one flit per cycle through the crossbar, and a
+multicast flit that leaves on two outputs counts once. A head for a link
+output can move when its VC there is unowned and holds ``VC_DEPTH`` credits.
+A head for the local output can move when that output is neither busy nor
+reserved for another head. A write packet also needs room in the core's
+buffer, and a multicast also needs its X VC as above. A head that holds the
+local output's reservation can move once its X VC is ready and, for a barrier
+token, every earlier write has completed. A data flit can move when its link
+VC holds a credit, and on the local output at once. When flits on both VCs of
+an input can move in the same cycle, the input offers one of them to the
+outputs, chosen by the first of these rules that applies.
+
+1. A data flit of a multicast goes first. So does a head that holds the local
+   output's reservation (a multicast waiting for its X output, or a barrier
+   token waiting for earlier writes to complete), except under round-robin
+   while its X output yields. An X output yields from the cycle after it
+   grants a reservation until it next grants a head through its own
+   arbitration.
+2. Under round-robin, while one VC holds a reservation whose X output yields,
+   a unicast head on the other VC for that same X output goes first.
+3. When both flits want the same output, the VC that this output served less
+   recently goes first. Here a multicast counts as wanting the local output
+   only.
+4. Otherwise the VC other than the one of the input's last flit through the
+   crossbar goes first, so the flits of two packets bound for different
+   outputs alternate.
+
+After reset, VC 0 goes first under rules 3 and 4. Under static priority no X
+output yields, so a reservation always goes first and rule 2 never applies.
+If the offered flit then loses its output to another input, the input sends
+nothing in that cycle, even when the output of its other flit is idle.
+
+For example, ``ym`` holds a head on VC 0 for ``xe`` and a head on VC 1 for
+``yp``, both waiting for credits, and the last flit that ``ym`` sent was on
+VC 1. When both outputs get their credits back in the same cycle, the head on
+VC 0 crosses first and the head on VC 1 one cycle later, and the data flits of
+the two packets then alternate. Had both heads been for ``xe``, the VC that
+``xe`` served less recently would have gone first.
 
 Latency and throughput
 ----------------------
@@ -505,6 +548,11 @@ A request made while ``cfg_rdy`` is low is ignored and gets no ack. Requests
 are at least three cycles apart. A write that meets an update by the tile's own
 logic on the same register in the same cycle takes effect as the table of each
 register says.
+
+``tile_index`` and ``row_id`` reach the route logic through paths that are
+timed as static, without hold checks. They may therefore take a new value only
+in a cycle that follows a cycle with ``rst_n`` low, while the tile's logic is
+held in reset (see Reset timing).
 
 .. list-table:: Tile registers
    :header-rows: 1
@@ -602,7 +650,9 @@ The row registers ``rst_n`` and passes it to every tile through the same
 number of flops, so all tiles leave reset in the same cycle. With ``rst_n``
 rising at the start of cycle r, the tiles' ``rdy`` outputs rise at the pins in
 cycle r + 4, and a flit driven in that cycle is accepted. The X links inside
-the row come up by the same rule.
+the row come up by the same rule. The tiles see ``rst_n`` two cycles after the
+pin, so ``row_id`` may take a new value only while they are held in reset,
+from the third cycle after the one in which ``rst_n`` falls up to cycle r + 2.
 
 AHB-Lite slave
 ~~~~~~~~~~~~~~

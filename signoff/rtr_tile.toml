@@ -1,10 +1,14 @@
 include = "signoff/rtr_tile.limits.toml"
 design = "designs/rtr_tile.json"
 
+# The tile's build folder, which a run can name with -D tile=FOLDER
+[vars]
+tile = "build/rtr_tile"
+
 [files]
-synth = "build/rtr_tile/1_synth.v"
-odb = "build/rtr_tile/final.odb"
-gds = "build/rtr_tile/final.gds"
+synth = "$tile/1_synth.v"
+odb = "$tile/final.odb"
+gds = "$tile/final.gds"
 
 [[mode]]
 name = "func"

@@ -158,6 +158,16 @@ module rtr_row_tb;
 
   scoreboard sb = new();
 
+  // Position strap
+  // row_id reaches the tiles through paths timed as static, without hold checks, so it may change only at an
+  // edge where the tiles are held in reset. The row's reset pipeline puts that three edges after rst_n was
+  // sampled low. The history behind $past is not known before the fourth edge.
+  string strap_fault = "";
+  int strap_fault_edge = -1;
+
+  row_id_held: assert property (@(posedge clk) cycle >= 4 && $past(rst_n, 3) === 1'b1 |-> $stable(row_id))
+    else sb.fail($sformatf("strap: row_id changed to %0d while the tiles were out of reset", row_id));
+
   // Every input of the row is driven by the cycle engine alone. Verilator resumes a process waiting on the
   // clock before the flops of that edge, so its nonblocking writes would reach the row a cycle early.
   // Scenarios therefore schedule by edge: rst_n is low after edge rst_fall_at up to edge rst_rise_at, and
@@ -318,6 +328,15 @@ module rtr_row_tb;
     for (int p = 0; p < party_count; p++) sb.party_reset[p] = party_reset[p];
     if (e == rst_fall_at) rst_n <= 1'b0;
     if (e == rst_rise_at) rst_n <= 1'b1;
+
+    // Planted fault for the strap assertion (make strap-fails): bit 0 of row_id pulses for one cycle while the
+    // tiles run
+    if (strap_fault == "row_id" && e >= 300 && rst_n && e >= rise_edge + 8 && strap_fault_edge < 0) begin
+      row_id <= row_id ^ 3'd1;
+      strap_fault_edge = e;
+    end else if (strap_fault_edge >= 0 && e == strap_fault_edge + 1) begin
+      row_id <= row_id ^ 3'd1;
+    end
     for (int p = 0; p < party_count; p++) begin
       if (e == reset_from[p]) party_reset[p] <= 1'b1;
       if (e == reset_until[p]) party_reset[p] <= 1'b0;
@@ -1375,6 +1394,7 @@ module rtr_row_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "route_xy";
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
+    void'($value$plusargs("strap_fault=%s", strap_fault));
     void'($urandom(seed));
     sb.test_name = test_name;
     for (int s = 0; s < party_count; s++) begin

@@ -146,6 +146,19 @@ module rtr_tile_tb;
     .scan_out      (scan_out)
   );
 
+  // Position straps
+  // tile_index and row_id reach the route logic through paths timed as static, without hold checks, so they may
+  // change only at an edge where the tile logic is held in reset, one edge after rst_n was sampled low. The
+  // history behind $past is not known before the second edge.
+  string strap_fault;
+  int strap_fault_cycle;
+  int cyc;
+
+  tile_index_held: assert property (@(posedge clk) cyc >= 2 && $past(rst_n) === 1'b1 |-> $stable(tile_index))
+    else fail($sformatf("strap: tile_index changed to %0d while the tile was out of reset", tile_index));
+  row_id_held: assert property (@(posedge clk) cyc >= 2 && $past(rst_n) === 1'b1 |-> $stable(row_id))
+    else fail($sformatf("strap: row_id changed to %0d while the tile was out of reset", row_id));
+
   // Bench state, partners and runs
   localparam int MAX_FLITS = VC_DEPTH + 3;
   // Full-length write packets that more than fill the core's four write slots
@@ -183,7 +196,6 @@ module rtr_tile_tb;
   string test_name;
   int seed;
   bit trace;
-  int cyc;
   int errors;
   int cycle_limit;
   int unsigned rng_state;
@@ -807,6 +819,20 @@ module rtr_tile_tb;
     rst_history[0] = rst_next;
     rst_n = rst_next;
 
+    // Planted fault for the strap assertions (make strap-fails): bit 0 of one strap pulses for one cycle while the
+    // tile runs
+    if (strap_fault != "" && cyc >= 200 && rst_history[1] && rst_history[2]
+        && (strap_fault_cycle < 0 || cyc == strap_fault_cycle + 1)) begin
+      if (strap_fault == "row_id")
+        row_id[0] = ~row_id[0];
+      else
+        tile_index[0] = ~tile_index[0];
+      if (strap_fault_cycle < 0)
+        strap_fault_cycle = cyc;
+      else
+        strap_fault = "";
+    end
+
     for (int p = 0; p < PORTS; p++) begin
       for (int i = 3; i > 0; i--)
         peer_history[p][i] = peer_history[p][i - 1];
@@ -1209,10 +1235,10 @@ module rtr_tile_tb;
     for (int p = 0; p < PORTS; p++)
       window_until[p] = NEVER;
     rst_next = 1'b0;
-    tick();
+    ticks(2);
     tile_index = 3'(tile);
     row_id = 3'(row);
-    ticks(cycles);
+    ticks(cycles - 1);
     rst_next = 1'b1;
     for (int i = 0; i < 16; i++)
       sem_sum[i] = 0;
@@ -1827,11 +1853,11 @@ module rtr_tile_tb;
           other_grants++;
           contended++;
           if (arb_static && priority_rank(packet_port[ids[j]]) < priority_rank(packet_port[ids[i]]))
-            fail($sformatf({"%s: packet %0d from %s (PRIO %0d) waited since cycle %0d, ",
-                            "yet packet %0d from %s (PRIO %0d) went first in cycle %0d"},
-                           what, ids[i], port_name(packet_port[ids[i]]), prio_value[3 * packet_port[ids[i]] +: 3],
-                           waiting, ids[j], port_name(packet_port[ids[j]]), prio_value[3 * packet_port[ids[j]] +: 3],
-                           seen_cycle[j]));
+            // The message is built in two parts, since a format string made by concatenation comes out garbled.
+            fail({$sformatf("%s: packet %0d from %s (PRIO %0d) waited since cycle %0d, ", what, ids[i],
+                            port_name(packet_port[ids[i]]), prio_value[3 * packet_port[ids[i]] +: 3], waiting),
+                  $sformatf("yet packet %0d from %s (PRIO %0d) went first in cycle %0d", ids[j],
+                            port_name(packet_port[ids[j]]), prio_value[3 * packet_port[ids[j]] +: 3], seen_cycle[j])});
         end
       end
       if (trace && !(unicast_only && packet_eject[ids[i]]))
@@ -1846,6 +1872,280 @@ module rtr_tile_tb;
                      ids.size()));
     return contended;
   endfunction
+
+  // Order between the two VCs of one input
+
+  localparam int CASE_LINK = 0;
+  localparam int CASE_EJECT = 1;
+  localparam int CASE_MULTICAST = 2;
+
+  function automatic int case_kind(route_entry_t e);
+    if (!entry_eject(e))
+      return CASE_LINK;
+    return entry_out(e) == NO_PORT ? CASE_EJECT : CASE_MULTICAST;
+  endfunction
+
+  // First case of the list that fits, or -1. A negative argument matches anything.
+  function automatic int find_case(int list [$], int in_port, int not_in, int vc, int kind, int out, int out_vc,
+                                   int not_out);
+    foreach (list[i]) begin
+      route_entry_t e;
+      e = route_table[list[i]];
+      if ((in_port < 0 || entry_in(e) == in_port) && entry_in(e) != not_in
+          && (vc < 0 || entry_in(e) == LOC || int'(entry_in_vc(e)) == vc) && case_kind(e) == kind
+          && (out < 0 || entry_out(e) == out) && (out_vc < 0 || int'(entry_out_vc(e)) == out_vc)
+          && entry_out(e) != not_out)
+        return list[i];
+    end
+    return -1;
+  endfunction
+
+  // Bench position n of 16: the eight tile and row pairs of the routing runs, under XY and then YX
+  function automatic void order_position(int n, output int tile, output int row, output bit order);
+    int positions [8][2];
+    positions = '{'{0, 1}, '{1, 0}, '{2, 3}, '{3, 2}, '{4, 5}, '{5, 4}, '{6, 7}, '{7, 6}};
+    tile = positions[n % 8][0];
+    row = positions[n % 8][1];
+    order = n >= 8;
+  endfunction
+
+  task automatic order_setup(int tile, int row, bit order);
+    reset_tile(tile, row, 3);
+    reset_partners();
+    for (int p = 0; p < PORTS; p++) begin
+      receive_min[p] = 1;
+      receive_max[p] = 1;
+    end
+    core_min = 1;
+    core_max = 1;
+  endtask
+
+  function automatic string policy_name(int policy);
+    return policy == 1 ? "static priority" : "round-robin";
+  endfunction
+
+  task automatic set_policy(bit order, bit policy_static);
+    cfg_write_reg(REG_CTRL, {30'h0, policy_static, order});
+    cfg_write_reg(REG_PRIO, 32'(random32()) & 32'h7fff);
+  endtask
+
+  // A head on each VC of one input, for two different link outputs, both blocked by a one-flit packet that the
+  // receiver holds. Both receivers return the credit in one cycle, so the heads can move in the same cycle, and the
+  // VC that the input did not use last must go first. The blockers go before the packet that sets the turn, so they
+  // may come from the same input.
+  task automatic vc_turn_trials(int port);
+    int list [$];
+    int heads [2];
+    int blockers [2];
+    int primes [2];
+    int ids [2];
+    int tile;
+    int row;
+    bit order;
+    bit found;
+    found = 1'b0;
+    for (int n = 0; n < 16 && !found; n++) begin
+      order_position(n, tile, row, order);
+      collect(list, tile, row, order, -1, 1'b0);
+      foreach (list[i]) begin
+        if (found || entry_in(route_table[list[i]]) != port || case_kind(route_table[list[i]]) != CASE_LINK
+            || (port != LOC && entry_in_vc(route_table[list[i]])))
+          continue;
+        heads[0] = list[i];
+        heads[1] = find_case(list, port, -1, 1, CASE_LINK, -1, -1, entry_out(route_table[heads[0]]));
+        found = heads[1] >= 0;
+        for (int v = 0; v < 2 && found; v++) begin
+          blockers[v] = find_case(list, -1, -1, -1, CASE_LINK, entry_out(route_table[heads[v]]),
+                                  int'(entry_out_vc(route_table[heads[v]])), -1);
+          primes[v] = find_case(list, port, -1, v, CASE_EJECT, -1, -1, -1);
+          found = blockers[v] >= 0 && primes[v] >= 0;
+        end
+      end
+    end
+    if (!found) begin
+      fail($sformatf("bench: no cases for the VC turn on %s", port_name(port)));
+      return;
+    end
+
+    order_setup(tile, row, order);
+    for (int policy = 0; policy < 2; policy++) begin
+      set_policy(order, policy == 1);
+      for (int trial = 0; trial < 4; trial++) begin
+        int last_vc;
+        last_vc = trial % 2;
+        for (int v = 0; v < 2; v++) begin
+          receive_block[entry_out(route_table[heads[v]])][entry_out_vc(route_table[heads[v]])] = 1'b1;
+          void'(new_packet(route_table[blockers[v]], entry_vc(route_table[blockers[v]]), 1'b0, 0, 0, 1'b0, 4'h0,
+                           16'h0));
+        end
+        ticks(12);
+        void'(long_packet(route_table[primes[last_vc]], last_vc, 1'b0));
+        ticks(12);
+        for (int v = 0; v < 2; v++)
+          ids[v] = long_packet(route_table[heads[v]], v, 1'b0);
+        ticks(16 + trial / 2);
+        for (int v = 0; v < 2; v++)
+          receive_block[entry_out(route_table[heads[v]])][entry_out_vc(route_table[heads[v]])] = 1'b0;
+        wait_quiet(2);
+        if (packet_out_cycle[ids[1 - last_vc]] >= packet_out_cycle[ids[last_vc]])
+          fail({$sformatf("VC turn on %s, %s: after a packet on VC %0d, ", port_name(port), policy_name(policy),
+                          last_vc),
+                $sformatf("the head on VC %0d left in cycle %0d and the head on VC %0d in cycle %0d", 1 - last_vc,
+                          packet_out_cycle[ids[1 - last_vc]], last_vc, packet_out_cycle[ids[last_vc]])});
+      end
+    end
+    drain($sformatf("VC turn on %s", port_name(port)), 3000);
+  endtask
+
+  // Both VCs of one input wait for write room. The local output last served one VC of this input, and the input
+  // last sent a flit on the other VC elsewhere, so the output's order and the input's turn disagree. The output's
+  // order decides.
+  task automatic vc_rank_trials(int port);
+    int list [$];
+    int heads [2];
+    int others [2];
+    int fill;
+    int ids [2];
+    int tile;
+    int row;
+    bit order;
+    bit found;
+    found = 1'b0;
+    for (int n = 0; n < 16 && !found; n++) begin
+      order_position(n, tile, row, order);
+      collect(list, tile, row, order, -1, 1'b0);
+      found = 1'b1;
+      for (int v = 0; v < 2; v++) begin
+        heads[v] = find_case(list, port, -1, v, CASE_EJECT, -1, -1, -1);
+        others[v] = find_case(list, port, -1, v, CASE_LINK, -1, -1, -1);
+        found = found && heads[v] >= 0 && others[v] >= 0;
+      end
+      fill = find_case(list, -1, port, -1, CASE_EJECT, -1, -1, -1);
+      found = found && fill >= 0;
+    end
+    if (!found) begin
+      fail($sformatf("bench: no cases for the VC order at loc from %s", port_name(port)));
+      return;
+    end
+
+    order_setup(tile, row, order);
+    for (int policy = 0; policy < 2; policy++) begin
+      set_policy(order, policy == 1);
+      for (int trial = 0; trial < 4; trial++) begin
+        int served;
+        served = trial % 2;
+        core_block = 1'b1;
+        void'(long_packet(route_table[heads[served]], served, 1'b0));
+        ticks(12);
+        void'(long_packet(route_table[others[1 - served]], 1 - served, 1'b0));
+        ticks(12);
+        // The core's write buffer fills up, so neither head has room
+        for (int w = 0; w < (4 - (VC_DEPTH - 1)) / (VC_DEPTH - 1); w++)
+          void'(long_packet(route_table[fill], entry_vc(route_table[fill]), 1'b0));
+        ticks(30);
+        for (int v = 0; v < 2; v++)
+          ids[v] = long_packet(route_table[heads[v]], v, 1'b0);
+        ticks(16 + trial / 2);
+        core_block = 1'b0;
+        wait_quiet(2);
+        if (packet_write_cycle[ids[1 - served]] >= packet_write_cycle[ids[served]])
+          fail({$sformatf("VC order at loc from %s, %s: loc last served VC %0d, ", port_name(port),
+                          policy_name(policy), served),
+                $sformatf("yet the packet on VC %0d was written in cycle %0d and the one on VC %0d in cycle %0d",
+                          served, packet_write_cycle[ids[served]], 1 - served, packet_write_cycle[ids[1 - served]])});
+      end
+    end
+    drain($sformatf("VC order at loc from %s", port_name(port)), 3000);
+  endtask
+
+  // A multicast token reserves loc while a write is outstanding, and a unicast head on the other VC of its input
+  // waits for another output. The write credit and that output's credit return in one cycle. Under static priority
+  // the reservation goes first. Under round-robin the X output yields after the reservation that it served just
+  // before, so the input's turn decides, and the token of that earlier reservation set the turn.
+  task automatic vc_reservation_trials(int port);
+    int list [$];
+    int multicast [2];
+    int unicast [2];
+    int blockers [2];
+    int write;
+    int x_out;
+    int tile;
+    int row;
+    bit order;
+    bit found;
+    found = 1'b0;
+    for (int n = 8; n < 16 && !found; n++) begin
+      order_position(n, tile, row, order);
+      collect(list, tile, row, order, -1, 1'b0);
+      for (int o = XE; o <= XW && !found; o++) begin
+        x_out = o;
+        found = 1'b1;
+        for (int v = 0; v < 2; v++) begin
+          multicast[v] = find_case(list, port, -1, v, CASE_MULTICAST, x_out, -1, -1);
+          unicast[v] = find_case(list, port, -1, v, CASE_LINK, -1, -1, x_out);
+          blockers[v] = unicast[v] < 0 ? -1 :
+                        find_case(list, -1, port, -1, CASE_LINK, entry_out(route_table[unicast[v]]),
+                                  int'(entry_out_vc(route_table[unicast[v]])), -1);
+          found = found && multicast[v] >= 0 && blockers[v] >= 0;
+        end
+        write = find_case(list, LOC, -1, -1, CASE_EJECT, -1, -1, -1);
+        found = found && write >= 0;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("bench: no cases for a reservation against the VC turn on %s", port_name(port)));
+      return;
+    end
+
+    order_setup(tile, row, order);
+    for (int policy = 0; policy < 2; policy++) begin
+      set_policy(order, policy == 1);
+      for (int trial = 0; trial < 4; trial++) begin
+        int vc;
+        int earlier_vc;
+        int reserving;
+        int waiting;
+        int u_out;
+        int u_vc;
+        bit reserving_first;
+        vc = trial % 2;
+        earlier_vc = trial / 2 == 0 ? 1 - vc : vc;
+        u_out = entry_out(route_table[unicast[1 - vc]]);
+        u_vc = int'(entry_out_vc(route_table[unicast[1 - vc]]));
+
+        // A token served through a reservation, after which the X output yields under round-robin
+        core_block = 1'b1;
+        void'(long_packet(route_table[write], 0, 1'b0));
+        ticks(12);
+        void'(new_packet(route_table[multicast[earlier_vc]], earlier_vc, 1'b1, 0, 0, 1'b0, 4'h0, 16'h1));
+        ticks(12);
+        core_block = 1'b0;
+        wait_quiet(2);
+
+        // The next reservation meets the unicast head
+        core_block = 1'b1;
+        void'(long_packet(route_table[write], 0, 1'b0));
+        receive_block[u_out][u_vc] = 1'b1;
+        void'(new_packet(route_table[blockers[1 - vc]], entry_vc(route_table[blockers[1 - vc]]), 1'b0, 0, 0, 1'b0,
+                         4'h0, 16'h0));
+        ticks(12);
+        reserving = new_packet(route_table[multicast[vc]], vc, 1'b1, 0, 0, 1'b0, 4'h0, 16'h1);
+        ticks(12);
+        waiting = long_packet(route_table[unicast[1 - vc]], 1 - vc, 1'b0);
+        ticks(16);
+        core_block = 1'b0;
+        receive_block[u_out][u_vc] = 1'b0;
+        wait_quiet(2);
+        reserving_first = policy == 1 || earlier_vc != vc;
+        if ((packet_out_cycle[reserving] < packet_out_cycle[waiting]) != reserving_first)
+          fail({$sformatf("reservation on %s VC %0d against the VC turn, %s, token before on VC %0d: ",
+                          port_name(port), vc, policy_name(policy), earlier_vc),
+                $sformatf("the multicast left on %s in cycle %0d and the unicast on %s in cycle %0d",
+                          port_name(x_out), packet_out_cycle[reserving], port_name(u_out), packet_out_cycle[waiting])});
+      end
+    end
+    drain($sformatf("reservation against the VC turn on %s", port_name(port)), 3000);
+  endtask
 
   task automatic run_arbitration();
     int tile;
@@ -2073,6 +2373,14 @@ module rtr_tile_tb;
       fail($sformatf("reservation turn on xw: unicast packet %0d did not leave ahead of multicast %0d", id,
                      first_id));
     drain("reservation turn on xw", 3000);
+
+    // Order between the two VCs of one input, under both policies
+    for (int p = 0; p < PORTS; p++) begin
+      vc_turn_trials(p);
+      vc_rank_trials(p);
+    end
+    vc_reservation_trials(YP);
+    vc_reservation_trials(YM);
   endtask
 
   // Slow receivers and a slow core against random traffic
@@ -2130,10 +2438,10 @@ module rtr_tile_tb;
 
       // A request while cfg_rdy is low is ignored, one in the first cycle of cfg_rdy is served
       rst_next = 1'b0;
-      tick();
+      ticks(2);
       tile_index = 3'(tile);
       row_id = 3'(row);
-      ticks(4);
+      ticks(3);
       rst_next = 1'b1;
       tick();
       order_yx = 1'b0;
@@ -2898,6 +3206,9 @@ module rtr_tile_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     trace = $test$plusargs("trace");
+    if (!$value$plusargs("strap_fault=%s", strap_fault))
+      strap_fault = "";
+    strap_fault_cycle = -1;
     for (int i = 0; i < ROUTE_ENTRIES; i++)
       route_table[i] = '1;
     for (int i = 0; i < SEM_ENTRIES; i++)
