@@ -1,4 +1,4 @@
-# Flat static IR drop: the row's grid with every tile's grid in its place, fed at the bumps
+# Static IR drop: the tile alone, the row alone and both grids together, fed at the bumps
 
 IR_BUILD := build/irflat
 FLOW_HOME ?= /opt/orfs/flow
@@ -9,63 +9,107 @@ IR_TILE_ODB ?= build/rtr_tile/final.odb
 IR_ROW_ODB ?= build/rtr_row/final.odb
 IR_BUMPS ?= build/rtr_row/bumps.toml
 
-# Power per instance at virus load, as sign-off writes it (instance, cell, then
-# internal, switching, leakage and total power in W). uniform:MW spreads MW over
-# the cells of the level by area instead, and the report marks it as a stand-in.
-IR_TILE_POWER ?= build/signoff/rtr_tile/power/instances.tsv
-IR_ROW_POWER ?= build/signoff/rtr_row/power/instances.tsv
+# The tile's abstract as the row was built and signed off with it
+IR_TILE_LEF ?= build/rtr_row/views/rtr_tile.lef
+
+# Sign-off runs on those databases: each level's IR figures (report.json) and
+# its power per instance at virus load (power/instances.tsv: instance, cell,
+# then internal, switching, leakage and total power in W). uniform:MW as a
+# power file spreads MW over the cells of the level by area instead, and the
+# report marks it as a stand-in.
+IR_TILE_SIGNOFF ?= build/signoff/rtr_tile
+IR_ROW_SIGNOFF ?= build/signoff/rtr_row
+IR_TILE_POWER ?= $(IR_TILE_SIGNOFF)/power/instances.tsv
+IR_ROW_POWER ?= $(IR_ROW_SIGNOFF)/power/instances.tsv
 
 # The power figures come from sign-off's default corner, the kit's TT at 0.7 V.
 IR_SUPPLY ?= 0.70
 IR_SCALE ?= 1.25
 IR_LIMIT_PCT ?= 3.0
+IR_MATCH_PCT ?= 5
 
 IR_PYTHON = $(IR_BUILD)/venv/bin/python
-IR_SCIPY = $(IR_BUILD)/venv/scipy.installed
-IR_TILE_DEF = $(IR_BUILD)/rtr_tile_$(basename $(notdir $(IR_TILE_ODB))).def
-IR_ROW_DEF = $(IR_BUILD)/rtr_row_$(basename $(notdir $(IR_ROW_ODB))).def
-IR_CASE_DEF = $(IR_BUILD)/case_without_tile_vias.def
+IR_PACKAGES = $(IR_BUILD)/venv/packages.installed
+
+# A DEF is named after its database's path, so that no two databases share one.
+ir_def_of = $(IR_BUILD)/$(subst /,-,$(patsubst build/%,%,$(basename $(1)))).def
+IR_TILE_DEF = $(call ir_def_of,$(IR_TILE_ODB))
+IR_ROW_DEF = $(call ir_def_of,$(IR_ROW_ODB))
+IR_CASE_ROW_DEF = $(IR_BUILD)/case_row_without_tile_vias.def
+IR_CASE_TILE_DEF = $(IR_BUILD)/case_tile_without_pin_vias.def
 
 IR_FLAT = OPENBLAS_NUM_THREADS=2 OMP_NUM_THREADS=2 $(IR_PYTHON) scripts/ir_flat.py \
-	--tile-def $(IR_TILE_DEF) --tile-master rtr_tile --bumps $(IR_BUMPS) \
+	--tile-master rtr_tile --tile-lef $(IR_TILE_LEF) --bumps $(IR_BUMPS) \
 	--tile-power $(IR_TILE_POWER) --row-power $(IR_ROW_POWER) \
-	--supply $(IR_SUPPLY) --scale $(IR_SCALE) --limit-pct $(IR_LIMIT_PCT) \
+	--tile-report $(IR_TILE_SIGNOFF)/report.json --row-report $(IR_ROW_SIGNOFF)/report.json \
+	--tile-odb $(IR_TILE_ODB) --row-odb $(IR_ROW_ODB) \
+	--supply $(IR_SUPPLY) --scale $(IR_SCALE) --limit-pct $(IR_LIMIT_PCT) --match-pct $(IR_MATCH_PCT) \
 	--tech-lef $(IR_KIT)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,--cell-lef $(IR_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	--rc-rules $(IR_KIT)/rcx_patterns.rules --via-rc $(IR_KIT)/setRC.tcl
+	--platform-rc $(IR_KIT)/setRC.tcl --rc-rules $(IR_KIT)/rcx_patterns.rules
 
-.PHONY: ir-flat ir-flat-fails
+.PHONY: ir-flat ir-flat-fails ir-flat-fails-flat ir-flat-fails-row ir-flat-fails-tile ir-maps-publish
 
-# SciPy for the sparse solve, beside the NumPy of the Python that runs make
-$(IR_SCIPY):
+# SciPy for the sparse solve and Matplotlib for the maps, beside the NumPy of the Python that runs make
+$(IR_PACKAGES):
 	python3 -m venv --system-site-packages $(IR_BUILD)/venv
-	$(IR_BUILD)/venv/bin/pip install --quiet scipy
-	$(IR_PYTHON) -c "import numpy, scipy; print('numpy', numpy.__version__, 'scipy', scipy.__version__)" > $@
+	$(IR_BUILD)/venv/bin/pip install --quiet scipy matplotlib
+	$(IR_PYTHON) -c "import numpy, scipy, matplotlib; print('numpy', numpy.__version__, 'scipy', scipy.__version__, 'matplotlib', matplotlib.__version__)" > $@
 
-# The DEF is named after its database, so that switching between the placed
-# and the routed database never reuses the other's DEF.
-$(IR_BUILD)/rtr_%.def:
+$(IR_BUILD)/%.def:
 	@mkdir -p $(IR_BUILD)
 	DEF_INPUT=$< DEF_OUTPUT=$@ openroad -no_init -no_splash -exit scripts/write_def.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 
 $(IR_TILE_DEF): $(IR_TILE_ODB)
 $(IR_ROW_DEF): $(IR_ROW_ODB)
 
-ir-flat: $(IR_SCIPY) $(IR_TILE_DEF) $(IR_ROW_DEF)
-	$(IR_FLAT) --row-def $(IR_ROW_DEF) --maps $(IR_BUILD)/maps | tee $(IR_BUILD)/ir_flat.rpt; exit $${PIPESTATUS[0]}
+# Report and a drop map per level and rail in $(IR_BUILD)/maps
+ir-flat: $(IR_PACKAGES) $(IR_TILE_DEF) $(IR_ROW_DEF)
+	$(IR_FLAT) --tile-def $(IR_TILE_DEF) --row-def $(IR_ROW_DEF) --maps $(IR_BUILD)/maps | tee $(IR_BUILD)/ir_flat.rpt; exit $${PIPESTATUS[0]}
 
-# The check must fail on the row with the vias onto its tiles' pins removed:
-# every tile's grid is then an island that holds cells.
-ir-flat-fails: $(IR_SCIPY) $(IR_TILE_DEF) $(IR_ROW_ODB)
+# Copies maps to runs/pictures, named after the run: make ir-maps-publish IR_RUN=row-f2 IR_PUBLISH="flat-VDD tile-VSS"
+IR_PUBLISH ?= flat-VDD flat-VSS
+ir-maps-publish:
+	@test -n "$(IR_RUN)" || { echo "give the run's name, as in IR_RUN=row-f2"; exit 1; }
+	@for map in $(IR_PUBLISH); do \
+		test -f $(IR_BUILD)/maps/$$map.png || { echo "no map $(IR_BUILD)/maps/$$map.png: run make ir-flat first"; exit 1; }; \
+		cp $(IR_BUILD)/maps/$$map.png runs/pictures/ir-$(IR_RUN)-$$map.png && echo "runs/pictures/ir-$(IR_RUN)-$$map.png"; \
+	done
+
+# Each level of the check must fail where the grid cannot carry the current: the
+# row with the vias onto its tiles' pins removed leaves every tile's grid (flat)
+# or every tile's current sink (row) on an island, and the tile with the vias up
+# to its pins removed leaves its cells on islands.
+ir-flat-fails: ir-flat-fails-flat ir-flat-fails-row ir-flat-fails-tile
+
+$(IR_CASE_ROW_DEF): $(IR_ROW_ODB) tests/cases/ir_row_without_tile_vias.tcl
 	@mkdir -p $(IR_BUILD)
-	ROW_INPUT=$(IR_ROW_ODB) ROW_OUTPUT=$(IR_CASE_DEF) openroad -no_init -no_splash -exit \
-		tests/cases/ir_row_without_tile_vias.tcl > $(IR_BUILD)/case_without_tile_vias.log 2>&1 \
-		|| { tail -n 20 $(IR_BUILD)/case_without_tile_vias.log; exit 1; }
-	@grep "^removed" $(IR_BUILD)/case_without_tile_vias.log
-	@if $(IR_FLAT) --row-def $(IR_CASE_DEF) --maps $(IR_BUILD)/case_maps > $(IR_BUILD)/case_without_tile_vias.rpt 2>&1; then \
-		echo "ir_flat passed a row without its vias onto the tiles"; exit 1; \
-	elif grep -q "^FAIL ir_flat: .* floating islands hold" $(IR_BUILD)/case_without_tile_vias.rpt; then \
-		grep "^FAIL" $(IR_BUILD)/case_without_tile_vias.rpt; echo "ir_flat failed as it should"; \
+	ROW_INPUT=$(IR_ROW_ODB) ROW_OUTPUT=$@ openroad -no_init -no_splash -exit \
+		tests/cases/ir_row_without_tile_vias.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	@grep "^removed" $@.log
+
+$(IR_CASE_TILE_DEF): $(IR_TILE_ODB) tests/cases/ir_tile_without_pin_vias.tcl
+	@mkdir -p $(IR_BUILD)
+	TILE_INPUT=$(IR_TILE_ODB) TILE_OUTPUT=$@ openroad -no_init -no_splash -exit \
+		tests/cases/ir_tile_without_pin_vias.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	@grep "^removed" $@.log
+
+# $(1): the case, $(2): the script's inputs, $(3): the failure it must report
+define ir_must_fail
+	@if $(IR_FLAT) $(2) --maps $(IR_BUILD)/case_maps > $(IR_BUILD)/case_$(1).rpt 2>&1; then \
+		cat $(IR_BUILD)/case_$(1).rpt; echo "ir_flat passed the case $(1)"; exit 1; \
+	elif grep -q "^FAIL ir_flat: $(3)" $(IR_BUILD)/case_$(1).rpt; then \
+		grep "^FAIL" $(IR_BUILD)/case_$(1).rpt; echo "ir_flat failed on the case $(1) as it should"; \
 	else \
-		cat $(IR_BUILD)/case_without_tile_vias.rpt; echo "ir_flat failed for another reason"; exit 1; \
+		cat $(IR_BUILD)/case_$(1).rpt; echo "ir_flat failed on the case $(1) for another reason"; exit 1; \
 	fi
+endef
+
+ir-flat-fails-flat: $(IR_PACKAGES) $(IR_TILE_DEF) $(IR_CASE_ROW_DEF)
+	$(call ir_must_fail,flat,--level flat --tile-def $(IR_TILE_DEF) --row-def $(IR_CASE_ROW_DEF),flat .* floating islands hold [0-9]* cells)
+
+ir-flat-fails-row: $(IR_PACKAGES) $(IR_TILE_DEF) $(IR_CASE_ROW_DEF)
+	$(call ir_must_fail,row,--level row --tile-def $(IR_TILE_DEF) --row-def $(IR_CASE_ROW_DEF),row .* floating islands hold .* tile current sinks)
+
+ir-flat-fails-tile: $(IR_PACKAGES) $(IR_CASE_TILE_DEF)
+	$(call ir_must_fail,tile,--level tile --tile-def $(IR_CASE_TILE_DEF),tile .* floating islands hold [0-9]* cells)
