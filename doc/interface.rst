@@ -329,7 +329,20 @@ its tail), returns the credits of the dropped flits and adds one to
 A packet from the core that has no tail by its ``VC_DEPTH``-th flit is cut
 there. The tile sets ``tail`` on that flit, drops every later flit up to and
 including the core's own tail, returns their credits and adds one to
-``STATUS.cut``. The flits after the cut never leave the tile.
+``STATUS.cut``. The flits after the cut never leave the tile. A data flit that
+arrives on a VC with no open packet is dropped and its credit returned, and it
+is not counted.
+
+Only a data flit can be cut. A core must end every packet with ``tail``
+before it sends the next head on the same VC, and the tile does not check
+this. A head that arrives while a packet is open on its VC is taken as the
+start of a new packet, and the open packet is never closed. At depth 2 that
+is a head sent as the second flit of a packet. The open packet then leaves
+without a tail, or with the route of the later head, and the output VC that
+it takes stays owned, in this tile and in the next tiles on its path, until
+those tiles are reset. No later packet leaves on that output VC. A correction
+of the input unit is proposed as an ECO (Design review, section Depth-2
+round, finding D1).
 
 Heads that arrive on X or Y links are not checked again.
 
@@ -393,9 +406,15 @@ sum less the target. Otherwise the counter takes the sum. The result saturates
 at 65535 in either case. A target of zero disables the flag.
 
 A barrier token is applied only when every write ejected before it has been
-completed, that is when the write-credit counter is back at 4. The token
-waits in the ejection path until then, so a flag never announces data that the
-core's memory has not yet received.
+completed, that is when the write-credit counter is back at 4, so a flag never
+announces data that the core's memory has not yet received. A token that wins
+the local output before then stays in its input VC buffer and holds the local
+output's reservation (see Arbitration) until the counter is back at 4. No other
+packet is granted the local output meanwhile, so packets from every input for
+the own core wait behind the token. A unicast token goes once the core has
+returned the credits of the outstanding writes. A multicast token keeps the
+reservation only while its X VC is free with full credits, as any multicast
+does (see Arbitration).
 
 .. list-table:: Requests that meet on one semaphore in one cycle
    :header-rows: 1
@@ -421,11 +440,17 @@ Each output serves one packet per VC at a time, in the order that the
 allocator grants the heads. ``CTRL.arb`` selects round-robin or static
 priority. Under static priority the input with the highest ``PRIO`` value wins
 an output, and among equal values the lower port number (``loc`` 0, ``xe`` 1,
-``xw`` 2, ``yp`` 3, ``ym`` 4) wins. Under round-robin each arbiter serves the waiting input that it
-granted least recently, so an input with a waiting packet is
-passed over by at most four grants of its output's own arbitration to other
-inputs. Which of the two VCs of one input goes first is given below, and it
-does not depend on ``PRIO``.
+``xw`` 2, ``yp`` 3, ``ym`` 4) wins. Under round-robin each arbiter ranks the
+input VCs, not the inputs, and serves the waiting input VC that it granted
+least recently. A head that its input keeps offering to an output is
+therefore passed over at most once by each VC of another input in that
+output's own arbitration. That is at most eight grants at the local output
+(four other inputs of two VCs each) and six at a link output, which is never
+fed from its own side. In a cycle in which the input offers its other VC
+instead, for that VC's turn, further grants can pass the head. Which of the
+two VCs of one input is offered is given below, and it does not depend on
+``PRIO``. At an X output, grants to a reservation come between those of its
+own arbitration, as described next.
 
 A multicast that needs the local output and an X output is granted both in one
 cycle. The local output decides first. A multicast that wins it reserves it
@@ -440,6 +465,15 @@ and a unicast of any priority may wait for as long as reserving multicasts
 keep coming. When two multicasts meet on one
 output the order is free, but both are delivered whole and neither
 interleaves with the other within a VC.
+
+A multicast barrier token that holds the reservation also waits for earlier
+writes to complete (see Semaphores), and until they do, its X output serves
+its own arbitration. When that grants the token's X VC to a unicast head, the
+reservation ends and the local output takes further writes. Under
+round-robin a multicast barrier token can therefore wait for as long as
+writes keep reaching its own core and unicast packets keep taking its next X
+VC. A barrier that must complete in bounded time uses unicast tokens, whose
+reservation of the local output does not depend on an X VC.
 
 Two VCs of one input
 ~~~~~~~~~~~~~~~~~~~~

@@ -23,17 +23,17 @@ behaviour and derives its sizes and margins. A figure measured in a trial run
 names that run (for example run tile-d). Every other size, delay and power
 figure is a planning estimate, unless it is quoted as a requirement.
 
-.. depth-3 figure: two thirds payload, a folded X link packet every ten cycles
-
 The one sizing parameter is ``VC_DEPTH``, the number of flits per virtual
 channel. The requirement plans 3 and accepts 2 to 4, with the packet length
 and the payload share following from the depth. It is 2 in this release,
 because at depth 2 the tile's cell count at trial synthesis came nearest the
 requirement's estimate of 24,000 cells (see Size). A packet is then a head and
-at most one data flit, and at most half of what a link carries is payload. The
-requirement's figures of two thirds payload and a full packet every ten cycles
-on a folded X link are those of depth 3 (see Throughput). Buffer area and the
-X link credit loop also follow from the depth.
+at most one data flit, so at most half of what a link carries is payload
+(72 Gb/s of an output's 144 Gb/s), and each VC of a folded X link carries a
+full packet every nine cycles. The requirement's two thirds payload and a
+packet every ten cycles were stated for depth 3. Depth 2 meets the ten cycles
+and has the lower payload share (see Throughput). Buffer area and the X link
+credit loop also follow from the depth.
 
 Tile
 ----
@@ -194,19 +194,20 @@ direction.
      - credit in the upstream credit input register, upstream allocator may
        grant
 
-.. depth-3 figure: a packet every ten cycles as the folded X link's bound
-
 The last flit of a packet is granted ``VC_DEPTH`` - 1 cycles after its head.
 Its credit reaches the upstream allocator seven cycles after that grant, and
 the grant of the next head on that VC is registered one cycle later. Heads on
 one VC of a folded X link are therefore ``VC_DEPTH`` + 7 cycles apart, nine at
-depth 2, where the requirement asks for a packet every ten. A register added
+depth 2, one cycle inside the requirement's bound of ten. A register added
 anywhere on this loop, in the tile's pipeline or on the link, adds a cycle to
-every packet. At depth 2 the loop would still meet the requirement, but each
+every packet. One more cycle would still meet the bound at depth 2, but each
 VC would lose a tenth of its bandwidth, so we add none.
 
 A Y link runs straight from row to row with no stage, so its loop is
-``VC_DEPTH`` + 5 cycles, seven at depth 2.
+``VC_DEPTH`` + 5 cycles, seven at depth 2. On the local link the core is the
+sender. A core that drives a flit in cycle c sees its credit in cycle c + 3 at
+the earliest and can use it in cycle c + 4, so heads on one VC of the local
+link are ``VC_DEPTH`` + 3 cycles apart, five at depth 2.
 
 Throughput
 ~~~~~~~~~~
@@ -214,17 +215,49 @@ Throughput
 An output moves at most one flit of 128 bits per cycle, which at 1.125 GHz is
 144 Gb/s. A packet is one head and at most ``VC_DEPTH`` - 1 data flits, so the
 payload share is (``VC_DEPTH`` - 1) / ``VC_DEPTH``, one half at depth 2
-(72 Gb/s). A folded X link carries ``VC_DEPTH`` flits per VC in each loop, so
-with both VCs busy it carries 4 flits in 9 cycles (64 Gb/s) at depth 2. A Y
-link carries 4 flits in 7 cycles.
+(72 Gb/s).
 
-.. depth-3 figure: two thirds payload, a folded X link packet every ten cycles
+A VC carries at most ``VC_DEPTH`` flits, one full packet, in each turn of its
+credit loop, so no single VC fills a link at any depth. At depth 2 the links
+carry the following with every VC busy.
 
-The requirement states two thirds payload, and a full packet every ten cycles
-on each VC of a folded X link. Those are the figures of the planned depth of 3.
-At depth 2 each VC of a folded X link carries a full packet, a head and one
-data flit, every nine cycles. The requirement allows this, since it accepts
-depths of 2 to 4 and lets the payload share follow from the depth.
+.. list-table:: Link throughput at depth 2
+   :header-rows: 1
+
+   * - Link
+     - Cycles between heads on one VC
+     - Payload per VC
+     - Both VCs, flits
+     - Both VCs, payload
+   * - local (core to tile)
+     - 5
+     - 28.8 Gb/s
+     - 4 in 5 cycles, 0.8 a cycle (115.2 Gb/s)
+     - 57.6 Gb/s
+   * - Y
+     - 7
+     - 20.6 Gb/s
+     - 4 in 7 cycles, 0.57 a cycle (82.3 Gb/s)
+     - 41.1 Gb/s
+   * - folded X
+     - 9
+     - 16 Gb/s
+     - 4 in 9 cycles, 0.44 a cycle (64 Gb/s)
+     - 32 Gb/s
+
+At depth 3 a VC of the local link carries three flits in six cycles, so two
+VCs keep the port full. At depth 2 no core injects one flit per cycle, and
+each local input of the power virus runs at 0.8 flits per cycle at most.
+
+The requirement's figures, two thirds payload and a full packet every ten
+cycles on each VC of a folded X link, were stated for the planned depth of 3,
+where a packet is a head and two data flits. At depth 2 the X link bound is
+met with nine cycles. The payload share is lower, one half against two
+thirds, and a VC of a folded X link carries 16 Gb/s of payload against
+28.8 Gb/s at depth 3 (32 against 57.6 Gb/s with both VCs busy). The
+requirement accepts depths of 2 to 4 and lets the payload share follow from
+the depth, and the choice of depth 2 in Size accepts the lower share for the
+smaller tile.
 
 .. list-table:: Effect of the buffer depth
    :header-rows: 1
@@ -250,10 +283,9 @@ depths of 2 to 4 and lets the payload share follow from the depth.
      - 0.73
      - 5,200
 
-.. depth-3 figure: a packet every ten cycles as the folded X link's bound
-
-At depth 4 the loop would be eleven cycles, one more than the requirement
-allows, so that depth would also have needed a cycle taken out of the loop.
+At depth 4 the folded X loop would be eleven cycles, one more than the
+requirement's bound of ten, so that depth would also have needed a cycle taken
+out of the loop.
 
 Ready levels and reset
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -398,8 +430,9 @@ A barrier token adds its increment to one of sixteen 16-bit semaphores. The
 core returns a write credit only when the data is in its memory, and a token
 is applied only when the counter is back at 4, that is when every earlier
 write is in memory. A flag therefore never reaches the core before the data
-that it announces. The token waits in the ejection unit meanwhile, and the
-local output takes no other packet. The outcome of two requests that meet on
+that it announces. A token that wins the local output before then waits in its
+input VC buffer and holds the local output's reservation, so the local output
+takes no other packet meanwhile. The outcome of two requests that meet on
 one semaphore is given in "Ports and registers" (section Semaphores).
 
 Fed from two inputs, the ejection unit takes one flit per cycle (1,000 flits
@@ -623,14 +656,50 @@ Power
 -----
 
 Each tile has M1 and M2 rails and M5 and M6 straps, with its supply pins on
-M6. The row runs M7 straps over the tiles onto those pins, at a pitch of at
-most 10.8 um, and carries M8 and M9 straps to the bumps. Bumps lie on a 40 um
-grid over the whole block, VDD and VSS in a checkerboard. The block's area
-is worth about 69 bump sites, and the analysis grid places 60 of them, 30 a
-rail (Integration notes, section Power pins and bumps). A tile's footprint
-covers about 4.9 sites, which is the requirement's two bumps per rail per
-tile. In the analysis each bump is a set of feed points on the M9 straps of
-its own net under a 20 x 20 um pad.
+M6. The row feeds those pins from M7 and carries M8 and M9 to the bumps.
+
+.. list-table:: Row power grid (run row-ir1)
+   :header-rows: 1
+
+   * - Layer
+     - Where
+     - Straps
+     - Pitch of each net
+     - Share of the layer
+   * - M7
+     - over each tile
+     - 0.544 um
+     - 2.176 um
+     - 50%
+   * - M7
+     - strips and channels
+     - 0.544 um
+     - 5.76 um
+     - 19%
+   * - M8, M9
+     - whole block
+     - 1.6 um, 1.04 um apart
+     - 5.2 um
+     - 62%
+
+The tiles route nothing on M7, so the grid over each tile takes half of that
+layer. Its straps land on every M6 supply pin of the tile and connect to every
+M8 strap above. In the strips and channels the row has its own M1 and M2
+rails, 18 nm wide, which are fed only where an M7 strap of their net crosses
+them, so the M7 pitch there sets the drop at the strips' clock buffer
+clusters. At 5.76 um no strip cell is more than 2.9 um of rail from a strap of
+its net, and each of the rows of about 8 um that the channels hold beside a
+tile corner gets a strap of each net. The row's signals used about 7% of the
+M7 tracks in the strips and channels (run row-f1). M8 and M9 carry nothing
+else, and every bump pad covers three or four M9 straps of its net. The M9
+straps are the block's supply pins.
+
+Bumps lie on a 40 um grid over the whole block, VDD and VSS in a checkerboard.
+The block's area is worth about 69 bump sites, and the analysis grid places 60
+of them, 30 a rail (Integration notes, section Power pins and bumps). A tile's
+footprint covers about 4.9 sites, which is the requirement's two bumps per
+rail per tile. In the analysis each bump is a set of feed points on the M9
+straps of its own net under a 20 x 20 um pad.
 
 The first power estimate at virus load, at TT, is about 25 mW a tile and 245
 mW for the block, which is about 350 mA at 0.7 V.
@@ -717,29 +786,38 @@ IR drop
 Static drop is linear in current, so the limit of 3% at 1.25 times virus power
 is 2.4% at virus power. The two levels' drops add along the supply path.
 
-.. list-table:: IR budget at virus power
+.. list-table:: IR budget
    :header-rows: 1
 
    * - Part
-     - Share
+     - Share at virus power
+     - At 1.25 times
      - Checked by
    * - tile, from its M6 pins to the cells
+     - 0.8%
      - 1.0%
      - tile sign-off
    * - row, from the bumps to the tile pins
-     - 1.4%
+     - 1.6%
+     - 2.0%
      - row sign-off
    * - sum of both grids
      - 2.4%
+     - 3%
      - flat IR script
+
+The row gets the larger share because its grid carries the current of all
+eight tiles from the bumps, while a tile's grid carries only its own. On a
+copy of row-f1's routed database with the grid above, the row's sign-off drop
+check read 0.66% on VDD and 0.74% on VSS at virus power (run row-ir1). The
+flat script has not been run on that grid.
 
 Neither level counts the run along a tile's M6 pin between two M7 straps. For
 a strap pitch L this drop grows as L squared. At a 40 um pitch it would be
-about 1.3% at 1.25 times virus power, and at 10.8 um it is 1.3% x
-(10.8 / 40)^2 = 0.095%, or 0.08% at virus power. Since the two shares already
-fill the 2.4%, the row grid is designed for 1.3% at virus power so that the M6
-run fits, and the flat script, which sees all of it, is the check that
-binds.
+about 1.3% at 1.25 times virus power, and at the 2.176 um of the grid over the
+tiles it is 1.3% x (2.176 / 40)^2 = 0.004%, small against the margin that run
+row-ir1 leaves under the row's share. The flat script sees this run as well,
+and it is the check that binds.
 
 The keep-out cuts the M1 and M2 rails at one corner of every tile, where the
 allocator's timing is also tightest. Hot spots there are cleared with local
@@ -889,7 +967,10 @@ below (run tile-d). They include the synthesis buffers.
      - 7,992
 
 Depth 2 comes nearest the requirement's estimate of about 24,000 cells a
-tile. The placements made before that choice used depth 3.
+tile, and we chose it. With it we accept a payload share of one half in place
+of the planned two thirds, while a folded X link still carries a full packet
+on each VC every nine cycles (see Throughput). The placements made before that
+choice used depth 3.
 
 .. list-table:: Trial placements at depth 3
    :header-rows: 1
@@ -1029,10 +1110,10 @@ sizes that the floorplans and the power grid are planned for.
 Verification figures
 --------------------
 
-.. depth-3 figure: the limit of 10 on bench_xvc_packet_cycles
-
 The benches report three figures, and the sign-off configurations hold their
-limits. The last column is the bench result at depth 2 (run bench).
+limits. The last column is the bench result at depth 2 (run bench). The limit
+on ``bench_xvc_packet_cycles`` is the requirement's ten cycles, which depth 2
+meets with ``VC_DEPTH`` + 7 = 9 (see Credit loop).
 
 .. list-table:: Bench figures
    :header-rows: 1
