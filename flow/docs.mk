@@ -7,18 +7,25 @@ ROW_VIRUS_ACTIVITY ?= build/signoff/rtr_row/activity
 
 .PHONY: virus-check virus-check-fails
 
+# The bound on input data toggles follows from the packet length, so the depth is read from the RTL.
+VIRUS_DEPTH = $(shell sed -n 's/.*int VC_DEPTH = \([0-9]*\);.*/\1/p' rtl/rtr_pkg.sv)
+
 virus-check:
 	@mkdir -p $(VIRUS_BUILD)
-	$(VIRUS_CHECK) --activity $(TILE_VIRUS_ACTIVITY) --netlist build/rtr_tile/final.v | tee $(VIRUS_BUILD)/rtr_tile.rpt; \
+	$(VIRUS_CHECK) --depth $(VIRUS_DEPTH) --activity $(TILE_VIRUS_ACTIVITY) --netlist build/rtr_tile/final.v \
+		| tee $(VIRUS_BUILD)/rtr_tile.rpt; \
 		tile=$${PIPESTATUS[0]}; \
-	$(VIRUS_CHECK) --activity $(ROW_VIRUS_ACTIVITY) --netlist build/rtr_row/final.v | tee $(VIRUS_BUILD)/rtr_row.rpt; \
+	$(VIRUS_CHECK) --depth $(VIRUS_DEPTH) --activity $(ROW_VIRUS_ACTIVITY) --netlist build/rtr_row/final.v \
+		| tee $(VIRUS_BUILD)/rtr_row.rpt; \
 		row=$${PIPESTATUS[0]}; \
 	exit $$(( tile | row ))
 
-# The check must fail on a run longer than 20,000 cycles and on an activity line cut short.
+# The check must fail on a run longer than 20,000 cycles, on an activity line cut short, on a data bit that never
+# toggles and on input data that toggles less often than alternating data would.
 virus-check-fails:
 	@mkdir -p $(VIRUS_BUILD)
-	@for case in virus_long_run:"lasts 24000 cycles" virus_bad_entry:"unreadable entry"; do \
+	@for case in virus_long_run:"lasts 24000 cycles" virus_bad_entry:"unreadable entry" \
+		virus_stuck_data:"2 of 4 data nets never toggle on ports that carry flits" virus_slow_data:"below the bound of alternating data"; do \
 		name=$${case%%:*}; pattern=$${case#*:}; \
 		if $(VIRUS_CHECK) --activity tests/cases/$$name --netlist tests/cases/$$name/netlist.v > $(VIRUS_BUILD)/$$name.rpt 2>&1; then \
 			echo "virus_check passed $$name"; exit 1; \

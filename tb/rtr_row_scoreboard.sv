@@ -21,6 +21,7 @@ package rtr_row_scoreboard;
     int vc;
     int core_vc = -1;
     bit alternating;
+    bit [15:0] phase;
     logic [31:0] fill;
     logic [127:0] head;
     logic [127:0] head_out;
@@ -57,6 +58,7 @@ package rtr_row_scoreboard;
     int early_party = -1;
     int early_edge = -1;
     int early_packet = -1;
+    int virus_flits [PARTIES];
 
     // Pins sampled at the current edge, by party
     bit party_reset [PARTIES];
@@ -482,6 +484,10 @@ package rtr_row_scoreboard;
       end
     endfunction
 
+    function logic [127:0] flit_data(packet pk, int k);
+      return pk.alternating ? virus_flit(pk.phase[k]) : data_flit(pk.id, k);
+    endfunction
+
     function void drive_flit(int s, int v, int e);
       packet pk;
       int f;
@@ -491,7 +497,13 @@ package rtr_row_scoreboard;
       d_head[s] = (f == 0);
       d_tail[s] = (f == pk.flits - 1);
       d_vc[s] = v[0];
-      d_data[s] = (f == 0) ? pk.head : data_flit(pk.id, f, pk.alternating);
+
+      // Alternating data is fixed as it goes out, because the two VCs of an input interleave
+      if (f > 0 && pk.alternating) begin
+        pk.phase[f] = virus_flits[s][0];
+        virus_flits[s]++;
+      end
+      d_data[s] = (f == 0) ? pk.head : flit_data(pk, f);
       if (f == 0) begin
         head_injected(pk, e);
         if (first_head_edge[s] < 0) first_head_edge[s] = e;
@@ -675,7 +687,7 @@ package rtr_row_scoreboard;
           k = rx_k[s][v];
           // A zero tail closes a packet cut by a reset
           closing = pk.lossy && tail && data === '0;
-          if (!closing && data !== data_flit(pk.id, k, pk.alternating)) begin
+          if (!closing && data !== flit_data(pk, k)) begin
             fail($sformatf("%s: flit %0d of %s is %h", party_name(s), k, describe(pk), data));
           end else if (!closing && tail != (k == pk.out_flits - 1)) begin
             fail($sformatf("%s: flit %0d of %s has tail %0d", party_name(s), k, describe(pk), tail));
@@ -733,7 +745,7 @@ package rtr_row_scoreboard;
           k = int'(exp_write[key] % DEPTH);
           pk = packets[id];
           exp_write.delete(key);
-          if (out_data[s] !== data_flit(id, k, pk.alternating) && !(pk.lossy && out_data[s] === '0)) begin
+          if (out_data[s] !== flit_data(pk, k) && !(pk.lossy && out_data[s] === '0)) begin
             fail($sformatf("tile %0d: write %0d of %s at %04h has data %h", t, k, describe(pk), addr, out_data[s]));
           end
           if (core_current[t] >= 0 && (core_current[t] != id || core_next_k[t] != k)) begin

@@ -1353,6 +1353,8 @@ module rtr_row_tb;
     int x0;
     int total;
     int stop_at;
+    int least;
+    int most;
     bit dir [PARTIES];
     row_id = 3'd2;
     sb.my_y = logical_of(row_id);
@@ -1386,6 +1388,13 @@ module rtr_row_tb;
     end
     drain(1400);
     $display("workload: %0d row-wide multicasts in %0d cycles", total, cycle);
+    least = sb.virus_flits[0];
+    most = sb.virus_flits[0];
+    for (int s = 1; s < party_count; s++) begin
+      if (sb.virus_flits[s] < least) least = sb.virus_flits[s];
+      if (sb.virus_flits[s] > most) most = sb.virus_flits[s];
+    end
+    $display("workload: %0d to %0d data flits on each of the %0d inputs", least, most, party_count);
     final_checks();
   endtask
 

@@ -106,17 +106,18 @@ package rtr_row_tb_pkg;
     return h;
   endfunction
 
-  // Data flit k of packet id; the workload alternates every bit from flit to flit
-  function automatic logic [127:0] data_flit(int id, int k, bit alternating);
+  // Data flit k of packet id
+  function automatic logic [127:0] data_flit(int id, int k);
     logic [127:0] data;
-    if (alternating) begin
-      data = (k % 2 == 1) ? {64{2'b10}} : {64{2'b01}};
-    end else begin
-      for (int w = 0; w < 4; w++) begin
-        data[32*w +: 32] = mix(32'(id * 16 + k * 4 + w) ^ 32'h1F3D_5B79);
-      end
+    for (int w = 0; w < 4; w++) begin
+      data[32*w +: 32] = mix(32'(id * 16 + k * 4 + w) ^ 32'h1F3D_5B79);
     end
     return data;
+  endfunction
+
+  // Workload data, the two complementary patterns
+  function automatic logic [127:0] virus_flit(bit phase);
+    return phase ? {64{2'b10}} : {64{2'b01}};
   endfunction
 
 endpackage

@@ -230,6 +230,8 @@ module rtr_tile_tb;
   int packet_flit_out_cycle [MAX_PACKETS][MAX_FLITS];
   int packet_flit_write_cycle [MAX_PACKETS][MAX_FLITS];
   bit packet_cut [MAX_PACKETS];
+  bit packet_pattern [MAX_PACKETS];
+  int pattern_flits [PORTS];
   int copy_offset;
   int packets;
   int active [$];
@@ -455,10 +457,11 @@ module rtr_tile_tb;
     packet_drop[id] = entry_drop(entry);
     packet_token[id] = low[1:0] == 2'd1;
     packet_category[id] = entry_category(entry);
+    packet_pattern[id] = pattern;
     packet_flit[id][0] = head;
     for (int k = 1; k < flits; k++) begin
       if (pattern)
-        packet_flit[id][k] = k % 2 == 1 ? {64{2'b01}} : {64{2'b10}};
+        packet_flit[id][k] = '0;
       else
         packet_flit[id][k] = {DATA_MARK, 8'(k), 8'(random32()), 32'(id), random32() | 32'h1, random32()};
     end
@@ -875,6 +878,12 @@ module rtr_tile_tb;
         in_head[p] = k == 0;
         in_tail[p] = packet_tail_sent[id][k];
         in_vc[p] = 1'(vc);
+
+        // Pattern data is fixed as it goes out, because the two VCs of an input interleave
+        if (packet_pattern[id] && k > 0) begin
+          packet_flit[id][k] = pattern_flits[p] % 2 == 0 ? {64{2'b01}} : {64{2'b10}};
+          pattern_flits[p]++;
+        end
         in_data[p] = packet_flit[id][k];
         if (trace)
           $display("%0d in %s vc %0d head %0d tail %0d %h", cyc, port_name(p), vc, k == 0, packet_tail_sent[id][k],
@@ -2774,6 +2783,8 @@ module rtr_tile_tb;
     end
     drain("workload", 2500);
     $display("workload: %0d writes packets and %0d link packets delivered", delivered_local, delivered_out);
+    $display("workload: %0d %0d %0d %0d %0d data flits on loc, xe, xw, yp, ym in %0d cycles", pattern_flits[LOC],
+             pattern_flits[XE], pattern_flits[XW], pattern_flits[YP], pattern_flits[YM], cyc);
   endtask
 
   // Resets of single partners in mid-traffic
