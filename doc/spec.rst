@@ -740,10 +740,18 @@ tile and 203.0 mW for the block at TT, 15.7 mW of it in the row's own cells.
 ``make virus-check`` reads the activity that sign-off recorded for each level
 and reports the length of the run and its toggle rate, the mean number of
 toggles per net and cycle over the nets of the flit data ports and over all
-nets. It fails when a run is longer than 20,000 cycles or when the activity is
-missing or cannot be read, and ``make virus-check-fails`` shows both cases.
+nets. It fails when a run is longer than 20,000 cycles, when the activity is
+missing or cannot be read, when a data net of a port that carries flits never
+toggles, and when an input's data nets toggle less often than alternating
+data would make them (one toggle per data flit). ``make virus-check-fails``
+shows each of these four cases.
 
-.. list-table:: Virus runs in the sign-off of runs tile-f2 and row-f1
+The benches count data flits per input and store the pattern with the packet,
+so the data alternates across packet boundaries and the scoreboards still
+check every flit. The figures below are from the power check run again on the
+final netlists of runs tile-f2 and row-f1 with these benches.
+
+.. list-table:: Virus runs on the final netlists of runs tile-f2 and row-f1
    :header-rows: 1
 
    * - Figure
@@ -756,29 +764,31 @@ missing or cannot be read, and ``make virus-check-fails`` shows both cases.
      - 17,059
      - 17,673
    * - toggles per net and cycle, data nets
-     - 0.393 (1,280 nets)
-     - 0.066 (16,384 nets)
+     - 0.400 (1,280 nets)
+     - 0.065 (16,384 nets)
    * - toggles per net and cycle, all nets
-     - 0.191 (30,496 nets)
+     - 0.199 (30,496 nets)
      - 0.054 (44,011 nets)
+   * - data nets that never toggle
+     - none
+     - 4,096, all on Y outputs, which carry no flit
    * - cycles with a flit at an input
      - 23% to 39%
      - 0.1% to 6.9% at the row's pins, 12% to 20% at the tiles' X inputs
    * - clock gates
      - all 20 open on 99.92% of clock edges
      - in the tiles, ``CTRL.cg_force`` written and read back in all eight
+   * - power at TT
+     - 23.6 mW
+     - 203.0 mW, each tile counted at the 23.4 mW of run tile-f2
 
-Neither run meets the definition yet, because the data does not alternate.
-Both benches pick the pattern by the flit's place in its packet, which
-alternates at depth 3 but not at depth 2, where a packet has one data flit.
-Every data flit of the tile's run is 0x5555...5 and every one of the row's run
-0xAAAA...A. A data bit therefore toggles only where a head meets a data flit,
-and 111 of the tile's 1,280 data nets never toggle. The other points hold in
-both runs. The row's run keeps a packet waiting at each of its 24 inputs, but
-the row takes up only 3,521 multicasts in 16,985 cycles, and unevenly: the
-inputs of tiles 0 and 1 carry a flit in 0.1% of cycles and those of tiles 6
-and 7 in 3.4% to 6.9%. Since every packet of the row's run ends in the row,
-its Y outputs stay idle.
+Both runs meet the definition. The row's run keeps a packet waiting at each
+of its 24 inputs and sends whenever it holds a credit, but the row takes up
+row-wide multicasts slowly and unevenly: the inputs of tiles 0 and 1 carry a
+flit in 0.1% of cycles and those of tiles 6 and 7 in 3.4% to 6.9%. Since
+every packet of the row's run ends in the row, its Y outputs stay idle. The
+row's own cells are 15.7 mW of its power, so the tiles' figure, from the
+tile's own run, is the one that matters for IR.
 
 IR drop
 ~~~~~~~
