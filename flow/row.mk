@@ -48,7 +48,7 @@ row_view_lib = $(call row_stage,$(ROW_VIEWS)/rtr_tile_$(1).lib,\
 	openroad -no_init -no_splash -threads $(ROW_THREADS) -exit flow/row/tile_views.tcl)
 
 .PHONY: row-views row-synth row-floorplan row-scan row-global-place row-stitch row-repair row-place row-report \
-	row-cts row-global-route row-route row-final \
+	row-cts row-global-route row-global-route-clock row-route row-final \
 	row-bumps row-early
 
 # Tile views
@@ -91,19 +91,41 @@ row-stitch: row-global-place
 	$(call row_step,scan_stitch.tcl,4_global_place,5_stitch)
 
 row-repair: row-stitch
-	$(call row_step,repair.tcl,5_stitch,6_repair)
+	$(call row_stage,$(ROW_BUILD)/6_repair.odb,$(ROW_COMMON) flow/row/repair.tcl flow/row/scan_enable.tcl $(ROW_BUILD)/5_stitch.odb,\
+		ROW_INPUT=$(ROW_BUILD)/5_stitch.odb ROW_OUTPUT=$(ROW_BUILD)/6_repair.odb ROW_BUILD=$(ROW_BUILD) \
+		$(row_openroad) flow/row/repair.tcl)
 
 row-place: row-repair
 	$(call row_step,detail_place.tcl,6_repair,7_placed)
 
-# The tree is balanced against the tiles' X port registers, whose latency
-# inside the tile comes from the tile's final timing.
-TILE_LATENCY ?= $(dir $(TILE_ODB))x_port_latency.txt
+# The tree is balanced against the tiles' X port registers. Their latency
+# from the tile's clock pin is measured first on the tile's database and
+# parasitics, one corner a session, and the tree's figures at each corner go
+# to reports/8_cts_clock_CORNER.rpt.
+ROW_CLOCK_SCRIPTS = flow/row/cts.tcl flow/row/clock_trunk.tcl flow/row/clock_balance.tcl flow/row/clock_tile.tcl \
+	flow/row/clock_report.tcl
+row_clock_tile = CLOCK_CORNER=$(1) CLOCK_TILE_OUTPUT=$(ROW_BUILD)/reports/tile_latency_$(1).txt \
+	TILE_ODB=$(TILE_ODB) TILE_SPEF=$(TILE_SPEF) openroad -no_init -no_splash -threads 1 -exit flow/row/clock_tile.tcl
+# $(call row_clock_report,CORNER,STAGE,PARASITICS)
+row_clock_report = CLOCK_CORNER=$(1) ROW_INPUT=$(ROW_BUILD)/$(2).odb ROW_VIEWS=$(ROW_VIEWS) CLOCK_PARASITICS=$(3) \
+	CLOCK_TILE_LATENCY=$(ROW_BUILD)/reports/tile_latency_$(1).txt \
+	openroad -no_init -no_splash -threads 1 -exit flow/row/clock_report.tcl > $(ROW_BUILD)/reports/$(2)_clock_$(1).rpt
 row-cts: row-place
 	@mkdir -p $(ROW_BUILD)/reports
-	$(call row_stage,$(ROW_BUILD)/8_cts.odb,$(ROW_COMMON) flow/row/cts.tcl flow/row/balance.tcl $(TILE_LATENCY) $(ROW_BUILD)/7_placed.odb,\
-		TILE_LATENCY=$(TILE_LATENCY) ROW_INPUT=$(ROW_BUILD)/7_placed.odb ROW_OUTPUT=$(ROW_BUILD)/8_cts.odb ROW_BUILD=$(ROW_BUILD) \
-		$(row_openroad) flow/row/cts.tcl)
+	$(call row_stage,$(ROW_BUILD)/8_cts.odb,$(ROW_COMMON) $(ROW_CLOCK_SCRIPTS) $(TILE_ODB) $(TILE_SPEF) $(ROW_BUILD)/7_placed.odb,\
+		( $(call row_clock_tile,SS) & slow=$$!; $(call row_clock_tile,TT) & typical=$$!; \
+		$(call row_clock_tile,FF) && wait $$slow && wait $$typical ) && \
+		ROW_INPUT=$(ROW_BUILD)/7_placed.odb ROW_OUTPUT=$(ROW_BUILD)/8_cts.odb ROW_BUILD=$(ROW_BUILD) \
+		$(row_openroad) flow/row/cts.tcl && \
+		( $(call row_clock_report,SS,8_cts,placement) & slow=$$!; $(call row_clock_report,TT,8_cts,placement) & typical=$$!; \
+		$(call row_clock_report,FF,8_cts,placement) && wait $$slow && wait $$typical ) && \
+		grep -h "^Clock at\|skew\|spread\|slew\|setup\|hold" $(ROW_BUILD)/reports/8_cts_clock_*.rpt)
+
+# Clock figures of the globally routed row at each corner
+row-global-route-clock: row-global-route
+	$(call row_clock_report,SS,9_global_route,global_routing) & slow=$$!; $(call row_clock_report,TT,9_global_route,global_routing) & typical=$$!; \
+		$(call row_clock_report,FF,9_global_route,global_routing) && wait $$slow && wait $$typical
+	@grep -h "^Clock at\|skew\|spread\|slew\|setup\|hold" $(ROW_BUILD)/reports/9_global_route_clock_*.rpt
 
 row-global-route: row-cts
 	$(call row_step,global_route.tcl,8_cts,9_global_route)

@@ -67,11 +67,14 @@ proc row_tiles {block} {
 # Hold repair with the kit's delay cells allowed for its duration only. The
 # platform's *xp* pattern keeps them out of use, and plain buffers took two
 # cells for most scan hops in the tile.
+# A delay cell goes in only where its path keeps 25 ps of setup slack, so
+# that hold repair can't take the setup window that the Y inputs need once
+# they are routed.
 set row_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 proc repair_hold {} {
     global row_hold_cells
     set cells [get_lib_cells $row_hold_cells]
     unset_dont_use $cells
-    repair_timing -hold -hold_margin 6 -verbose
+    repair_timing -hold -hold_margin 6 -setup_margin 25 -verbose
     set_dont_use $cells
 }

@@ -13,7 +13,10 @@ if {[$clock_net getITermCount] < 100} {
 }
 read_sdc flow/row/func.sdc
 source $kit/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Clock nets keep to M5 and M6, the layers of the clock tree's wire model.
+# With M4 to M7 open, the router put mirror-image runs of the trunk on
+# different layers, and the tile clock pins came 19 ps apart at global route.
+set_routing_layers -signal M2-M7 -clock M5-M6
 
 set db [ord::get_db]
 set block [ord::get_db_block]

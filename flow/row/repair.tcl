@@ -1,13 +1,15 @@
 # Row repair after placement: port buffers, slew, capacitance, tie fanout and setup
 
 source flow/row/open.tcl
+
+source flow/row/scan_enable.tcl
 estimate_parasitics -placement
 
-# Scan enable is constant in the functional mode, and the resizer leaves a
-# constant net alone. Its port buffer and its tree to every scan flop are
-# built with the case analysis lifted.
-unset_case_analysis [get_ports scan_en]
+# buffer_ports passes scan_en by while its case analysis holds. The slew
+# repair that follows sees the scan enable tree too, with the case analysis
+# lifted.
 buffer_ports -inputs -outputs
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 
