@@ -536,39 +536,36 @@ Floorplan
 Tile floorplan
 ~~~~~~~~~~~~~~
 
-The tile outline is square and sized so that the placed cell area is 52% of
-the core, since the crossbar is wire-bound. The floorplan takes the area from
-the synthesized netlist. It drops the synthesis buffers, which placement
-removes, adds the scan flops in place of the plain ones and one buffer per
-port bit, and allows 16% for what placement repair, the clock tree, hold
-repair and routing repair add. At depth 2 this works out as follows (figures
-of the floorplan step of run tile-f2).
+The tile outline is square, and the final cell area is 52% of the core, since
+the crossbar is wire-bound. Since RTL freeze the die is a fixed value of the
+plan, 94.50 um square, derived from the final cell area of run tile-f2.
 
-.. list-table:: Tile side at depth 2
+.. list-table:: Tile side from the final cell area
    :header-rows: 1
 
    * - Step
-     - Running total
-   * - synthesized cells less the synthesis buffers
-     - 3,322.2 um2
-   * - plus 5,272 scan flops in place of plain ones
-     - 3,706.6 um2
-   * - plus one port buffer a port bit
-     - 3,816.6 um2
-   * - plus 16% for repair, the tree and hold
-     - 4,427.3 um2
+     - Figure
+   * - final cell area with taps, run tile-f2 after its ECO
+     - 4,526.7 um2
    * - core at 52%
-     - 8,514 um2, a side of 92.27 um
-   * - core rounded up to 342 rows of 0.27 um
-     - 92.34 um
-   * - die, with a 0.54 um margin on each side
+     - 8,705 um2, a side of 93.30 um
+   * - core rounded up to 346 rows of 0.27 um
      - 93.42 um
+   * - die, with a 0.54 um margin on each side
+     - 94.50 um (8,930 um2, 1,750 sites of 0.054 um)
 
-The allowance was 5% until the first routed run (tile-f1). There the tree
-and hold repair took the tile from 51.6% to 59.8%, mostly in pairs of plain
+Before the freeze the floorplan sized the core from each synthesis: it took
+the synthesized cells without the synthesis buffers (3,322.2 um2 at depth 2),
+the scan flops in place of the plain ones (+384.4 um2), one buffer a port bit
+(+110.0 um2) and an allowance of 16% for placement repair, the tree, hold
+repair and routing repair. That gave 4,427.3 um2 and a die of 93.42 um (run
+tile-f2), and the floorplan still prints it beside the fixed die. The
+allowance was 5% until the first routed run (tile-f1), where the tree and
+hold repair took the tile from 51.6% to 59.8%, mostly in pairs of plain
 buffers on the scan hops, where a QN is wired straight to the next SI. Hold
-repair now also uses the kit's delay cells, and the 16% comes from that run.
-The figures for the row below use a tile of 93.42 um.
+repair now also uses the kit's delay cells. At 94.50 um the stitched tile
+fills 44.1% of its core (run tile-f3), inside the placed band of 42% to 48%
+that leaves room for the 16%.
 
 .. list-table:: Tile pins by edge
    :header-rows: 1
@@ -870,15 +867,31 @@ setup paths right after the tree (run tile-f1). The X port registers sit at
 Hold repair uses the kit's HB delay cells as well as buffers. A scan hop is a
 QN wired straight to the next SI, and with plain buffers most hops needed two.
 
-In the row, the tree builder likewise puts the eight tiles' clock pins on a
-tree of their own. The row's register tree is then delayed at its root, one
-BUFx4 at a time, until its mean arrival meets the tiles' registers, that is
-the tiles' pin arrival plus the latency that the tile's final timing gives
-for its X port registers. After that the stage flops of each leaf net that
-are still more than 10 ps early get one BUFx4 in front of them for each
-22 ps of their gap. Every clock net is then set dont_touch, so that later
-repair leaves the balance alone. The registers lie in two strips 800 um
-long, and the tree uses clusters of at most 40 um and buffers every 60 um.
+The row's distribution is drawn from its floorplan (``flow/row/clock_trunk.tcl``).
+An H-tree of BUFx16f runs along the middle of the south strip from ``clk``:
+one buffer at the centre of the eight tile clock pins, a repeater in each
+211 um half, buffers at the centre of each group of four pins and of each
+pair, and a BUFx12 tap under each tile's clock pin. Mirror runs have equal
+lengths (211, 105 and 53 um), so the tile pins arrive together. Each tap also
+drives one chain of BUFx12 for each strip to a leaf driver at the centre of
+that tile pitch's registers, and the tree builder only clusters the registers
+under these twelve leaves (eight in the south strip, four in the north).
+
+The registers of a tile sit behind the tile's own tree, 212 ps after its clock
+pin at SS and 133 ps at FF (its X port registers, measured from the pin on
+the tile's database). A branch made of the same kinds of buffers, and long
+enough to match that at SS, matches it at FF and TT as well. The chain
+lengths and then the buffer sizes are set per leaf
+(``flow/row/clock_balance.tcl``) until each leaf's X link stage flops meet
+the X port registers of the tiles that they talk to at SS and at FF. Clock
+nets route on M5 and M6 only, the layers of the tree's wire model, so that
+mirror runs stay alike. Nothing on the clock is dont_touch.
+
+``scan_en`` has a distribution of its own along the strips, built before
+timing repair, since the functional mode's case analysis hides the net from
+repair: a buffer at the pin, one chain of drivers along each strip and a BUFx4
+for every 24 loads. Run row-c1 gives the figures of the tree at global
+route.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -108,5 +108,25 @@ stay empty until a run reaches global and detailed routing.
      - 0
      - 
      - Y input budgets, X link balance and IR share open
+   * - row-ir1
+     - row grid on row-f1's routed database
+     - sign-off drop check only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - M7 grid over each tile, M7 every 5.76 um in the strips, M8 and M9 at 5.2 um: 0.66% VDD, 0.74% VSS
+   * - row-c1
+     - row, 93.42 um tile
+     - global route
+     - +17.8
+     - 
+     - +6.1
+     - 0
+     - 
+     - 
+     - clock distribution from the floorplan, scan_en along the strips, hold repair with setup margin
 
 Each run's record is the file of its name. The pictures are in ``pictures/``.
