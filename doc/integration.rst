@@ -5,13 +5,102 @@ The processor's network is built from eight ``rtr_row`` blocks, one along the
 south edge of each row of cores. A row holds the routers of its eight cores
 and closes its own X ring, so the chip connects only the local ports, the Y
 links, AHB-Lite, clock, reset, scan and supply. The row is handed over as GDS,
-LEF, Liberty, a scan-inserted netlist, SPEF and SDC, all built by ``make``.
+LEF, Liberty, a scan-inserted netlist, SPEF and SDC for each mode, all built
+by ``make``.
 
-Signal behaviour is defined in "Ports and registers". Sizes and positions here
-come from the "Leerfish-RTR design specification" (sections Floorplan and
-Size). The routed row is run row-f1. The row is 855.25 x 140.4 um, with the local
-ports on its north edge, the Y links and ``clk`` on its south edge, and
-AHB-Lite, scan, ``row_id`` and ``rst_n`` on its west edge.
+Signal behaviour is defined in "Ports and registers", and sizes and margins
+are derived in the "Leerfish-RTR design specification". The routed row so far
+is run row-f1, built around the 93.42 um tile of run tile-f2. The row is not
+signed off yet (see Runs), and its timing and clock figures will change with
+the next routed row.
+
+Outline
+-------
+
+The tile is now fixed at 94.50 um square, and the row is being floorplanned
+again around it. The figures in the first column below are derived from the
+row's floorplan script for that tile, and they will be those of the next row
+run. No row has been routed at this size yet. The second column is the
+routed row of run row-f1.
+
+.. list-table:: Row outline
+   :header-rows: 1
+
+   * - Figure
+     - Plan, 94.50 um tile
+     - Run row-f1, 93.42 um tile
+   * - tile pitch (tile plus 12 um, rounded down to the 0.576 um track grid)
+     - 105.984 um
+     - 105.408 um
+   * - channel between tiles
+     - 11.484 um
+     - 11.988 um
+   * - first tile from the west edge (the channel rounded down to the grid)
+     - 10.944 um
+     - 11.52 um
+   * - last tile to the east edge
+     - 12.024 um
+     - 12.46 um
+   * - south strip, below the tiles
+     - 25.92 um
+     - 25.92 um
+   * - north strip, above the tiles
+     - 21.06 um
+     - 21.06 um
+   * - die
+     - 859.36 x 141.48 um
+     - 855.25 x 140.4 um
+
+The width is eight pitches and one channel. The height is the south strip, the
+tile and a north strip of at least 21 um, rounded up to whole placement rows
+of 0.27 um inside a 1.08 um margin.
+
+Pins
+----
+
+Every signal pin of a tile slice lies within that tile's own span along the
+edge, so a core and its router face each other. For tile k the span runs from
+x = 10.944 + 105.984k to 105.444 + 105.984k um in the plan (11.52 + 105.408k
+to 104.94 + 105.408k um in run row-f1). Vector ports carry one slice per
+tile, tile 0 in the low bits. The east edge has no pins.
+
+.. list-table:: Row pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Signals
+     - Pins
+     - Layers
+     - Position
+   * - north
+     - ``loc_*`` (per tile 132 flit inputs, 2 credits out, ``loc_rdy``,
+       ``loc_peer_rdy``, 145 write port, 1 write credit, 16 flags, 16 clears)
+     - 2,512, 314 per tile
+     - M3, M5
+     - over tile k
+   * - south
+     - ``yp_*`` and ``ym_*`` (270 per tile each)
+     - 4,320, 540 per tile
+     - M3, M5
+     - under tile k
+   * - south
+     - ``clk``
+     - 1
+     - M5
+     - x = 429.66 um in the plan (427.644 um in run row-f1), in the channel
+       between tiles 3 and 4
+   * - west
+     - ``ahb_*`` (106), ``scan_en``, ``scan_in``, ``scan_out`` (65),
+       ``row_id`` (3), ``rst_n``
+     - 175
+     - M4, M6
+     - y from 0 to 25.92 um, beside the south strip
+
+The placer chooses between the two layers on each edge. In run row-f1 the
+west pins all went on M4 between y = 9.1 and 25.8 um. The clock pin sits on
+the M5 track nearest the middle of the die, at the south edge.
+
+The supply pins are the row's M9 straps (see Power pins and bumps).
 
 Connecting a row
 ----------------
@@ -77,14 +166,191 @@ B (``ym``):
    * - B ``ym_rdy``
      - A ``yp_peer_rdy``
 
-A Y link must be a direct connection with no register stage. A stage would add
-two cycles to the Y credit loop and, more importantly, would delay credits
-past the reset rules below. The row has no feedthroughs, and above it M8 and
-M9 carry only its own supply grid, so no chip signal can cross a row. The
-routes of the links that pass another row must be planned with that in mind.
+A Y link must be a direct connection. Buffers are allowed, but no register
+stage, since a stage would add two cycles to the Y credit loop and would
+delay credits past the ready and reset rules below. The row has no
+feedthroughs, and its abstract blocks M1 to M8 over the whole outline while
+M9 carries its supply straps, so no chip signal can cross a row. The links
+that pass another row must be routed around it.
+
+Clock
+-----
+
+The row has one clock, ``clk``. It runs the fabric and the AHB slave at
+888.9 ps in the functional mode and the scan shift at 5 ns with ``scan_en``
+high. There are no other clocks and no asynchronous inputs.
+
+Inside the row an H-tree along the south strip feeds a tap under each tile's
+clock pin, and branches from the taps feed the row's own registers, sized so
+that they arrive with the tiles' registers. The insertion delay that the chip
+balances to is the mean clock arrival at the row's own registers. The
+figures below are from run row-c1 at global route, with parasitics estimated
+from the global routes. Detailed routing and extraction will replace them.
+
+.. list-table:: Clock latency from the ``clk`` pin (ps, run row-c1 at global route)
+   :header-rows: 1
+
+   * - Point
+     - SS
+     - TT
+     - FF
+   * - tile clock pins, mean (spread of the eight)
+     - 280.6 (9.6)
+     - 215.3 (8.5)
+     - 177.9 (7.8)
+   * - row's own registers, mean (insertion delay)
+     - 500.9
+     - 381.5
+     - 313.9
+   * - row's own registers, range
+     - 469.5 to 518.8
+     - 356.4 to 396.6
+     - 292.8 to 328.1
+   * - tiles' X port registers at the mean tile pin
+     - 493.2
+     - 377.1
+     - 311.0
+   * - skew across the block (limit 100)
+     - 49.2
+     - 40.2
+     - 35.3
+
+Within a tile the skew is 29.6 ps at SS against a limit of 80 ps (run tile-f2,
+sign-off). Clock nets of the row route on M5 and M6 only.
+
+The row's timing assumes a BUFx2 driving ``clk``, as on every input. The
+Liberty view has no driving cell, so its arcs count from the edge at the
+``clk`` pin and include the insertion delay.
+
+Port budgets
+------------
+
+Each port's budget is the share of the cycle that lies outside the row. It is
+both the input delay and the output delay at the row pin, and it counts from
+the mean clock arrival at the row's own registers (the insertion delay
+above), not from the ``clk`` pin. The chip's registers on these paths must
+therefore be clocked at the row's insertion delay, and their skew against it
+comes out of the budget. The row's constraints apply 27 ps of setup and 8 ps
+of hold uncertainty and 5% derates on cells and nets at every corner.
+
+.. list-table:: Port budgets at the row pins (functional mode)
+   :header-rows: 1
+
+   * - Ports
+     - Budget, max
+     - Min
+     - Driver assumed
+     - Load assumed
+   * - ``loc_*``
+     - 310 ps
+     - 0
+     - BUFx2
+     - 4 fF
+   * - ``yp_*``, ``ym_*``
+     - 450 ps
+     - 0
+     - BUFx2
+     - 10 fF
+   * - ``ahb_*``
+     - 400 ps
+     - 0
+     - BUFx2
+     - 4 fF
+   * - ``rst_n``, ``scan_out``
+     - 400 ps
+     - 0
+     - BUFx2
+     - 4 fF
+   * - ``scan_en``
+     - constant, 0 in this mode and 1 in the shift mode
+     -
+     - BUFx2
+     -
+   * - ``row_id``
+     - at most 3,555.6 ps from the pin to a register (four cycles), no hold
+       check
+     -
+     - BUFx2
+     -
+   * - ``scan_in``
+     - timed in the shift mode only
+     -
+     - BUFx2
+     -
+
+``row_id`` is a strap that holds one value while the block is powered. It runs
+from the west edge into every tile, about 900 um to the far end, so its paths
+are bounded to four cycles. ``scan_in`` reaches only scan-data pins, which
+``scan_en`` low deselects, so it is a false path in the functional mode. In the
+shift mode every port has 2,000 ps, 40% of the 5 ns period, in and out.
+
+Each input must be driven at least as strongly as a BUFx2, and each output
+loaded by no more than the load in the table. A heavier net needs a buffer
+at the chip level.
+
+The row is checked for hold with zero delay outside its pins. Its outputs
+change no earlier than its reference edge, and its inputs may change at that
+edge. Hold across the boundary is the chip's check, with the row's views.
+
+Y links between rows
+~~~~~~~~~~~~~~~~~~~~
+
+Both ends of a Y net are rows, so both budgets apply to one wire. Take a net
+from a sending row S to a receiving row R, in either direction of a pair. S's
+sign-off holds its output path to 888.9 - 27 - 450 = 411.9 ps after S's
+reference edge at SS. R's sign-off captures any input that reaches R's pin by
+450 ps after R's reference edge. The chip must then meet the following for
+every Y net.
+
+* Setup: S's arrival at its pin, plus the wire and any buffers between the
+  pins, plus the amount by which R's reference edge is earlier than S's, is
+  at most 450 ps.
+* Hold: R's reference edge is no later than S's by more than the least delay
+  of the wire and buffers, since each row counts on zero delay outside its
+  pins.
+* Load: the wire and R's pin stay within 10 fF at S's pin, or the net is
+  buffered.
+
+From the budgets alone at least 38.1 ps (450 - 411.9) is left for the wire and
+the skew. S's actual arrival is its output arc in the Liberty view less its
+insertion delay. The path is a tile's output register, the tile's port buffer
+and the row's port buffer in the south strip, so more room can be expected,
+but only the views give it. The views of run row-f1 were written with the
+clock tree that run row-c1 replaced, so their Y figures are not quoted here.
+The next routed row's views give them.
 
 Ready and reset rules for partners
 ----------------------------------
+
+``rst_n`` is active low and synchronous to ``clk``, and it must come from a
+flop on ``clk``. The row registers it once at the west end and once more in
+each tile's station, so every tile sees it two cycles after the pin and all
+tiles leave reset together. The readies at the row pins fall three cycles
+after ``rst_n`` falls at the pin, so flits that arrive in those cycles are
+accepted and then flushed.
+
+.. list-table:: Row release (``rst_n`` rises at the start of cycle r)
+   :header-rows: 1
+
+   * - Cycle
+     - At the row's pins
+   * - r
+     - the AHB slave is out of reset and records an address phase, every
+       ``*_rdy`` is low
+   * - r + 1 to r + 3
+     - every ``*_rdy`` is still low, and an AHB transfer waits
+   * - r + 4
+     - every ``*_rdy`` is high, and a flit driven in this cycle is accepted
+   * - r + 5
+     - the row may drive its first flit or credit on a link whose partner's
+       ready is high
+
+Rows and cores may leave reset in any order and at any offset. A link starts
+only once both of its sides have their ready high, and each side then loads
+full credits toward the other, so both start from empty buffers. For example,
+if row B is released two cycles after row A, A's ``yp_rdy`` is high from
+A's cycle r + 4, and A sends nothing to B until B's ``ym_rdy`` rises two
+cycles later.
 
 A core or another row is a partner of the row on each link, and follows the
 rules of "Ports and registers" (section Ready levels). In short:
@@ -109,29 +375,13 @@ tile whose reset lasted one cycle loads full credits at the end of cycle
 f + 2, and a credit arriving after that load would be counted on top of it.
 The row's own tiles keep to the same rule toward their partners.
 
-``rst_n`` is synchronous to ``clk`` and must come from a flop on ``clk``. The
-row's readies fall three cycles after ``rst_n`` falls at the pin, so flits
-that arrive in those cycles are accepted and then flushed.
-
-.. list-table:: Row release (``rst_n`` rises at the start of cycle r)
-   :header-rows: 1
-
-   * - Cycle
-     - At the row's pins
-   * - r
-     - the AHB slave is out of reset and records an address phase, every
-       ``*_rdy`` is low
-   * - r + 1 to r + 3
-     - every ``*_rdy`` is still low, and an AHB transfer waits
-   * - r + 4
-     - every ``*_rdy`` is high, and a flit driven in this cycle is accepted
-   * - r + 5
-     - the row may drive its first flit or credit
-
 A reset of one row alone loses the packets on its links and those sent to it
 while it is in reset. Where a cut packet's head had already been forwarded,
 the destination core receives a zero word in place of the first missing data
 flit. Everything sent after both sides are ready again is delivered.
+
+``row_id`` may change only while the tiles are held in reset, from the third
+cycle after the one in which ``rst_n`` falls up to cycle r + 2.
 
 The core's write buffer
 -----------------------
@@ -193,71 +443,226 @@ then resumes. ``CTRL`` also holds ``arb`` and ``cg_force``, so it is changed
 by read, modify and write. ``cg_force`` opens every clock gate and is meant
 for power measurement.
 
-Clocking
---------
+Scan
+----
 
-The row has one clock, ``clk``, at 888.9 ps for the fabric and the AHB
-slave, and at 5 ns in scan shift with ``scan_en`` high. There are no other
-clocks and no asynchronous inputs. ``clk`` enters at the middle of the south
-edge.
+Scan is full scan with mux-D flops. The row has 32 chains on
+``scan_in[31:0]`` and ``scan_out[31:0]``, all on the west edge. Chains 0 to
+15 run through tiles 0 to 3 and chains 16 to 31 through tiles 4 to 7, each
+through one of the sixteen chains of every tile on its way, and the row's own
+flops are added at the chain ends. In run row-f1 the chains held 1,447 to
+1,452 flops, so a load takes 1,452 shift cycles, 7.26 us at 200 MHz.
 
-The row's Liberty view gives the insertion delay from ``clk`` to its
-registers. Inside the row the skew is at most 100 ps, and the tiles' port
-registers and the row's own flops are balanced to each other. The chip
-balances the cores' and the other rows' clocks to the row's insertion delay.
-The port budgets at the row pins are the chip's share of the cycle: 310 ps
-for ``loc_*``, 450 ps for ``yp_*`` and ``ym_*``, and 400 ps for AHB-Lite and
-the other ports. They include the skew between the chip's registers and the
-row's. The row's paths to and from its link pins are a register and a
-buffer, and their actual delays, far below the budgets, are in the Liberty
-view. The row is checked for hold with zero delay outside its pins, so hold
-across the boundary is checked by the chip.
+Shifting needs ``scan_en`` high and ``clk`` at 5 ns. ``scan_en`` also drives
+the test enable of every clock gate, so every flop shifts. The row distributes
+it with its own buffers along both strips, whose worst slew is 138.3 ps at SS
+(run row-c1 at global route). The row's constraints hold ``scan_en``
+constant in each mode, so its own switching is not timed. The tester should
+change it with the clock stopped or at least one shift period before the
+next edge. Capture runs in the functional mode with ``scan_en`` low.
 
-Scan has 32 chains on ``scan_in[31:0]`` and ``scan_out[31:0]``, of about
-1,450 flops each, loaded in about 7.3 us at 200 MHz. The scan flops have only a
-QN output, so a chain inverts at every flop, and the patterns account for
-it.
+The kit's scan flop (SDFH) has only a QN output, and each flop's QN feeds the
+next SI without an inverter, so the data inverts at every flop. A bit shifted in
+reaches flop position n of a chain inverted n - 1 times and leaves on
+``scan_out`` inverted once per flop of the chain. In run row-f1 chains of
+1,447 and 1,451 flops therefore return the complement of what was shifted
+in, and chains of 1,448 and 1,452 return it unchanged. The chain file of the
+hand-off views lists every flop in order with its inversion, and the
+patterns must be generated from it.
 
 Power pins and bumps
 --------------------
 
 The row's supply pins are its M9 straps, VDD and VSS, and the chip's bumps
-land on them. Bumps lie on a 40 um grid over the whole row, VDD and VSS in a
-checkerboard. The IR analysis assumes a 20 x 3 array of 60 bumps centred on
-the row, with VDD where the column and row indices add to an even number. On
-the estimated outline the first bump centre is about 29 um from the west edge
-and 28 um from the south edge. If the chip's grid falls
-differently on the row, the analysis is rerun with the chip's positions
-before the row is signed off.
+land on them. The M9 straps are 1.6 um wide, run north to south, and come
+every 5.2 um for each net with the two nets 1.04 um apart (run row-ir1). M8
+carries the same pattern east to west, and M7 feeds the tiles' M6 pins.
 
-At 1.25 times power-virus power the static drop is at most 3% on each rail,
-counted from the bumps. The package and the bumps themselves are outside that
-figure. The first power estimate at virus load is about 245 mW at TT, about
-350 mA a rail at 0.7 V, or about 12 mA a bump.
+.. list-table:: Power at TT
+   :header-rows: 1
 
-Keep-out for the monitor
-------------------------
+   * - Load
+     - Tile
+     - Block
+     - Run
+   * - power virus
+     - 23.4 mW
+     - 203.0 mW (187.4 mW in the tiles, 15.7 mW in the row's own cells)
+     - tile-f2 and row-f1, sign-off power check
+   * - 1.25 times power virus (IR limit)
+     - 29.3 mW
+     - 253.8 mW
+     - from the line above
+   * - typical traffic
+     - not measured
+     - not measured
+     -
 
-Each tile has a 10 x 10 um hole at its southwest corner for the chip's process
-and voltage monitor. The row places no cells there and no metal of its own
-below M5. The tile's abstract covers the whole tile on M1 to M6, holes
-included, so the monitor must be placed against the tile's GDS, which has no
-shape below M5 in the hole. Above a hole, M5 and
-M6 carry the tile's straps and signals and M7 the row's straps. The monitor
-can take its supply from the M5 straps through its own vias.
+The virus run is defined in the specification (section Power virus), and its
+block figure counts every tile at the power of the tile's own virus run. No
+run has measured power at a typical load, and we give no estimate for it. At
+0.7 V the virus figure is 290 mA on each rail, and 362.5 mA at 1.25 times.
 
-.. list-table:: Hole positions (row coordinates, um, run row-f1)
+Bumps
+~~~~~
+
+The chip's bumps lie on a 40 um grid over the whole row, VDD and VSS in a
+checkerboard, with 20 um pads. For its IR analysis the row places the grid
+centred on its die, with as many columns and rows as fit, and VDD where the
+column and row indices (counted from the southwest) add to an even number.
+Each bump feeds the M9 straps of its own net under its pad, three or four of
+them, at three points 8 um apart along each strap.
+
+.. list-table:: Bump grid of the IR analysis
+   :header-rows: 1
+
+   * - Figure
+     - Plan, 859.36 x 141.48 um
+     - Run row-f1, 855.25 x 140.4 um
+   * - columns x rows
+     - 21 x 3
+     - 21 x 3
+   * - first bump centre (x, y)
+     - (29.68, 30.74) um
+     - (27.63, 30.2) um
+   * - VDD, VSS bumps
+     - 32, 31
+     - 32, 31
+   * - mean current per bump at 1.25 times virus power
+     - 11.3 mA VDD, 11.7 mA VSS
+     - 11.3 mA VDD, 11.7 mA VSS
+
+The plan's grid follows from the row's bump script on the new outline, and the
+feed points are generated again when the row is floorplanned. The currents
+spread the 203.0 mW of run row-f1 evenly over the bumps of each rail. If the
+chip's grid falls differently on the row, the analysis is rerun with the
+chip's positions before the row is signed off.
+
+IR drop
+~~~~~~~
+
+The requirement allows 3% of static drop on each rail at 1.25 times
+virus power, counted from the bumps. The package and the bumps themselves are
+outside that figure. Static drop is linear in current, so the limit is 2.4%
+at virus power, and the levels share it because their drops add.
+
+.. list-table:: IR budget and results
+   :header-rows: 1
+
+   * - Part
+     - Share at virus power
+     - At 1.25 times
+     - Measured
+   * - tile, from its M6 pins to the cells
+     - 0.8%
+     - 1.0%
+     - 0.56% on the worse rail at virus power (run tile-f2, sign-off)
+   * - row, from the bumps to the tile pins
+     - 1.6%
+     - 2.0%
+     - 0.66% VDD, 0.74% VSS at virus power (run row-ir1, sign-off drop
+       check on a copy of row-f1's routed database)
+   * - both grids
+     - 2.4%
+     - 3%
+     - 1.59% VDD, 1.65% VSS at 1.25 times, on row-f1's older grid (run
+       row-f1, flat IR script)
+
+The flat analysis has not been run on the grid of run row-ir1.
+
+Monitor keep-out
+----------------
+
+Each tile has a hole at its southwest corner for the chip's process and
+voltage monitor. The tile's keep-out is 10 x 10 um at the corner of its core,
+and its blockages reach down to the die corner over the 0.54 um margin, so the
+hole is 10.54 um square from the tile's corner. It holds no cells and no
+metal of the tile or the row on M1 to M4, and no pin.
+
+.. list-table:: Holes in row coordinates (lower-left corner, um, each 10.54 um square)
    :header-rows: 1
 
    * - Tile
-     - Lower-left corner
-   * - k = 0 to 7
-     - (11.52 + 105.408k, 25.92), 10.54 um square
+     - Plan, 94.50 um tile
+     - Run row-f1, 93.42 um tile
+   * - 0
+     - (10.944, 25.92)
+     - (11.520, 25.92)
+   * - 1
+     - (116.928, 25.92)
+     - (116.928, 25.92)
+   * - 2
+     - (222.912, 25.92)
+     - (222.336, 25.92)
+   * - 3
+     - (328.896, 25.92)
+     - (327.744, 25.92)
+   * - 4
+     - (434.880, 25.92)
+     - (433.152, 25.92)
+   * - 5
+     - (540.864, 25.92)
+     - (538.560, 25.92)
+   * - 6
+     - (646.848, 25.92)
+     - (643.968, 25.92)
+   * - 7
+     - (752.832, 25.92)
+     - (749.376, 25.92)
 
-The row reserves no signal route
-into or out of a hole, so any monitor wiring beyond M1 to M4 inside the hole
-must be agreed before the row's floorplan is frozen.
+In the plan a hole spans x = 10.944 + 105.984k to 21.484 + 105.984k and
+y = 25.92 to 36.46 um. Above it, M5 and M6 carry the tile's straps and
+signals (the tile's supply pins stop at the hole, but its M6 straps cross
+it), M7 the row's straps, and M8 and M9 the row's grid. The monitor can take
+its supply from the M5 straps through its own vias.
+
+The tile's abstract covers the whole tile on M1 to M6, holes included, so the
+monitor must be placed against the tile's GDS, which has no shape below M5 in
+the hole. The hand-off views list the hole's blockages in the tile's
+keep-out file. The row reserves no signal route into or out of a hole, so any
+monitor wiring beyond M1 to M4 inside the hole must be agreed before the
+row's floorplan is frozen.
 
 The hole cuts the tile's lower supply rails at one corner, next to the
-allocator, where timing is tightest. The hot spots that this causes are
-cleared inside the row and recorded with their drop before and after.
+allocator, where timing is tightest. Hot spots are cleared inside the block,
+and the run records give each with its drop before and after (run row-ir1
+for the row's grid).
+
+Hand-off views
+--------------
+
+``make views`` writes the views of both levels from their final databases,
+the tile's into ``build/views/tile`` and the row's into ``build/views/row``,
+and then checks that every file is there and not empty. It also checks each
+abstract for its supply pins (the tile's on M6, the row's on M9 and left open
+for the bumps) and the tile's abstract for its keep-out. ``make
+views-lef-fails`` shows that check failing on a stripped tile abstract and on
+a row abstract with M9 covered.
+
+.. list-table:: Files of ``make views`` (DESIGN is ``rtr_tile`` or ``rtr_row``)
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``DESIGN.gds``
+     - layout of the final database. The row's has the tile and the kit's
+       cells merged in.
+   * - ``DESIGN.lef``
+     - abstract with pins and obstructions
+   * - ``DESIGN_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model of the routed layout at each corner, with arcs from the
+       ``clk`` pin. The row's is built with the tile's model of the same
+       corner.
+   * - ``DESIGN.v``
+     - scan-inserted netlist of the final database
+   * - ``DESIGN_max.spef``, ``DESIGN_min.spef``
+     - parasitics of the flow's extraction. The kit's rules hold one model,
+       so both files are the same extraction.
+   * - ``DESIGN_func.sdc``, ``DESIGN_shift.sdc``
+     - constraints of each mode as the timer holds them on the final layout,
+       at every corner
+   * - ``DESIGN_scan_chains.txt``
+     - every chain traced in the database, with its pins, length, flops in
+       order and the inversion at each flop
+   * - ``rtr_tile_keepout.txt``
+     - the tile's routing obstructions below M5 and its placement blockage
