@@ -692,8 +692,9 @@ else, and every bump pad covers three or four M9 straps of its net. The M9
 straps are the block's supply pins.
 
 Bumps lie on a 40 um grid over the whole block, VDD and VSS in a checkerboard.
-The block's area is worth about 69 bump sites, and the analysis grid places 60
-of them, 30 a rail (Integration notes, section Power pins and bumps). A tile's
+The block's area is worth about 76 bump sites, and the analysis grid places 63
+of them in 21 columns of three, 32 for VDD and 31 for VSS (Integration notes,
+section Power pins and bumps). A tile's
 footprint covers about 4.9 sites, which is the requirement's two bumps per
 rail per tile. In the analysis each bump is a set of feed points on the M9
 straps of its own net under a 20 x 20 um pad.

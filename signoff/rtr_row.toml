@@ -1,10 +1,16 @@
 include = ["signoff/rtr_row.limits.toml", "signoff/rtr_row.bumps.toml"]
 design = "design.json"
 
+# The build folders of the row and of the tile it takes, which a run can name
+# with -D row=FOLDER and -D tile=FOLDER
+[vars]
+row = "build/rtr_row"
+tile = "build/rtr_tile"
+
 [files]
-synth = "build/rtr_row/1_synth.v"
-odb = "build/rtr_row/final.odb"
-gds = "build/rtr_row/final.gds"
+synth = "$row/1_synth.v"
+odb = "$row/final.odb"
+gds = "$row/final.gds"
 
 [[mode]]
 name = "func"
@@ -18,9 +24,9 @@ sdc = ["flow/row/shift.sdc"]
 # session, for the row.
 [[macro]]
 name = "rtr_tile"
-lef = "build/rtr_row/views/rtr_tile.lef"
-gds = "build/rtr_tile/final.gds"
-lib = { slow = "build/rtr_row/views/rtr_tile_SS.lib", typical = "build/rtr_row/views/rtr_tile_TT.lib", fast = "build/rtr_row/views/rtr_tile_FF.lib" }
+lef = "$row/views/rtr_tile.lef"
+gds = "$tile/final.gds"
+lib = { slow = "$row/views/rtr_tile_SS.lib", typical = "$row/views/rtr_tile_TT.lib", fast = "$row/views/rtr_tile_FF.lib" }
 
 # The slave decodes the tile (haddr[15:13]), the station counters (haddr[12])
 # and the word (haddr[7:2]) of a 64 KB window; the chip's decoder selects the
@@ -51,4 +57,4 @@ reason = "the row's own flops are swapped for scan flops and joined to the tiles
 # and the committed copy must equal the one just built.
 [[rebuilt]]
 committed = "signoff/rtr_row.bumps.toml"
-built = "build/rtr_row/bumps.toml"
+built = "$row/bumps.toml"
