@@ -621,19 +621,22 @@ on the west edge, and ``clk`` is at the middle of the south edge.
      - Derivation
      - Figure
    * - width
-     - 8 tiles of 93.42 um on a pitch of 105.408 um (tile plus 12 um, rounded
-       down to the 0.576 um track grid), so channels of 11.988 um. The first
-       tile stands 11.52 um from the west edge, the channel rounded down to
+     - 8 tiles of 94.50 um on a pitch of 105.984 um (tile plus 12 um, rounded
+       down to the 0.576 um track grid), so channels of 11.484 um. The first
+       tile stands 10.944 um from the west edge, the channel rounded down to
        the grid, so that the tiles' pins stay on the row's tracks, and the
-       east end keeps 12.46 um for the links around tile 7
-     - 855.25 um
+       east end keeps 12.02 um for the links around tile 7
+     - 859.356 um
    * - height
-     - 93.42 um of tile, a south strip of 25.92 um (three 8.64 um steps of the
+     - 94.50 um of tile, a south strip of 25.92 um (three 8.64 um steps of the
        M4 and M6 grid), and a north strip of at least 21 um, up to whole rows
-     - 140.4 um
+       (21.06 um)
+     - 141.48 um
 
-These are the figures of run row-f1. The placed rows of the trial netlist
-were runs row-r1 (depth-3 tile) and row-r2 (89.1 um tile, 818.1 um wide).
+These are the figures of the floorplan of run row-f2. Run row-f1 had a tile of
+93.42 um, a pitch of 105.408 um and a die of 855.25 x 140.4 um. The placed
+rows of the trial netlist were runs row-r1 (depth-3 tile) and row-r2 (89.1 um
+tile, 818.1 um wide).
 
 In a strip the link pairs do not overlap along x (each runs over one tile), so
 a strip carries one link pair at any point, 270 wires. The south strip also
@@ -643,8 +646,8 @@ the stations, so it is the taller one.
 Each channel carries one link pair north and one south. Since the X pins are
 spread over the middle 60 um of the tile edge, the wires of one pair run down
 from their pins while those of the other run up, and any horizontal cut
-through the channel crosses about 270 vertical wires. A 12 um channel has 333
-tracks on M3, 250 on M5 and 187 on M7, about 700 after straps, so it is about
+through the channel crosses about 270 vertical wires. An 11.5 um channel has 319
+tracks on M3, 239 on M5 and 179 on M7, about 700 after the M7 straps, so it is about
 40% full.
 
 The row routes signals up to M7, and M8 and M9 carry power only.
