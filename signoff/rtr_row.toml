@@ -1,11 +1,12 @@
 include = ["signoff/rtr_row.limits.toml", "signoff/rtr_row.bumps.toml"]
 design = "design.json"
 
-# The build folders of the row and of the tile it takes, which a run can name
-# with -D row=FOLDER and -D tile=FOLDER
+# The build folders of the row, of the tile it takes and of the tile's views,
+# which a run can name with -D row=FOLDER, -D tile=FOLDER and -D views=FOLDER
 [vars]
 row = "build/rtr_row"
 tile = "build/rtr_tile"
+views = "build/rtr_row/views"
 
 [files]
 synth = "$row/1_synth.v"
@@ -24,9 +25,9 @@ sdc = ["flow/row/shift.sdc"]
 # session, for the row.
 [[macro]]
 name = "rtr_tile"
-lef = "$row/views/rtr_tile.lef"
+lef = "$views/rtr_tile.lef"
 gds = "$tile/final.gds"
-lib = { slow = "$row/views/rtr_tile_SS.lib", typical = "$row/views/rtr_tile_TT.lib", fast = "$row/views/rtr_tile_FF.lib" }
+lib = { slow = "$views/rtr_tile_SS.lib", typical = "$views/rtr_tile_TT.lib", fast = "$views/rtr_tile_FF.lib" }
 
 # The slave decodes the tile (haddr[15:13]), the station counters (haddr[12])
 # and the word (haddr[7:2]) of a 64 KB window; the chip's decoder selects the
