@@ -128,5 +128,15 @@ stay empty until a run reaches global and detailed routing.
      - 
      - 
      - clock distribution from the floorplan, scan_en along the strips, hold repair with setup margin
+   * - tile-f3
+     - tile, 94.50 um die
+     - detailed route; ECO stopped (DRT-1231)
+     - -0.93 (global route)
+     - 
+     - +4.21 (global route)
+     - 0
+     - 0 before the ECO
+     - 4,529 at global route
+     - fixed die routes clean; the ECO's router stops on an SI pin without access point
 
 Each run's record is the file of its name. The pictures are in ``pictures/``.
