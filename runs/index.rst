@@ -138,5 +138,15 @@ stay empty until a run reaches global and detailed routing.
      - 0 before the ECO
      - 4,529 at global route
      - fixed die routes clean; the ECO's router stops on an SI pin without access point
+   * - row-f2
+     - row, 94.50 um tile
+     - global route; detailed route stopped at 26 violations
+     - +16.5 (global route)
+     - 0
+     - +6.0 (global route)
+     - 0
+     - 26 (M3, strip via stacks)
+     - 
+     - the strips' denser supply stacks block M3; X link balance and one leaf's slew drift at global route
 
 Each run's record is the file of its name. The pictures are in ``pictures/``.
