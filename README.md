@@ -17,23 +17,32 @@ hatched square at the southwest corner.
 
 ## Status
 
-The design is **not signed off**. Both levels have been taken to GDS, and the
-sign-off command has been run on both. The RTL is frozen at commit 1f8c2f4
-(see below). The figures come from the runs named in the table: tile-f2 was
-made with the tile's flow as committed at 686416b (its ECO stage), and row-f1
-with the row's flow as committed at 9498978. The run records in `runs/` give
-each figure's source.
+The design is **not signed off**. The last sign-off runs of both levels are
+tile-f2 (OPEN, 26 checks passing, only the mutant draw open) and row-f1
+(FAIL); their figures stand in the table with their run. The RTL is frozen at
+commit 1f8c2f4. The documents and the figures below were brought up to date
+at commit a6292e6.
 
-The tile's sign-off ends OPEN: 26 checks pass, among them setup and hold in
-both modes at every corner, DRC, LVS, routing, equivalence, gate-level
-simulation, power and IR, and only the mutant draw over all modules is open
-(25 of 30 caught, 26 needed). The row's sign-off fails on timing (setup
--99.8 ps at the tiles' Y inputs, hold -24.9 ps at the X link stages), on slew
-along its scan-enable tree and on IR drop against its share of the budget;
-the own flat checks add block skew and the X link balance. Two more row
-items of that run, unread AHB address bits and the scan inputs as crossings
-in the functional mode, now have their configuration entries, and a run of
-those two checks alone passes them.
+Since those runs:
+
+- The tile's die is fixed at 94.50 um square, 52% of run tile-f2's final
+  cell area (specification, section Tile floorplan). Run tile-f3 routed it
+  clean, but its ECO stops on a pin without an access point (DRT-1231), so
+  there is no signed-off tile on the new die yet.
+- The tile bench now checks which of an input's two VCs goes first under both
+  arbitration policies, and catches 27 of 30 mutants (26 needed).
+- The row has a clock distribution designed from its floorplan, a scan-enable
+  distribution along the strips and hold repair that keeps 25 ps of setup
+  (run row-c1), and a denser power grid that reads 0.66% (VDD) and 0.74%
+  (VSS) in the sign-off drop check on run row-f1's layout (run row-ir1).
+  Run row-f2 put these on the 94.50 um tile and met setup and hold at global
+  route with the tile pins within 7 ps, but detailed routing stopped at 26 M3
+  violations where the strips' signals meet the denser supply stacks.
+- The own IR script now agrees with the sign-off command at each level within
+  1%, the flat timing times the shift mode with scan_en at 1, the power-virus
+  runs alternate their data, and `make views` writes the hand-off views.
+- A review of the change to `VC_DEPTH` 2 found two faults in the frozen RTL
+  (D1, D2), now stated as limits of use in the interface with proposed ECOs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,68 +50,70 @@ those two checks alone passes them.
 | Tile hold at FF, extracted | >= 0 | +2.8 ps (-2.4 ps before the ECO) | tile-f2 sign-off after the ECO |
 | Tile slew at SS | Liberty's 320 ps | no pin over (146 before the ECO) | tile-f2 sign-off after the ECO |
 | Tile clock skew | 80 ps | 29.6 ps (sign-off), 27 to 32 ps in every tile (own flat script) | tile-f2, row-f1 |
-| Tile utilization | 52% | 53.1% with taps, 52.7% without | tile-f2 after the ECO |
-| Tile outline | square | 93.42 x 93.42 um | tile-f2 |
+| Tile utilization | 52% | 53.1% with taps on the 93.42 um die; 52% at global route on the 94.50 um die | tile-f2 after the ECO, tile-f3 |
+| Tile outline | 94.50 um square (8,840 to 8,935 um2) | 94.50 x 94.50 um (8,930 um2) | tile-f3 (tile-f2 was 93.42 um) |
 | Tile final cell area | | 4,526.7 um2 with taps, 30,281 cells besides fill and taps | tile-f2 after the ECO |
 | SLVT share, tile | at most 28% | 2.4% (736 of 30,281) | tile-f2 after the ECO |
-| Tile IR drop at virus power | 1.0% (the tile's share) | 0.56% (3.95 mV) | tile-f2 sign-off |
-| Tile power at virus load, TT | | 23.4 mW | tile-f2 sign-off |
+| Tile IR drop at virus power | 0.8% (the tile's share) | 0.52% (sign-off), 0.56% before the bench's data alternated | tile-f2 sign-off |
+| Tile power at virus load, TT | | 23.6 mW with alternating data (23.4 mW before) | power check on the tile-f2 netlist |
 | Tile DRC, LVS, routing | clean | clean | tile-f2 sign-off |
-| Row setup at SS, extracted | >= 0 | -99.8 ps on 446 endpoints (tiles' Y inputs) | row-f1 sign-off |
-| Row hold at FF, extracted | >= 0 | -24.9 ps on 105 endpoints (X link stages) | row-f1 sign-off |
-| Row slew at SS | Liberty's 320 ps | 93 pins up to 444 ps (scan-enable tree) | row-f1 sign-off |
-| Skew across the block | 100 ps | 156 ps at FF, 176 ps at SS | row-f1, own flat script |
-| X link stages against the tiles' port registers | 20 ps | 122 to 149 ps | row-f1, own flat script |
-| Row outline | one row, channels at most 12 um | 855.25 x 140.4 um, 11.99 um channels | row-f1 |
-| Cells at the top | about 12,000 | 34,613 placed | row-f1 |
+| Row setup at SS | >= 0 | -99.8 ps extracted on 446 endpoints; +16.5 ps at global route | row-f1 sign-off; row-f2 |
+| Row hold at FF | >= 0 | -24.9 ps extracted on 105 endpoints; +6.0 ps at global route | row-f1 sign-off; row-f2 |
+| Row slew at SS | Liberty's 320 ps | 93 pins up to 444 ps; scan-enable 136 ps at global route | row-f1 sign-off; row-f2 |
+| Row flop clock slew at TT | 60 ps | 215 ps; 69.7 ps at global route (one leaf) | row-f1 sign-off; row-f2 |
+| Tile clock pins | within 10 ps | 56 ps; 6.8 ps at global route | row-f1; row-f2 |
+| Skew across the block | 100 ps | 156 ps at FF, 176 ps at SS; 33.7 and 41.6 ps at global route | row-f1 own flat script; row-f2 |
+| X link stages against the tiles' port registers | 20 ps | 122 to 149 ps; 31.5 ps at global route (two links) | row-f1 own flat script; row-f2 |
+| Row outline | one row, channels at most 12 um | 859.356 x 141.48 um, 11.484 um channels | row-f2 floorplan |
+| Cells at the top | about 12,000 (estimate) | 34,613 placed, by cause in the specification | row-f1 |
 | SLVT share, block | at most 28% | 2.1% (5,888 of 276,861) | row-f1, own layout check |
-| IR drop of the row at virus power | 1.4% (the row's share) | 1.94% VDD, 1.75% VSS | row-f1 sign-off |
-| IR drop over both grids at 1.25 times virus power | 3% | 1.59% VDD, 1.65% VSS | row-f1, own flat script |
+| IR drop of the row at virus power | 1.6% (the row's share) | 1.94% VDD, 1.75% VSS; 0.66% and 0.74% with the new grid | row-f1 sign-off; row-ir1 |
+| IR drop over both grids at 1.25 times virus power | 3% | 2.11% VDD, 2.13% VSS (own script, now agreeing with sign-off at each level) | tile-f2, row-f1 |
 | Block power at virus load, TT | | 203.0 mW (187.4 mW in the tiles) | row-f1 sign-off |
-| Placed cells over both levels | about 204,000 | 204,993 | row-f1 sign-off |
-| Row DRC, LVS, routing | clean | clean | row-f1 sign-off |
+| Cells over both levels, final | about 204,000 (estimate) | 276,861 (8 x 30,281 + 34,613, fill and taps aside) | tile-f2, row-f1 |
+| Row DRC, LVS, routing | clean | clean; 26 router violations in the unfinished route | row-f1 sign-off; row-f2 |
 | Scan shift through every chain | every chain | tile 16 of 16, row 32 of 32 (1,447 to 1,452 flops) | tile-f2, row-f1, own script |
 | Control outputs known after reset | every one | tile 30 of 30, row 18 of 18 | tile-f2, row-f1, own script |
 | Head latency | at most 4 cycles | 3 | tile bench, `bench_head_latency_cycles` |
 | Ejection throughput | at least 1000 flits per 1000 cycles | 1000 | tile bench, `bench_eject_flits_per_kcycle` |
 | Folded X link, one VC | a packet at most every 10 cycles | 9 | row bench, `bench_xvc_packet_cycles` |
-| Mutants caught, tile | 26 of 30 and 14 of 20 | 25 of 30 and 17 of 20 | tile-f2 sign-off |
-| Mutants caught, row | 26 of 30 and 14 of 20 | 26 of 30 and 16 of 20 | row-f1 sign-off |
+| Mutants caught, tile | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | mutant check on the current bench |
+| Mutants caught, row | 26 of 30 and 14 of 20 | 26 of 30 and 16 of 20 | mutant check on the current bench |
 | Line and branch coverage, tile | 90% | 100% and 98.6% | coverage run on the frozen RTL |
 | Line and branch coverage, row | 90% | 99.4% and 97.6% | coverage run on the frozen RTL |
 
 Open items with their figures are listed in `signoff/pending`. The main ones:
 
-- Row timing: the tiles' Y inputs miss setup by up to 99.8 ps, because the
-  row's pins count their 450 ps budget from the mean arrival of the row's
-  registers while each tile's clock pin arrives at its own time. The X link
-  stages miss hold by up to 24.9 ps at FF; their balance is made at SS only.
-- Clock skew across the block is 156 to 176 ps against 100 ps, and the X link
-  stages are 122 to 149 ps from the tiles' port registers against 20 ps.
-  Within each tile the skew is 27 to 32 ps.
-- IR drop: sign-off reads 1.94% (VDD) at the row against its 1.4% share,
-  while the own flat solve over both grids reads 1.59% at 1.25 times virus
-  power. The two models differ in the resistance of M8 and M9 and in how a
-  tile's current is drawn, and are not reconciled. No hot spot has been
-  cleared yet.
-- Row slew: the scan-enable tree to the stage flops reaches 444 ps.
-- Mutants: the tile bench catches 25 of 30 of the first draw over all
-  modules, under the 26 needed; the survivors are listed in `signoff/pending`.
-- Flat timing over both levels misses setup by 93.3 ps (functional, SS) and
-  hold by 36.5 ps (FF), the same paths that the row's sign-off names. In the
-  shift mode the script lifts the case analysis on scan_en, since OpenSTA
-  passes no clock edge through a gate whose test enable is held at 1, and
-  then reports every SE pin as unconstrained.
-- `make signoff` has not yet been run end to end from a clean checkout; the
-  runs above made its steps one at a time.
-- The row was placed and routed against the tile views written before the
-  tile's ECO, which changed no pin; the row's sign-off read the views after it.
-- The row's own logic is 34,613 placed cells against the estimate of 12,000.
-- The locked planned sizes (`cells`) are twice the specification's estimates.
-- `row_id` and `tile_index` are treated as static straps, bounded by one period
-  with no hold check. No testbench assertion holds them static yet.
-- The change of `VC_DEPTH` from the planned 3 to 2 has not had a review of its
-  own.
+- Tile: the ECO on the 94.50 um die stops on DRT-1231 at a scan hop's SI pin
+  and, in one attempt, left 216 violations on clock nets against the rails
+  (run tile-f3). Its slew repair should leave clock nets alone, and the
+  blocked flop should move. Until then the tile is not signed off on its
+  fixed die.
+- Row routing: the strips' supply stacks from M2 to M7, now every 5.76 um,
+  block M3 tracks (26 violations in run row-f2), and the router's repair
+  passes on them ran out of memory. The grid keeps the drop low, so the
+  stacks are what must change.
+- Row clock: at global route two X links drift to about 30 ps from the tiles'
+  port registers and one leaf's slew reaches 69.7 ps at TT (run row-f2); both
+  met their limits at the tree stage.
+- The row's sign-off figures are still those of run row-f1; no row built with
+  the new clock plan or grid has been routed or signed off.
+- The depth-2 review found two faults in the frozen RTL: a head inside an
+  open packet on the local input leaves an output VC owned (D1), and under
+  round-robin a multicast barrier token can wait while unicasts take its X VC
+  (D2). Each is a stated limit of use with a proposed ECO, and no bench run
+  covers either yet.
+- `make signoff` has not yet been run end to end from a clean checkout.
+- The flat timing's shift mode reads run-time copies of the clock gates'
+  Liberty, since OpenSTA passes no rising edge through a gate whose test
+  enable is held at 1 (a `tool:` row in `signoff/pending`); on run row-f1 it
+  misses hold by 15.1 ps at SS and 36.5 ps at FF.
+- The mutants 4, 18 and 29 of the tile's draw survive, and the check passes
+  without them. No legal traffic shows them: a head on yp comes from a
+  neighbour whose Y offset is 5, 6 or 7, so it never arrives with offset 1
+  (mutant 4); no urgent flit ever targets a Y output (18); and at depth 2 a
+  head is granted only with both credits, so a data flit always finds one
+  (29).
 
 ## RTL freeze
 
@@ -110,15 +121,17 @@ The RTL is frozen as it stands since commit 1f8c2f4, its last change. The routed
 change: the tile met setup after its tree and after routing, and its worst
 paths (the input units' front-route registers) closed in repair. From here on
 an RTL change needs a reason from a report, a review finding or a failing
-test. Coverage runs in CI from the freeze on.
+test. Coverage runs in CI from the freeze on. The depth-2 review's findings
+D1 and D2 are such reasons; their proposed fixes would come as ECOs on the
+frozen design (Design review, section Depth-2 round).
 
 ## Using the repository
 
 Tools: the installed `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
 Icarus Verilog, KLayout for the pictures and the GDS, `rumur` (Debian) for the
-models, and SciPy, which `make ir-flat` installs into a virtual environment
-under `build/`.
+models, and SciPy and Matplotlib, which `make ir-flat` installs into a
+virtual environment under `build/`.
 
 | Command | What it does |
 |---|---|
@@ -131,6 +144,10 @@ under `build/`.
 | `make flat-timing` | flat timing of both levels in sta, both modes, SS and FF, with skew and the X link segments |
 | `make ir-flat` | static IR over both grids at 1.25 times virus power, with a drop map per rail |
 | `make scan-in-fanout` | shows that a scan input reaches only scan-data pins, which the functional mode's false path rests on |
+| `make views` | the hand-off views of both levels from their final databases, in `build/views/tile` and `build/views/row` (`make tile-views` and `make row-views-handoff` do one level): a copy of the GDS, a LEF abstract, Liberty at SS, TT and FF, the scan-inserted netlist, SPEF at the max and min corners, the SDC of the func and shift modes and the scan chains, and for the tile its monitor keep-out. It ends by checking that every file is there and not empty, and that the abstracts hold their supply pins (M6 for the tile, open M9 for the row) and the tile's keep-out obstruction on M1 to M4 |
+| `make virus-check` | the length and toggle rates of each level's power-virus run, from the activity that sign-off recorded |
+| `make strap-fails` | the benches' assertions that `tile_index` and `row_id` change only in reset, each seen to fail on a pulsed strap |
+| `make clock-gate-case` | one clock gate with SE at 1 in sta, with the kit's view and with the run-time copy that flat timing reads |
 | `make model` | the Murphi models (outside CI) |
 
 Each own check has a `*-fails` target that plants a fault and passes only if
