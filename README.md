@@ -54,7 +54,7 @@ Since those runs:
 | Tile outline | 94.50 um square (8,840 to 8,935 um2) | 94.50 x 94.50 um (8,930 um2) | tile-f3 (tile-f2 was 93.42 um) |
 | Tile final cell area | | 4,526.7 um2 with taps, 30,281 cells besides fill and taps | tile-f2 after the ECO |
 | SLVT share, tile | at most 28% | 2.4% (736 of 30,281) | tile-f2 after the ECO |
-| Tile IR drop at virus power | 0.8% (the tile's share) | 0.52% (sign-off), 0.56% before the bench's data alternated | tile-f2 sign-off |
+| Tile IR drop at virus power | 0.8% (the tile's share) | 0.52% VDD, 0.56% VSS | tile-f2 sign-off |
 | Tile power at virus load, TT | | 23.6 mW with alternating data (23.4 mW before) | power check on the tile-f2 netlist |
 | Tile DRC, LVS, routing | clean | clean | tile-f2 sign-off |
 | Row setup at SS | >= 0 | -99.8 ps extracted on 446 endpoints; +16.5 ps at global route | row-f1 sign-off; row-f2 |
