@@ -66,7 +66,13 @@ ECO's own nets. The clock-net violations of attempt 2 suggest that the ECO's
 slew repair also buffered gated clock nets, which then route again under
 their non-default rule. Both need a look before the next attempt: the slew
 repair should leave clock nets to the tree, and the retry should move the
-blocked flop rather than only its net.
+blocked flop rather than only its net. The SI pin's net ``_00759_`` is the
+same in the routed and the ECO databases (the flop's previous stage and three
+gates that read it), so the ECO did not touch it; the router ripped it up
+while repairing a violation nearby and then found no access point on the
+pin. Finding such pins before routing (OpenROAD's ``pin_access``) and taking
+their nets off at the start, rather than after a failed pass, is the next
+thing to try.
 
 What the row took
 -----------------
