@@ -184,10 +184,11 @@ Inside the row an H-tree along the south strip feeds a tap under each tile's
 clock pin, and branches from the taps feed the row's own registers, sized so
 that they arrive with the tiles' registers. The insertion delay that the chip
 balances to is the mean clock arrival at the row's own registers. The
-figures below are from run row-c1 at global route, with parasitics estimated
-from the global routes. Detailed routing and extraction will replace them.
+figures below are from run row-f2 at global route, on the 94.50 um tile, with
+parasitics estimated from the global routes. Detailed routing and extraction
+will replace them.
 
-.. list-table:: Clock latency from the ``clk`` pin (ps, run row-c1 at global route)
+.. list-table:: Clock latency from the ``clk`` pin (ps, run row-f2 at global route)
    :header-rows: 1
 
    * - Point
@@ -195,25 +196,25 @@ from the global routes. Detailed routing and extraction will replace them.
      - TT
      - FF
    * - tile clock pins, mean (spread of the eight)
-     - 280.6 (9.6)
-     - 215.3 (8.5)
-     - 177.9 (7.8)
+     - 284.8 (6.8)
+     - 219.3 (5.9)
+     - 181.8 (5.5)
    * - row's own registers, mean (insertion delay)
-     - 500.9
-     - 381.5
-     - 313.9
+     - 509.0
+     - 388.6
+     - 320.6
    * - row's own registers, range
-     - 469.5 to 518.8
-     - 356.4 to 396.6
-     - 292.8 to 328.1
+     - 499.5 to 529.1
+     - 378.2 to 407.2
+     - 309.3 to 338.7
    * - tiles' X port registers at the mean tile pin
-     - 493.2
-     - 377.1
-     - 311.0
+     - 497.9
+     - 381.5
+     - 315.5
    * - skew across the block (limit 100)
-     - 49.2
-     - 40.2
-     - 35.3
+     - 41.6
+     - 36.2
+     - 33.7
 
 Within a tile the skew is 29.6 ps at SS against a limit of 80 ps (run tile-f2,
 sign-off). Clock nets of the row route on M5 and M6 only.
@@ -455,8 +456,8 @@ flops are added at the chain ends. In run row-f1 the chains held 1,447 to
 
 Shifting needs ``scan_en`` high and ``clk`` at 5 ns. ``scan_en`` also drives
 the test enable of every clock gate, so every flop shifts. The row distributes
-it with its own buffers along both strips, whose worst slew is 138.3 ps at SS
-(run row-c1 at global route). The row's constraints hold ``scan_en``
+it with its own buffers along both strips, whose worst slew is 135.5 ps at SS
+(run row-f2 at global route). The row's constraints hold ``scan_en``
 constant in each mode, so its own switching is not timed. The tester should
 change it with the clock stopped or at least one shift period before the
 next edge. Capture runs in the functional mode with ``scan_en`` low.
