@@ -20,8 +20,11 @@ hatched square at the southwest corner.
 The design is **not signed off**. The last sign-off runs of both levels are
 tile-f2 (OPEN, 26 checks passing, only the mutant draw open) and row-f1
 (FAIL); their figures stand in the table with their run. The RTL is frozen at
-commit 1f8c2f4. The documents and the figures below were brought up to date
-at commit a6292e6.
+commit 1f8c2f4. Run tile-f2 was made with the tile's flow as committed at
+686416b and row-f1 with the row's flow at 9498978. Run tile-f3 used the tile's
+flow of b63eff9 up to detailed routing, and row-f2 the row's flow of 2f69ed0
+(its second detailed route with the trial limit of b052dbd). The run records
+in `runs/` give each figure's source.
 
 Since those runs:
 
