@@ -252,12 +252,14 @@ which.
        tail with credits returned, and ``STATUS.cut`` counts it. The rule
        then cuts a packet at flit ``VC_DEPTH`` or at a head, whichever comes
        first.
-     - Not covered. Tile bench ``+test=malformed`` needs this case on both
-       VCs, once with X+ VC 0 free and once with its receiver withholding
-       credits. After the ECO the first packet arrives with the second flit
-       as its tail, nothing of the second packet leaves, ``STATUS.cut``
-       counts one, every credit returns, and a following packet for X+ VC 0
-       is delivered.
+     - Tile bench ``+test=open_head`` sends this case on ``loc`` VC 0 at
+       tile 0 in row 1 with X+ VC 0 free. It requires the first packet to
+       arrive with the second flit as its tail, a following packet for X+
+       VC 0 to leave within 200 cycles, ``STATUS.cut`` to count one and every
+       credit to return. On the frozen RTL it fails (X+ VC 0 is still owned
+       200 cycles on), and ``make known-misses`` passes only while it does.
+       The cases on VC 1 and with the X+ receiver withholding credits are not
+       covered.
    * - D2
      - Round-robin, YX order. A multicast barrier token enters tile 0 on
        ``yp`` for logical X 0 to 2 along X+, so it needs the local output and
@@ -289,11 +291,12 @@ which.
        core's credit loop and the token then goes. The mask comes from
        registers but sits on the allocator loop, so the ECO needs its own
        timing run.
-     - Not covered. Tile bench ``+test=multicast`` needs the traffic above.
-       With the frozen RTL the token leaves only after the write streams
-       stop. After the ECO it must leave within 30 cycles of reaching its VC
-       buffer, and its semaphore must change only after every earlier write
-       has been credited.
+     - Tile bench ``+test=barrier_wait`` runs this traffic at tile 0 in
+       row 1. It requires the token to leave within 30 cycles of reaching its
+       VC buffer while the streams run, and the semaphore to change only
+       after every earlier write has been credited. On the frozen RTL the
+       token waited 1,031 cycles while 108 unicasts took X+ VC 0, and
+       ``make known-misses`` passes only while it fails.
    * - D3
      - "Ports and registers" (section Arbitration) says that an input with a
        waiting packet is passed over by at most four grants to other inputs.

@@ -202,6 +202,7 @@ module rtr_tile_tb;
 
   // Packets
   logic [127:0] packet_flit [MAX_PACKETS][MAX_FLITS];
+  bit packet_head_sent [MAX_PACKETS][MAX_FLITS];
   bit packet_tail_sent [MAX_PACKETS][MAX_FLITS];
   logic [127:0] packet_head_expected [MAX_PACKETS];
   int packet_port [MAX_PACKETS];
@@ -465,8 +466,10 @@ module rtr_tile_tb;
       else
         packet_flit[id][k] = {DATA_MARK, 8'(k), 8'(random32()), 32'(id), random32() | 32'h1, random32()};
     end
-    for (int k = 0; k < flits; k++)
+    for (int k = 0; k < flits; k++) begin
+      packet_head_sent[id][k] = k == 0;
       packet_tail_sent[id][k] = k == flits - 1;
+    end
     packet_expected_flits[id] = packet_drop[id] ? 0 : (flits > VC_DEPTH ? VC_DEPTH : flits);
     packet_head_expected[id] = head;
     if (port == LOC)
@@ -875,7 +878,7 @@ module rtr_tile_tb;
         id = send_current[p][vc];
         k = send_index[p][vc];
         in_valid[p] = 1'b1;
-        in_head[p] = k == 0;
+        in_head[p] = packet_head_sent[id][k];
         in_tail[p] = packet_tail_sent[id][k];
         in_vc[p] = 1'(vc);
 
@@ -886,8 +889,8 @@ module rtr_tile_tb;
         end
         in_data[p] = packet_flit[id][k];
         if (trace)
-          $display("%0d in %s vc %0d head %0d tail %0d %h", cyc, port_name(p), vc, k == 0, packet_tail_sent[id][k],
-                   packet_flit[id][k]);
+          $display("%0d in %s vc %0d head %0d tail %0d %h", cyc, port_name(p), vc, packet_head_sent[id][k],
+                   packet_tail_sent[id][k], packet_flit[id][k]);
         send_credit[p][vc]--;
         send_index[p][vc] = k + 1;
         if (k + 1 == packet_sent_flits[id])
@@ -2660,6 +2663,203 @@ module rtr_tile_tb;
     end
   endtask
 
+  // Heads inside an open packet at the local input (Design review, section Depth-2 round, finding D1)
+  task automatic run_open_head();
+    int list [$];
+    int to_xplus [$];
+    int to_yplus [$];
+    int tile;
+    int row;
+    int yplus_vc;
+    int blocker;
+    int open_id;
+    int follower;
+    int limit;
+    logic [31:0] inner_head;
+    tile = 0;
+    row = 1;
+    reset_tile(tile, row, 3);
+    reset_partners();
+    collect(list, tile, row, 1'b0, LOC, 1'b0);
+
+    // X+ is the east side on tile 0
+    foreach (list[i]) begin
+      route_entry_t e;
+      e = route_table[list[i]];
+      if (entry_category(e) == CAT_UNICAST && entry_out(e) == XE && !entry_out_vc(e))
+        to_xplus.push_back(list[i]);
+      if (entry_category(e) == CAT_UNICAST && entry_out(e) == YP)
+        to_yplus.push_back(list[i]);
+    end
+    if (to_xplus.size() < 2 || to_yplus.size() < 2) begin
+      fail($sformatf("open_head: no cases from loc to X+ VC 0 and Y+ at tile %0d row %0d", tile, row));
+      return;
+    end
+
+    // Y+ is held short of credits, so a second head that the input takes as a new packet stays in its buffer
+    yplus_vc = int'(entry_out_vc(route_table[to_yplus[0]]));
+    receive_block[YP][yplus_vc] = 1'b1;
+    blocker = long_packet(route_table[to_yplus[1]], 1, 1'b0);
+    limit = cyc + 100;
+    while (packet_state_out[blocker] != ST_DONE && cyc < limit)
+      tick();
+    if (packet_state_out[blocker] != ST_DONE) begin
+      fail($sformatf("open_head: packet %0d to Y+ was not delivered", blocker));
+      return;
+    end
+
+    // Write head for X+ without tail, then a head for Y+ with tail as its second flit.
+    // The second head carries the tile's own position as source, since the local input may
+    // rewrite that field also when the head is taken as the tail of the open packet.
+    open_id = new_packet(route_table[to_xplus[0]], 0, 1'b0, 1, 0, 1'b0, 4'h0, 16'h0);
+    inner_head = entry_head(route_table[to_yplus[0]]);
+    inner_head[18:13] = packet_head_expected[open_id][18:13];
+    packet_flit[open_id][1][31:0] = inner_head;
+    packet_head_sent[open_id][1] = 1'b1;
+    limit = cyc + 50;
+    while (packet_out_cycle[open_id] == NEVER && cyc < limit)
+      tick();
+    if (packet_out_cycle[open_id] == NEVER) begin
+      fail($sformatf("open_head: head of packet %0d did not leave on X+ VC 0", open_id));
+      return;
+    end
+
+    // Next packet for X+ VC 0, from the core's other VC
+    follower = long_packet(route_table[to_xplus[1]], 1, 1'b0);
+    limit = cyc + 200;
+    while (packet_out_cycle[follower] == NEVER && cyc < limit)
+      tick();
+    if (packet_out_cycle[follower] == NEVER && packet_state_out[open_id] != ST_DONE) begin
+      fail($sformatf("open_head: X+ VC 0 still owned %0d cycles after packet %0d left without a tail, packet %0d waits",
+                     cyc - packet_out_cycle[open_id], open_id, follower));
+      return;
+    end
+    if (packet_out_cycle[follower] == NEVER) begin
+      fail($sformatf("open_head: packet %0d waited %0d cycles for X+ VC 0 after packet %0d was delivered", follower,
+                     cyc - packet_head_cycle[follower], open_id));
+      return;
+    end
+
+    receive_block[YP][yplus_vc] = 1'b0;
+    drain("open_head", 2000);
+    check_status(0, 1, "open_head");
+  endtask
+
+  // Multicast barrier token against write streams under round-robin (Design review, section Depth-2 round,
+  // finding D2)
+  task automatic run_barrier_wait();
+    int list [$];
+    int feeds [PORTS][$];
+    int token_entry;
+    int tile;
+    int row;
+    int token;
+    int start;
+    int arrival;
+    int stop;
+    int left;
+    int unicasts;
+    int waited;
+    logic [3:0] sem;
+    logic [15:0] inc;
+    route_entry_t e;
+    tile = 0;
+    row = 1;
+    sem = 4'd5;
+    inc = 16'd3;
+    reset_tile(tile, row, 3);
+    reset_partners();
+    cfg_write_reg(REG_CTRL, 32'h1);
+    cfg_write_reg(REG_SEM_TARGET + 6'(sem), {16'h0, inc});
+    receive_min[XE] = 5;
+    receive_max[XE] = 5;
+    core_min = 1;
+    core_max = 1;
+    collect(list, tile, row, 1'b1, -1, 1'b0);
+
+    // Writes to the own core from xe, xw and ym, core writes to X+ VC 0, and a token for the own core and X+
+    token_entry = -1;
+    foreach (list[i]) begin
+      e = route_table[list[i]];
+      if (entry_category(e) == CAT_UNICAST && entry_eject(e) && (entry_in(e) == XE || entry_in(e) == XW
+                                                                 || entry_in(e) == YM))
+        feeds[entry_in(e)].push_back(list[i]);
+      if (entry_category(e) == CAT_UNICAST && entry_in(e) == LOC && entry_out(e) == XE && !entry_out_vc(e))
+        feeds[LOC].push_back(list[i]);
+      if (entry_category(e) == CAT_MC_FIRST && entry_in(e) == YP && entry_out(e) == XE && !entry_out_vc(e)
+          && token_entry < 0)
+        token_entry = list[i];
+    end
+    if (token_entry < 0 || feeds[LOC].size() == 0 || feeds[XE].size() == 0 || feeds[XW].size() == 0
+        || feeds[YM].size() == 0) begin
+      fail($sformatf("barrier_wait: no multicast from yp or no write streams at tile %0d row %0d", tile, row));
+      return;
+    end
+
+    // The streams run until the token leaves, or for 1000 cycles after it reached its VC buffer
+    start = cyc;
+    token = -1;
+    arrival = NEVER;
+    stop = NEVER;
+    flag_rise[sem] = NEVER;
+    while (cyc < stop) begin
+      if (token < 0 && cyc == start + 60) begin
+        token = new_packet(route_table[token_entry], int'(entry_in_vc(route_table[token_entry])), 1'b1, 0, 0, 1'b0,
+                           sem, inc);
+        receive_head_log[XE].delete();
+      end
+      if (token >= 0 && arrival == NEVER && packet_head_cycle[token] != NEVER) begin
+        arrival = packet_head_cycle[token] + 2;
+        stop = arrival + 1000;
+      end
+      if (token >= 0 && packet_out_cycle[token] != NEVER)
+        stop = cyc;
+      for (int p = 0; p < PORTS; p++)
+        if (feeds[p].size() > 0 && send_queue[p * 2 + 0].size() + send_queue[p * 2 + 1].size() < 2) begin
+          e = route_table[feeds[p][random_range(0, feeds[p].size() - 1)]];
+          void'(long_packet(e, entry_vc(e), 1'b0));
+        end
+      tick();
+    end
+    drain("barrier_wait", 3000);
+
+    // Unicasts from the core that took X+ VC 0 while the token waited
+    left = packet_out_cycle[token];
+    unicasts = 0;
+    foreach (receive_head_log[XE][i]) begin
+      int id;
+      id = receive_head_log[XE][i];
+      if (packet_port[id] == LOC && packet_out_cycle[id] >= arrival && packet_out_cycle[id] < left)
+        unicasts++;
+    end
+    waited = left - arrival;
+    if (left == NEVER)
+      fail($sformatf("barrier_wait: token waited in its VC buffer from cycle %0d and never left", arrival));
+    else if (waited > 30)
+      fail({$sformatf("barrier_wait: token waited %0d cycles in its VC buffer while %0d unicasts ", waited, unicasts),
+            "from the core took X+ VC 0",
+            left > stop ? $sformatf(", and left %0d cycles after the streams stopped", left - stop) : ""});
+    else
+      $display("barrier_wait: token waited %0d cycles in its VC buffer while %0d unicasts from the core took X+ VC 0",
+               waited, unicasts);
+
+    // The flag rises only after every write ahead of the token is complete
+    if (left != NEVER) begin
+      if (flag_rise[sem] == NEVER)
+        fail("barrier_wait: semaphore flag never rose after the token");
+      foreach (eject_log[i])
+        if (packet_write_cycle[eject_log[i]] < left && packet_last_done_cycle[eject_log[i]] >= flag_rise[sem])
+          fail($sformatf("barrier_wait: semaphore flag rose in cycle %0d before packet %0d was written", flag_rise[sem],
+                         eject_log[i]));
+    end
+    clear_next = 16'h1 << sem;
+    ticks(3);
+    sem_sum[sem] = sem_sum[sem] - 32'(inc);
+    cfg_write_reg(REG_SEM_TARGET + 6'(sem), 32'h0);
+    check_sem_sums("barrier_wait");
+    check_status(0, 0, "barrier_wait");
+  endtask
+
   // Uncontended head latency and ejection throughput
   task automatic run_throughput();
     int list [$];
@@ -3165,6 +3365,8 @@ module rtr_tile_tb;
       "backpressure": run_backpressure();
       "registers": run_registers();
       "malformed": run_malformed();
+      "open_head": run_open_head();
+      "barrier_wait": run_barrier_wait();
       "reset_partner": run_reset_partner();
       "reset_tile": run_reset_tile();
       "throughput": run_throughput();
