@@ -38,7 +38,7 @@ tile_openroad = TILE_INPUT=$(2) TILE_OUTPUT=$(TILE_BUILD)/$(3).odb TILE_BUILD=$(
 	openroad -no_init -no_splash -threads $${TILE_THREADS} -exit $(1)
 
 .PHONY: tile-synth tile-floorplan tile-scan tile-global-place tile-stitch tile-repair tile-place \
-	tile-cts tile-global-route tile-route tile-eco tile-final \
+	tile-cts tile-global-route tile-route tile-eco tile-vt tile-final \
 	tile-report tile-check tile-check-fails tile-early tile-lint
 
 # The kit ships models of its RVT cells only, so the lint gets a run-time copy renamed to LVT as well.
@@ -102,9 +102,16 @@ tile-eco: tile-route
 		openroad -no_init -no_splash -exit flow/tile/extract.tcl && \
 		TILE_SPEF=$(TILE_BUILD)/10_route.spef $(call tile_openroad,flow/tile/eco.tcl,$(TILE_BUILD)/10_route.odb,11_eco))
 
-tile-final: tile-eco
-	$(call tile_stage,final,$(TILE_COMMON) flow/tile/final.tcl flow/tile/latency.tcl $(TILE_BUILD)/11_eco.odb,\
-		$(call tile_openroad,flow/tile/final.tcl,$(TILE_BUILD)/11_eco.odb,final) && \
+# Setup ECO by threshold voltage on the routed database, no wire changes
+tile-vt: tile-eco
+	$(call tile_stage,12_vt,$(TILE_COMMON) flow/tile/extract.tcl flow/tile/vt_swap.tcl $(TILE_BUILD)/11_eco.odb,\
+		TILE_INPUT=$(TILE_BUILD)/11_eco.odb TILE_OUTPUT=$(TILE_BUILD)/11_eco.spef \
+		openroad -no_init -no_splash -exit flow/tile/extract.tcl && \
+		TILE_SPEF=$(TILE_BUILD)/11_eco.spef $(call tile_openroad,flow/tile/vt_swap.tcl,$(TILE_BUILD)/11_eco.odb,12_vt))
+
+tile-final: tile-vt
+	$(call tile_stage,final,$(TILE_COMMON) flow/tile/final.tcl flow/tile/latency.tcl $(TILE_BUILD)/12_vt.odb,\
+		$(call tile_openroad,flow/tile/final.tcl,$(TILE_BUILD)/12_vt.odb,final) && \
 		mkdir -p $(TILE_ORFS_RESULTS) && cp $(TILE_BUILD)/final.def $(TILE_ORFS_RESULTS)/6_final.def && \
 		rm -f $(TILE_ORFS_RESULTS)/6_1_merged.gds $(TILE_ORFS_RESULTS)/6_final.gds && \
 		$(TILE_ORFS) $(TILE_GDS_ARGS) do-gds && cp $(TILE_ORFS_RESULTS)/6_final.gds $(TILE_BUILD)/final.gds)

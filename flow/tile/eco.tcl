@@ -56,18 +56,32 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
     }
 }
-puts "eco: [dict size $touched] nets to route again"
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
+puts "eco: [dict size $touched] nets changed"
 global_route -end_incremental -congestion_report_file $::env(TILE_BUILD)/reports/congestion_eco.rpt
+
+# Every signal net's wires go, and the router starts again from the guides.
+# Routing only the changed nets stopped in run tile-f3 on a scan pin of a
+# net that the ECO had not touched (DRT-1231: the router ripped the net up
+# to mend a violation nearby and then found no access point on the pin).
+# A full detailed route from the guides is the route stage's own, which
+# ended clean on this placement less the ECO's cells.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
+}
+puts "eco: wires of $destroyed nets taken off, guides kept"
 
 detailed_route -output_drc $::env(TILE_BUILD)/reports/eco_drc.rpt \
     -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
 write_db $::env(TILE_OUTPUT)
 
-puts "routing violations: [detailed_route_num_drvs]"
+set drvs [detailed_route_num_drvs]
+puts "routing violations: $drvs"
 if {![design_is_routed]} {
     error "unrouted nets remain"
+}
+if {$drvs > 0} {
+    error "$drvs routing violations remain"
 }
