@@ -48,7 +48,7 @@ row_view_lib = $(call row_stage,$(ROW_VIEWS)/rtr_tile_$(1).lib,\
 	openroad -no_init -no_splash -threads $(ROW_THREADS) -exit flow/row/tile_views.tcl)
 
 .PHONY: row-views row-synth row-floorplan row-scan row-global-place row-stitch row-repair row-place row-report \
-	row-cts row-global-route row-global-route-clock row-route row-final \
+	row-cts row-global-route row-global-route-clock row-route row-route-fix row-final \
 	row-bumps row-early
 
 # Tile views
@@ -102,7 +102,7 @@ row-place: row-repair
 # from the tile's clock pin is measured first on the tile's database and
 # parasitics, one corner a session, and the tree's figures at each corner go
 # to reports/8_cts_clock_CORNER.rpt.
-ROW_CLOCK_SCRIPTS = flow/row/cts.tcl flow/row/clock_trunk.tcl flow/row/clock_balance.tcl flow/row/clock_tile.tcl \
+ROW_CLOCK_SCRIPTS = flow/row/cts.tcl flow/row/clock_trunk.tcl flow/row/clock_branch.tcl flow/row/clock_balance.tcl flow/row/clock_tile.tcl \
 	flow/row/clock_report.tcl
 row_clock_tile = CLOCK_CORNER=$(1) CLOCK_TILE_OUTPUT=$(ROW_BUILD)/reports/tile_latency_$(1).txt \
 	TILE_ODB=$(TILE_ODB) TILE_SPEF=$(TILE_SPEF) openroad -no_init -no_splash -threads 1 -exit flow/row/clock_tile.tcl
@@ -128,17 +128,30 @@ row-global-route-clock: row-global-route
 	@grep -h "^Clock at\|skew\|spread\|slew\|setup\|hold" $(ROW_BUILD)/reports/9_global_route_clock_*.rpt
 
 row-global-route: row-cts
-	$(call row_step,global_route.tcl,8_cts,9_global_route)
+	$(call row_stage,$(ROW_BUILD)/9_global_route.odb,$(ROW_COMMON) flow/row/global_route.tcl flow/row/groute.tcl \
+		flow/row/clock_route_balance.tcl flow/row/clock_branch.tcl flow/row/clock_balance.tcl flow/row/clock_tile.tcl \
+		$(ROW_BUILD)/8_cts.odb,\
+		ROW_INPUT=$(ROW_BUILD)/8_cts.odb ROW_OUTPUT=$(ROW_BUILD)/9_0_balance.odb ROW_BUILD=$(ROW_BUILD) \
+		$(row_openroad) flow/row/clock_route_balance.tcl > $(ROW_BUILD)/logs/9_0_balance.log 2>&1 && \
+		ROW_INPUT=$(ROW_BUILD)/9_0_balance.odb ROW_OUTPUT=$(ROW_BUILD)/9_global_route.odb ROW_BUILD=$(ROW_BUILD) \
+		$(row_openroad) flow/row/global_route.tcl)
 
 row-route: row-global-route
 	$(call row_step,detail_route.tcl,9_global_route,10_route)
 
+# The violations that the router leaves, mended on the routed database
+row-route-fix: row-route
+	$(call row_stage,$(ROW_BUILD)/11_route_fix.odb,$(ROW_COMMON) flow/row/route_fix.tcl $(ROW_BUILD)/10_route.odb \
+		$(ROW_BUILD)/reports/route_drc.rpt,\
+		ROW_INPUT=$(ROW_BUILD)/10_route.odb ROW_OUTPUT=$(ROW_BUILD)/11_route_fix.odb ROW_BUILD=$(ROW_BUILD) \
+		ROW_DRC=$(ROW_BUILD)/reports/route_drc.rpt $(row_openroad) flow/row/route_fix.tcl)
+
 # Final database and GDS, the tile's GDS merged in by ORFS's merge step
 ROW_GDS_ARGS = ADDITIONAL_GDS="$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds $(CURDIR)/$(dir $(TILE_ODB))final.gds" \
 	ADDITIONAL_LEFS=$(CURDIR)/$(ROW_VIEWS)/rtr_tile.lef
-row-final: row-route
-	$(call row_stage,$(ROW_BUILD)/final.odb,$(ROW_COMMON) flow/row/final.tcl $(ROW_BUILD)/10_route.odb $(dir $(TILE_ODB))final.gds,\
-		ROW_INPUT=$(ROW_BUILD)/10_route.odb ROW_OUTPUT=$(ROW_BUILD)/final.odb ROW_BUILD=$(ROW_BUILD) \
+row-final: row-route-fix
+	$(call row_stage,$(ROW_BUILD)/final.odb,$(ROW_COMMON) flow/row/final.tcl $(ROW_BUILD)/11_route_fix.odb $(dir $(TILE_ODB))final.gds,\
+		ROW_INPUT=$(ROW_BUILD)/11_route_fix.odb ROW_OUTPUT=$(ROW_BUILD)/final.odb ROW_BUILD=$(ROW_BUILD) \
 		$(row_openroad) flow/row/final.tcl && \
 		mkdir -p $(ROW_ORFS_RESULTS) && cp $(ROW_BUILD)/final.def $(ROW_ORFS_RESULTS)/6_final.def && \
 		rm -f $(ROW_ORFS_RESULTS)/6_1_merged.gds $(ROW_ORFS_RESULTS)/6_final.gds && \

@@ -9,6 +9,24 @@
 
 source flow/row/clock_tile.tcl
 
+# The tree stage balances with placement parasitics. Sourced again at global
+# route with balance_parasitics set to global_routing, it balances with the
+# routes' own, and every change is routed again incrementally: in run row-f2
+# one north branch's channel crossing took M3 for 18 um at global route and
+# its leaf came 13 ps later than the others, against a budget of 20 ps.
+if {![info exists balance_parasitics]} { set balance_parasitics placement }
+
+proc balance_begin {} {
+    global balance_parasitics
+    if {$balance_parasitics eq "global_routing"} { global_route -start_incremental }
+}
+
+proc balance_legalize {} {
+    global balance_parasitics
+    detailed_placement
+    if {$balance_parasitics eq "global_routing"} { global_route -end_incremental }
+}
+
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -98,10 +116,11 @@ dict for {leaf branch} $branches {
 
 # Chain lengths
 for {set round 0} {$round <= $balance_rounds} {incr round} {
-    estimate_parasitics -placement
+    estimate_parasitics -$balance_parasitics
     set targets [tile_targets]
     set changed 0
     set worst 0.0
+    balance_begin
     dict for {leaf branch} $branches {
         set count [llength [dict get $branch chain]]
         set stage [branch_stage_delay $leaf]
@@ -130,8 +149,8 @@ for {set round 0} {$round <= $balance_rounds} {incr round} {
         }
     }
     puts [format "balance round %d: worst leaf gap %.1f ps, %d branches changed" $round [expr {$worst * 1e12}] $changed]
+    balance_legalize
     if {!$changed} break
-    detailed_placement
 }
 
 # Buffer sizes
@@ -139,7 +158,7 @@ for {set round 0} {$round <= $balance_rounds} {incr round} {
 # buffer are tried in the other sizes, and a size stays where it lowers the
 # leaf's larger error of the two corners by 0.5 ps or more. The driver, with
 # the tree below it as its load, gives the larger steps.
-set sizes {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 proc size_branch {leaf targets} {
     global branches sizes db
     set branch [dict get $branches $leaf]
@@ -175,17 +194,19 @@ proc branch_masters {leaf} {
 
 # Legalization moves the resized buffers, so a leaf that comes out worse
 # after it gets its former sizes back.
-estimate_parasitics -placement
+estimate_parasitics -$balance_parasitics
 set targets [tile_targets]
 set before {}
+balance_begin
 dict for {leaf branch} $branches {
     dict set before $leaf [list [branch_masters $leaf] [gap_error [leaf_gaps $leaf $targets]]]
     size_branch $leaf $targets
 }
-detailed_placement
-estimate_parasitics -placement
+balance_legalize
+estimate_parasitics -$balance_parasitics
 set targets [tile_targets]
 set restored 0
+balance_begin
 dict for {leaf branch} $branches {
     lassign [dict get $before $leaf] masters error
     if {[gap_error [leaf_gaps $leaf $targets]] > $error + 0.5e-12} {
@@ -195,9 +216,9 @@ dict for {leaf branch} $branches {
         incr restored
     }
 }
+balance_legalize
 if {$restored} {
-    detailed_placement
-    estimate_parasitics -placement
+    estimate_parasitics -$balance_parasitics
     set targets [tile_targets]
 }
 dict for {leaf branch} $branches {

@@ -6,23 +6,7 @@ set tap_buffer BUFx12_ASAP7_75t_L
 set branch_buffer BUFx12_ASAP7_75t_L
 set leaf_buffer BUFx16f_ASAP7_75t_L
 
-proc clock_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $net setSigType CLOCK
-    return $net
-}
-
-# A buffer centred on (x, y), from input net to output net
-proc clock_buffer {name master x y input output} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $master]
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
-    $inst setPlacementStatus PLACED
-    if {$input ne ""} { [$inst findITerm A] connect $input }
-    [$inst findITerm Y] connect $output
-    return $inst
-}
+source flow/row/clock_branch.tcl
 
 set clock_port_net [[$block findBTerm clk] getNet]
 set tile_bottom [[[dict get $tiles 0] getBBox] yMin]
@@ -118,47 +102,6 @@ proc group_centre {iterms} {
         set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
     }
     return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-}
-
-# Chain of count buffers from the tap to the leaf driver. The first stands by
-# the tap and the others are spread along the strip towards the driver. No
-# cell can stand on a tile, and clock wires keep to M5 and M6, which the
-# tiles block, so a north branch crosses in the channel west of its tile: its
-# first buffer stands below the channel and its second above it, which leaves
-# the router one straight run. An existing chain is taken out first.
-proc build_branch {leaf count} {
-    global branches branch_buffer
-    set branch [dict get $branches $leaf]
-    set driver_input [[dict get $branch driver] findITerm A]
-    $driver_input disconnect
-    foreach inst [dict get $branch chain] {
-        set output [[$inst findITerm Y] getNet]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-    }
-
-    lassign [dict get $branch start] start_x start_y
-    lassign [dict get $branch end] end_x end_y
-    set leg_x $start_x
-    if {[lindex $leaf 0] eq "north"} {
-        set leg_x [dict get $branch crossing]
-    }
-    set points [list [list $leg_x $start_y]]
-    set steps [expr {$count - 1}]
-    for {set step 0} {$step < $steps} {incr step} {
-        lappend points [list [expr {$leg_x + ($end_x - $leg_x) * $step / double($steps)}] $end_y]
-    }
-
-    set net [dict get $branch tap_net]
-    set chain {}
-    foreach point $points {
-        set name clock_[join $leaf _]_branch_[llength $chain]
-        set output [clock_net $name]
-        lappend chain [clock_buffer $name $branch_buffer {*}$point $net $output]
-        set net $output
-    }
-    $driver_input connect $net
-    dict set branches $leaf chain $chain
 }
 
 set branches {}

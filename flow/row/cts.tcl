@@ -16,6 +16,7 @@ clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_enable \
     -sink_clustering_size 12 -sink_clustering_max_diameter 24 \
     -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf $leaf_buffer
 detailed_placement
+leaf_reach $leaf_nets 24
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]

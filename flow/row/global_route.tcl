@@ -2,12 +2,11 @@
 
 source flow/row/open.tcl
 
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M7 0.2
-pin_access
-global_route -congestion_iterations 50 -verbose \
-    -congestion_report_file $::env(ROW_BUILD)/reports/congestion.rpt
+# The clock was balanced again on a first global route in a session of its
+# own (clock_route_balance.tcl), since the resizer refuses to work after
+# clock nets have been destroyed in its session (EST-0104).
+source flow/row/groute.tcl
+row_global_route congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
