@@ -148,5 +148,15 @@ stay empty until a run reaches global and detailed routing.
      - 26 (M3, strip via stacks)
      - 
      - the strips' denser supply stacks block M3; X link balance and one leaf's slew drift at global route
+   * - tile-f4
+     - tile, 94.50 um die
+     - sign-off (OPEN on one locked goal that names no measured figure)
+     - +5.3
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 4,520.9
+     - the ECO routes every net again from the guides; setup mended by SLVT swaps on the routed database
 
 Each run's record is the file of its name. The pictures are in ``pictures/``.
