@@ -4,6 +4,19 @@ source flow/row/open.tcl
 
 set output [file rootname $::env(ROW_OUTPUT)]
 
+# Net names
+# The clock distribution names each buffer after the net that it drives, and
+# a Verilog module cannot hold a cell and a wire of one name, so the nets
+# take a suffix.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] eq "NULL"} continue
+    if {[$block findNet [$net getName]_net] ne "NULL"} { error "net [$net getName]_net exists already" }
+    $net rename [$net getName]_net
+    incr renamed
+}
+puts "final: $renamed nets renamed after the cells of the same name"
+
 # Filler after routing; the filler cells carry only the rails.
 filler_placement {FILLER*_ASAP7_75t_L}
 check_placement
