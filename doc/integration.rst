@@ -9,47 +9,36 @@ LEF, Liberty, a scan-inserted netlist, SPEF and SDC for each mode, all built
 by ``make``.
 
 Signal behaviour is defined in "Ports and registers", and sizes and margins
-are derived in the "Leerfish-RTR design specification". The routed row so far
-is run row-f1, built around the 93.42 um tile of run tile-f2. The row is not
-signed off yet (see Runs), and its timing and clock figures will change with
-the next routed row.
+are derived in the "Leerfish-RTR design specification". The latest routed row
+is run row-f3, built on the 94.50 um tile of run tile-f4. The row is not
+signed off yet (see Runs).
 
 Outline
 -------
 
-The tile is now fixed at 94.50 um square, and the row is being floorplanned
-again around it. The figures in the first column below are derived from the
-row's floorplan script for that tile, and they will be those of the next row
-run. No row has been routed at this size yet. The second column is the
-routed row of run row-f1.
+The tile is 94.50 um square (run tile-f4). The row's floorplan script places
+the eight tiles as below, and runs row-f2 and row-f3 have the same floorplan.
+The figures are read from the final layout of run row-f3.
 
 .. list-table:: Row outline
    :header-rows: 1
 
    * - Figure
-     - Plan, 94.50 um tile
-     - Run row-f1, 93.42 um tile
+     - Run row-f3, 94.50 um tile
    * - tile pitch (tile plus 12 um, rounded down to the 0.576 um track grid)
      - 105.984 um
-     - 105.408 um
    * - channel between tiles
      - 11.484 um
-     - 11.988 um
    * - first tile from the west edge (the channel rounded down to the grid)
      - 10.944 um
-     - 11.52 um
    * - last tile to the east edge
      - 12.024 um
-     - 12.46 um
    * - south strip, below the tiles
-     - 25.92 um
      - 25.92 um
    * - north strip, above the tiles
      - 21.06 um
-     - 21.06 um
    * - die
-     - 859.36 x 141.48 um
-     - 855.25 x 140.4 um
+     - 859.356 x 141.48 um
 
 The width is eight pitches and one channel. The height is the south strip, the
 tile and a north strip of at least 21 um, rounded up to whole placement rows
@@ -60,9 +49,8 @@ Pins
 
 Every signal pin of a tile slice lies within that tile's own span along the
 edge, so a core and its router face each other. For tile k the span runs from
-x = 10.944 + 105.984k to 105.444 + 105.984k um in the plan (11.52 + 105.408k
-to 104.94 + 105.408k um in run row-f1). Vector ports carry one slice per
-tile, tile 0 in the low bits. The east edge has no pins.
+x = 10.944 + 105.984k to 105.444 + 105.984k um (run row-f3). Vector ports
+carry one slice per tile, tile 0 in the low bits. The east edge has no pins.
 
 .. list-table:: Row pins by edge
    :header-rows: 1
@@ -87,8 +75,7 @@ tile, tile 0 in the low bits. The east edge has no pins.
      - ``clk``
      - 1
      - M5
-     - x = 429.66 um in the plan (427.644 um in run row-f1), in the channel
-       between tiles 3 and 4
+     - x = 429.66 um (run row-f3), in the channel between tiles 3 and 4
    * - west
      - ``ahb_*`` (106), ``scan_en``, ``scan_in``, ``scan_out`` (65),
        ``row_id`` (3), ``rst_n``
@@ -96,7 +83,7 @@ tile, tile 0 in the low bits. The east edge has no pins.
      - M4, M6
      - y from 0 to 25.92 um, beside the south strip
 
-The placer chooses between the two layers on each edge. In run row-f1 the
+The placer chooses between the two layers on each edge. In run row-f3 the
 west pins all went on M4 between y = 9.1 and 25.8 um. The clock pin sits on
 the M5 track nearest the middle of the die, at the south edge.
 
@@ -184,11 +171,11 @@ Inside the row an H-tree along the south strip feeds a tap under each tile's
 clock pin, and branches from the taps feed the row's own registers, sized so
 that they arrive with the tiles' registers. The insertion delay that the chip
 balances to is the mean clock arrival at the row's own registers. The
-figures below are from run row-f2 at global route, on the 94.50 um tile, with
-parasitics estimated from the global routes. Detailed routing and extraction
-will replace them.
+figures below are from run row-f3 at global route, with parasitics estimated
+from the global routes. No latencies have been reported on the extracted
+layout yet.
 
-.. list-table:: Clock latency from the ``clk`` pin (ps, run row-f2 at global route)
+.. list-table:: Clock latency from the ``clk`` pin (ps, run row-f3 at global route)
    :header-rows: 1
 
    * - Point
@@ -196,28 +183,39 @@ will replace them.
      - TT
      - FF
    * - tile clock pins, mean (spread of the eight)
-     - 284.8 (6.8)
-     - 219.3 (5.9)
-     - 181.8 (5.5)
+     - 282.8 (10.4)
+     - 217.3 (9.4)
+     - 179.7 (8.5)
    * - row's own registers, mean (insertion delay)
-     - 509.0
-     - 388.6
-     - 320.6
+     - 499.3
+     - 381.3
+     - 314.4
    * - row's own registers, range
-     - 499.5 to 529.1
-     - 378.2 to 407.2
-     - 309.3 to 338.7
+     - 468.7 to 522.5
+     - 357.9 to 404.0
+     - 295.0 to 337.1
    * - tiles' X port registers at the mean tile pin
-     - 497.9
-     - 381.5
-     - 315.5
+     - 495.9
+     - 379.4
+     - 313.3
    * - skew across the block (limit 100)
-     - 41.6
-     - 36.2
-     - 33.7
+     - 53.7
+     - 46.1
+     - 42.1
 
-Within a tile the skew is 29.6 ps at SS against a limit of 80 ps (run tile-f2,
-sign-off). Clock nets of the row route on M5 and M6 only.
+The extracted layout gives larger skews. Our flat timing of run row-f3, with
+extracted parasitics at both levels, reads 78.8 ps across the block at SS and
+66.3 ps at FF. Within a tile the skew is 23.4 ps against a limit of 80 ps in
+the tile's sign-off (run tile-f4), and at most 28.8 ps at SS and 19.4 ps at FF
+in each tile of that flat timing. The clock arrivals at an X link's stage
+flops and at the tile port registers that face them spread over 54.9 ps at SS
+and 51.7 ps at FF (run row-f3, flat), against the specification's 20 ps. That
+miss is internal to the row and is listed as an open item.
+
+The row's flow gives clock nets M5 and M6 in global routing and balances the
+tree for wires on those layers. In the routed layout of run row-f3, 36% of the
+clock wire lies on M5 and M6, and 57% on M2 and M3, mostly in runs shorter
+than 2 um.
 
 The row's timing assumes a BUFx2 driving ``clk``, as on every input. The
 Liberty view has no driving cell, so its arcs count from the edge at the
@@ -317,8 +315,8 @@ the skew. S's actual arrival is its output arc in the Liberty view less its
 insertion delay. The path is a tile's output register, the tile's port buffer
 and the row's port buffer in the south strip, so more room can be expected,
 but only the views give it. The views of run row-f1 were written with the
-clock tree that run row-c1 replaced, so their Y figures are not quoted here.
-The next routed row's views give them.
+clock tree that run row-c1 replaced, so their Y figures are not quoted here,
+and those of run row-f3 are not quoted yet.
 
 Ready and reset rules for partners
 ----------------------------------
@@ -398,11 +396,11 @@ While ``loc_rdy`` is low the core treats its write buffer as empty for
 credits. It may complete or drop the entries, but returns no credit for them
 after cycle f + 1 as above.
 
-The tile's ejection figure (1,000 flits per 1,000 cycles) assumes a core that
-takes a write every cycle and returns its credit in the next cycle. A slower
-memory lowers the ejection rate, never its correctness. A semaphore flag is a
-level, and the core clears it with a one-cycle pulse on its bit of
-``loc_sem_clear``.
+The tile's ejection figure (1,000 flits per 1,000 cycles in the testbench of
+run tile-f4's sign-off) assumes a core that takes a write every cycle and
+returns its credit in the next cycle. A slower memory lowers the ejection
+rate, never its correctness. A semaphore flag is a level, and the core clears
+it with a one-cycle pulse on its bit of ``loc_sem_clear``.
 
 AHB-Lite map
 ------------
@@ -451,13 +449,14 @@ Scan is full scan with mux-D flops. The row has 32 chains on
 ``scan_in[31:0]`` and ``scan_out[31:0]``, all on the west edge. Chains 0 to
 15 run through tiles 0 to 3 and chains 16 to 31 through tiles 4 to 7, each
 through one of the sixteen chains of every tile on its way, and the row's own
-flops are added at the chain ends. In run row-f1 the chains held 1,447 to
-1,452 flops, so a load takes 1,452 shift cycles, 7.26 us at 200 MHz.
+flops are added at the chain ends. In run row-f3 the chains hold 1,447 to
+1,452 flops, so a load takes 1,452 shift cycles, 7.26 us at 200 MHz. Our scan
+shift simulation of run row-f3's netlist passed on all 32 chains.
 
 Shifting needs ``scan_en`` high and ``clk`` at 5 ns. ``scan_en`` also drives
 the test enable of every clock gate, so every flop shifts. The row distributes
-it with its own buffers along both strips, whose worst slew is 135.5 ps at SS
-(run row-f2 at global route). The row's constraints hold ``scan_en``
+it with its own buffers along both strips, whose worst slew is 153.4 ps at SS
+(run row-f3 at global route). The row's constraints hold ``scan_en``
 constant in each mode, so its own switching is not timed. The tester should
 change it with the clock stopped or at least one shift period before the
 next edge. Capture runs in the functional mode with ``scan_en`` low.
@@ -465,7 +464,7 @@ next edge. Capture runs in the functional mode with ``scan_en`` low.
 The kit's scan flop (SDFH) has only a QN output, and each flop's QN feeds the
 next SI without an inverter, so the data inverts at every flop. A bit shifted in
 reaches flop position n of a chain inverted n - 1 times and leaves on
-``scan_out`` inverted once per flop of the chain. In run row-f1 chains of
+``scan_out`` inverted once per flop of the chain. In run row-f3 chains of
 1,447 and 1,451 flops therefore return the complement of what was shifted
 in, and chains of 1,448 and 1,452 return it unchanged. The chain file of the
 hand-off views lists every flop in order with its inversion, and the
@@ -476,8 +475,9 @@ Power pins and bumps
 
 The row's supply pins are its M9 straps, VDD and VSS, and the chip's bumps
 land on them. The M9 straps are 1.6 um wide, run north to south, and come
-every 5.2 um for each net with the two nets 1.04 um apart (run row-ir1). M8
-carries the same pattern east to west, and M7 feeds the tiles' M6 pins.
+every 5.28 um for each net with the two nets 1.04 um apart (run row-f3, on
+the grid of run row-ir1). M8 carries the same pattern east to west, and M7
+feeds the tiles' M6 pins.
 
 .. list-table:: Power at TT
    :header-rows: 1
@@ -487,12 +487,12 @@ carries the same pattern east to west, and M7 feeds the tiles' M6 pins.
      - Block
      - Run
    * - power virus
-     - 23.4 mW
-     - 203.0 mW (187.4 mW in the tiles, 15.7 mW in the row's own cells)
-     - tile-f2 and row-f1, sign-off power check
+     - 23.7 mW
+     - 207.0 mW (189.4 mW in the tiles, 17.6 mW in the row's own cells)
+     - tile-f4 (tile) and row-f3 (block), sign-off power check
    * - 1.25 times power virus (IR limit)
-     - 29.3 mW
-     - 253.8 mW
+     - 29.6 mW
+     - 258.8 mW
      - from the line above
    * - typical traffic
      - not measured
@@ -502,7 +502,8 @@ carries the same pattern east to west, and M7 feeds the tiles' M6 pins.
 The virus run is defined in the specification (section Power virus), and its
 block figure counts every tile at the power of the tile's own virus run. No
 run has measured power at a typical load, and we give no estimate for it. At
-0.7 V the virus figure is 290 mA on each rail, and 362.5 mA at 1.25 times.
+0.7 V the virus figure of run row-f3 is 296 mA on each rail, and 370 mA at
+1.25 times.
 
 Bumps
 ~~~~~
@@ -518,26 +519,20 @@ them, at three points 8 um apart along each strap.
    :header-rows: 1
 
    * - Figure
-     - Plan, 859.36 x 141.48 um
-     - Run row-f1, 855.25 x 140.4 um
+     - Run row-f3, 859.356 x 141.48 um
    * - columns x rows
-     - 21 x 3
      - 21 x 3
    * - first bump centre (x, y)
      - (29.68, 30.74) um
-     - (27.63, 30.2) um
    * - VDD, VSS bumps
      - 32, 31
-     - 32, 31
    * - mean current per bump at 1.25 times virus power
-     - 11.3 mA VDD, 11.7 mA VSS
-     - 11.3 mA VDD, 11.7 mA VSS
+     - 11.5 mA VDD, 11.9 mA VSS (power of run row-f3)
 
-The plan's grid follows from the row's bump script on the new outline, and the
-feed points are generated again when the row is floorplanned. The currents
-spread the 203.0 mW of run row-f1 evenly over the bumps of each rail. If the
-chip's grid falls differently on the row, the analysis is rerun with the
-chip's positions before the row is signed off.
+The grid and its feed points are written by the row's bump script from the M9
+straps of run row-f3. The currents spread the 207.0 mW of run row-f3 evenly
+over the bumps of each rail. If the chip's grid falls differently on the row,
+the analysis is rerun with the chip's positions before the row is signed off.
 
 IR drop
 ~~~~~~~
@@ -557,19 +552,20 @@ at virus power, and the levels share it because their drops add.
    * - tile, from its M6 pins to the cells
      - 0.8%
      - 1.0%
-     - 0.56% on the worse rail at virus power (run tile-f2, sign-off)
+     - 0.60% VDD, 0.57% VSS at virus power (run tile-f4, sign-off)
    * - row, from the bumps to the tile pins
      - 1.6%
      - 2.0%
-     - 0.66% VDD, 0.74% VSS at virus power (run row-ir1, sign-off drop
-       check on a copy of row-f1's routed database)
+     - 0.65% VDD, 0.68% VSS at virus power (run row-f3, sign-off)
    * - both grids
      - 2.4%
      - 3%
-     - 1.59% VDD, 1.65% VSS at 1.25 times, on row-f1's older grid (run
-       row-f1, flat IR script)
+     - 1.19% VDD, 1.05% VSS at 1.25 times (runs tile-f4 and row-f3, flat IR
+       script)
 
-The flat analysis has not been run on the grid of run row-ir1.
+The flat analysis solves both grids together, with each level's own solve
+within 5% of sign-off's. Its worst points are slot-clock buffers of the
+tiles' input buffers, in tile 7 on VDD and in tile 0 on VSS.
 
 Monitor keep-out
 ----------------
@@ -584,34 +580,25 @@ metal of the tile or the row on M1 to M4, and no pin.
    :header-rows: 1
 
    * - Tile
-     - Plan, 94.50 um tile
-     - Run row-f1, 93.42 um tile
+     - Run row-f3, 94.50 um tile
    * - 0
      - (10.944, 25.92)
-     - (11.520, 25.92)
    * - 1
-     - (116.928, 25.92)
      - (116.928, 25.92)
    * - 2
      - (222.912, 25.92)
-     - (222.336, 25.92)
    * - 3
      - (328.896, 25.92)
-     - (327.744, 25.92)
    * - 4
      - (434.880, 25.92)
-     - (433.152, 25.92)
    * - 5
      - (540.864, 25.92)
-     - (538.560, 25.92)
    * - 6
      - (646.848, 25.92)
-     - (643.968, 25.92)
    * - 7
      - (752.832, 25.92)
-     - (749.376, 25.92)
 
-In the plan a hole spans x = 10.944 + 105.984k to 21.484 + 105.984k and
+In run row-f3 a hole spans x = 10.944 + 105.984k to 21.484 + 105.984k and
 y = 25.92 to 36.46 um. Above it, M5 and M6 carry the tile's straps and
 signals (the tile's supply pins stop at the hole, but its M6 straps cross
 it), M7 the row's straps, and M8 and M9 the row's grid. The monitor can take
@@ -626,8 +613,7 @@ row's floorplan is frozen.
 
 The hole cuts the tile's lower supply rails at one corner, next to the
 allocator, where timing is tightest. Hot spots are cleared inside the block,
-and the run records give each with its drop before and after (run row-ir1
-for the row's grid).
+and the run records give each with its drop (runs tile-f4 and row-f3).
 
 Hand-off views
 --------------

@@ -158,5 +158,15 @@ stay empty until a run reaches global and detailed routing.
      - 0
      - 4,520.9
      - the ECO routes every net again from the guides; setup mended by SLVT swaps on the routed database
+   * - row-f3
+     - row, 94.50 um tile of tile-f4
+     - sign-off (OPEN: hold at FF, slew, levels)
+     - +17.1
+     - 0
+     - -10.4
+     - 0
+     - 0
+     - 3,862.4 (row's own cells)
+     - far leaf sinks move and the clock is balanced again at global route; the row routes clean; hold and slew need an ECO on the routed row
 
 Each run's record is the file of its name. The pictures are in ``pictures/``.

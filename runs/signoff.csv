@@ -1,19 +1,19 @@
 name,figure,value
 rtr_row,bench_cycles,17673
 rtr_row,bench_xvc_packet_cycles,9
-rtr_row,cell_area_um2,4318.84
-rtr_row,core_area_um2,117931
-rtr_row,die_area_um2,120077
+rtr_row,cell_area_um2,3862.43
+rtr_row,core_area_um2,119425
+rtr_row,die_area_um2,121582
 rtr_row,excepted_endpoints,80
 rtr_row,exceptions,5
-rtr_row,hold_slack_ns,-0.024865
+rtr_row,hold_slack_ns,-0.010402
 rtr_row,max_delays_ns,3.5556
 rtr_row,period_ns,0.8889
-rtr_row,power_mw,203.035
-rtr_row,setup_slack_ns,-0.099756
+rtr_row,power_mw,206.953
+rtr_row,setup_slack_ns,0.017119
 rtr_row,synth_cells,20849
 rtr_row,timed_endpoints,35608
-rtr_row,wire_length_um,978709
+rtr_row,wire_length_um,974064
 rtr_tile,bench_eject_flits_per_kcycle,1000
 rtr_tile,bench_head_latency_cycles,3
 rtr_tile,cell_area_um2,4520.94

@@ -10,107 +10,118 @@ credit-based virtual cut-through, a 5 x 5 crossbar and an ejection unit with
 sixteen semaphores. The tile is a hardened partition and the row is the top,
 both in ASAP7 at 1.125 GHz (888.9 ps).
 
-![routed tile](runs/pictures/tile-f2.png)
+![routed tile](runs/pictures/tile-f4.png)
 
-The routed tile of run tile-f2 (93.42 um square). The monitor keep-out is the
+The routed tile of run tile-f4 (94.50 um square). The monitor keep-out is the
 hatched square at the southwest corner.
 
 ## Status
 
-The design is **not signed off**. The last sign-off runs of both levels are
-tile-f2 (OPEN, 26 checks passing, only the mutant draw open) and row-f1
-(FAIL); their figures stand in the table with their run. The RTL is frozen at
-commit 1f8c2f4. Run tile-f2 was made with the tile's flow as committed at
-686416b and row-f1 with the row's flow at 9498978. Run tile-f3 used the tile's
-flow of b63eff9 up to detailed routing, and row-f2 the row's flow of 2f69ed0
-(its second detailed route with the trial limit of b052dbd). The run records
-in `runs/` give each figure's source.
+The design is **not signed off**. The last sign-off runs are tile-f4 and
+row-f3, both on the fixed 94.50 um tile:
 
-Since those runs:
+- Tile (run tile-f4): SIGNOFF OPEN. Every check passes except one goal of
+  the locked limits, `outline_aspect`, which divides `width_um` by
+  `height_um`, figures that the sign-off command does not measure (it names
+  them `die_width_um` and `die_height_um`, both 94.5 um). The goal cannot
+  pass as written and is listed in `signoff/pending`.
+- Row (run row-f3): SIGNOFF OPEN. The row routed clean and passes DRC, LVS,
+  setup, clock slew and IR drop. Open are hold at FF (-10.4 ps on 12
+  endpoints), slew at SS (114 pins up to 441 ps) and the levels check, which
+  waits on the tile's verdict. The hold and slew misses need an ECO on the
+  routed row like the tile's, which the row's flow does not have yet.
 
-- The tile's die is fixed at 94.50 um square, 52% of run tile-f2's final
-  cell area (specification, section Tile floorplan). Run tile-f3 routed it
-  clean, but its ECO stops on a pin without an access point (DRT-1231), so
-  there is no signed-off tile on the new die yet.
-- The tile bench now checks which of an input's two VCs goes first under both
-  arbitration policies, and catches 27 of 30 mutants (26 needed).
-- The row has a clock distribution designed from its floorplan, a scan-enable
-  distribution along the strips and hold repair that keeps 25 ps of setup
-  (run row-c1), and a denser power grid that reads 0.66% (VDD) and 0.74%
-  (VSS) in the sign-off drop check on run row-f1's layout (run row-ir1).
-  Run row-f2 put these on the 94.50 um tile and met setup and hold at global
-  route with the tile pins within 7 ps, but detailed routing stopped at 26 M3
-  violations where the strips' signals meet the denser supply stacks.
-- The own IR script now agrees with the sign-off command at each level within
-  1%, the flat timing times the shift mode with scan_en at 1, the power-virus
-  runs alternate their data, and `make views` writes the hand-off views.
-- A review of the change to `VC_DEPTH` 2 found two faults in the frozen RTL
-  (D1, D2), now stated as limits of use in the interface with proposed ECOs.
+The RTL is frozen at commit 1f8c2f4. Run tile-f4 used the tile's flow of
+b63eff9 up to detailed routing (the routed database of run tile-f3) and the
+ECO, SLVT and final stages of dabf834. Run row-f3 used the row's flow as
+committed at d92e0db. The run records in `runs/` give each figure's source.
+
+What this round changed:
+
+- The tile's ECO routes every net again from the guides after its edits,
+  which ended clean where routing only the changed nets stopped on a pin
+  without an access point, and a new stage swaps the cells of the last setup
+  paths to SLVT on the routed database (-6.7 ps to +5.3 ps, 12 cells).
+- The row's clock plan moves registers that the tree builder left far from
+  their leaf driver (clock slew 74 ps to 42 ps at SS at global route) and
+  balances the branches again on a first global route. The row then routed
+  clean in 46 passes.
+- The tile bench has tests for the review findings D1 and D2, and
+  `make known-misses` passes only while both still fail on the frozen RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile setup at SS, extracted | >= 0 | +1.1 ps | tile-f2 sign-off after the ECO |
-| Tile hold at FF, extracted | >= 0 | +2.8 ps (-2.4 ps before the ECO) | tile-f2 sign-off after the ECO |
-| Tile slew at SS | Liberty's 320 ps | no pin over (146 before the ECO) | tile-f2 sign-off after the ECO |
-| Tile clock skew | 80 ps | 29.6 ps (sign-off), 27 to 32 ps in every tile (own flat script) | tile-f2, row-f1 |
-| Tile utilization | 52% | 53.1% with taps on the 93.42 um die; 52% at global route on the 94.50 um die | tile-f2 after the ECO, tile-f3 |
-| Tile outline | 94.50 um square (8,840 to 8,935 um2) | 94.50 x 94.50 um (8,930 um2) | tile-f3 (tile-f2 was 93.42 um) |
-| Tile final cell area | | 4,526.7 um2 with taps, 30,281 cells besides fill and taps | tile-f2 after the ECO |
-| SLVT share, tile | at most 28% | 2.4% (736 of 30,281) | tile-f2 after the ECO |
-| Tile IR drop at virus power | 0.8% (the tile's share) | 0.52% VDD, 0.56% VSS | tile-f2 sign-off |
-| Tile power at virus load, TT | | 23.6 mW with alternating data (23.4 mW before) | power check on the tile-f2 netlist |
-| Tile DRC, LVS, routing | clean | clean | tile-f2 sign-off |
-| Row setup at SS | >= 0 | -99.8 ps extracted on 446 endpoints; +16.5 ps at global route | row-f1 sign-off; row-f2 |
-| Row hold at FF | >= 0 | -24.9 ps extracted on 105 endpoints; +6.0 ps at global route | row-f1 sign-off; row-f2 |
-| Row slew at SS | Liberty's 320 ps | 93 pins up to 444 ps; scan-enable 136 ps at global route | row-f1 sign-off; row-f2 |
-| Row flop clock slew at TT | 60 ps | 215 ps; 69.7 ps at global route (one leaf) | row-f1 sign-off; row-f2 |
-| Tile clock pins | within 10 ps | 56 ps; 6.8 ps at global route | row-f1; row-f2 |
-| Skew across the block | 100 ps | 156 ps at FF, 176 ps at SS; 33.7 and 41.6 ps at global route | row-f1 own flat script; row-f2 |
-| X link stages against the tiles' port registers | 20 ps | 122 to 149 ps; 31.5 ps at global route (two links) | row-f1 own flat script; row-f2 |
-| Row outline | one row, channels at most 12 um | 859.356 x 141.48 um, 11.484 um channels | row-f2 floorplan |
-| Cells at the top | about 12,000 (estimate) | 34,613 placed, by cause in the specification | row-f1 |
-| SLVT share, block | at most 28% | 2.1% (5,888 of 276,861) | row-f1, own layout check |
-| IR drop of the row at virus power | 1.6% (the row's share) | 1.94% VDD, 1.75% VSS; 0.66% and 0.74% with the new grid | row-f1 sign-off; row-ir1 |
-| IR drop over both grids at 1.25 times virus power | 3% | 2.11% VDD, 2.13% VSS (own script, now agreeing with sign-off at each level) | tile-f2, row-f1 |
-| Block power at virus load, TT | | 203.0 mW (187.4 mW in the tiles) | row-f1 sign-off |
-| Cells over both levels, final | about 204,000 (estimate) | 276,861 (8 x 30,281 + 34,613, fill and taps aside) | tile-f2, row-f1 |
-| Row DRC, LVS, routing | clean | clean; 26 router violations in the unfinished route | row-f1 sign-off; row-f2 |
-| Scan shift through every chain | every chain | tile 16 of 16, row 32 of 32 (1,447 to 1,452 flops) | tile-f2, row-f1, own script |
-| Control outputs known after reset | every one | tile 30 of 30, row 18 of 18 | tile-f2, row-f1, own script |
+| Tile setup at SS, extracted | >= 0 | +5.3 ps | tile-f4 sign-off |
+| Tile hold at FF, extracted | >= 0 | +4.3 ps | tile-f4 sign-off |
+| Tile slew, capacitance | Liberty's | no pin over | tile-f4 sign-off |
+| Tile clock skew | 80 ps | 23.4 ps (sign-off); in every tile of the row 28.2 to 28.8 ps at SS and 19.4 ps at FF (own flat script) | tile-f4, row-f3 |
+| Tile outline | 94.50 um square (8,840 to 8,935 um2) | 94.50 x 94.50 um (8,930 um2) | tile-f4 |
+| Tile utilization | 52% | 52.2% with taps | tile-f4 |
+| Tile cell area | | 4,520.9 um2 (sign-off), 30,555 placed cells | tile-f4 |
+| SLVT share, tile | at most 28% | 3.0% (920 of 30,555) | tile-f4, own layout check |
+| Tile IR drop at virus power | 0.8% (the tile's share) | 0.60% VDD, 0.57% VSS | tile-f4 sign-off |
+| Tile power at virus load, TT | | 23.7 mW | tile-f4 sign-off |
+| Tile DRC, LVS, routing | clean | clean | tile-f4 sign-off |
+| Row setup at SS, extracted | >= 0 | +17.1 ps | row-f3 sign-off |
+| Row hold at FF, extracted | >= 0 | -10.4 ps on 12 endpoints | row-f3 sign-off |
+| Row slew at SS | Liberty's 320 ps | 114 pins over, 441 ps worst (7 at TT, 2 at FF) | row-f3 sign-off |
+| Row flop clock slew at TT | 60 ps | 28.9 ps | row-f3 sign-off |
+| Row port skew | 44.4 ps | 20.7 ps at SS | row-f3 sign-off |
+| Tile clock pins | within 10 ps | 10.4 ps at SS, 8.5 ps at FF at global route | row-f3 |
+| Skew across the block | 100 ps | 78.8 ps at SS, 66.3 ps at FF | row-f3, own flat script |
+| X link stages against the tiles' port registers | 20 ps | 54.9 ps at SS, 51.7 ps at FF (27.4 ps at global route) | row-f3, own flat script |
+| Row outline | one row, channels at most 12 um | 859.356 x 141.48 um, 11.484 um channels | row-f3 |
+| Cells at the top | about 12,000 (estimate) | 30,032 placed | row-f3 sign-off |
+| SLVT share, block | at most 28% | 2.7% (7,360 of 274,472) | row-f3, own layout check |
+| IR drop of the row at virus power | 1.6% (the row's share) | 0.65% VDD, 0.68% VSS | row-f3 sign-off |
+| IR drop over both grids at 1.25 times virus power | 3% | 1.19% VDD, 1.05% VSS (own script, each level agreeing with sign-off within 5%) | tile-f4, row-f3, own script |
+| Block power at virus load, TT | | 207.0 mW (189.4 mW in the tiles) | row-f3 sign-off |
+| Cells over both levels, final | about 204,000 (estimate) | 274,472 (8 x 30,555 + 30,032, fill aside) | tile-f4, row-f3 |
+| Row DRC, LVS, routing | clean | clean | row-f3 sign-off |
+| Scan shift through every chain | every chain | tile 16 of 16, row 32 of 32 | tile-f4, row-f3, own script |
+| Control outputs known after reset | every one | tile 30 of 30, row 18 of 18 | tile-f4, row-f3, own script |
 | Head latency | at most 4 cycles | 3 | tile bench, `bench_head_latency_cycles` |
 | Ejection throughput | at least 1000 flits per 1000 cycles | 1000 | tile bench, `bench_eject_flits_per_kcycle` |
 | Folded X link, one VC | a packet at most every 10 cycles | 9 | row bench, `bench_xvc_packet_cycles` |
-| Mutants caught, tile | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | mutant check on the current bench |
-| Mutants caught, row | 26 of 30 and 14 of 20 | 26 of 30 and 16 of 20 | mutant check on the current bench |
+| Mutants caught, tile | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | tile-f4 sign-off |
+| Mutants caught, row | 26 of 30 and 14 of 20 | 26 of 30 and 16 of 20 | row-f3 sign-off |
 | Line and branch coverage, tile | 90% | 100% and 98.6% | coverage run on the frozen RTL |
 | Line and branch coverage, row | 90% | 99.4% and 97.6% | coverage run on the frozen RTL |
 
 Open items with their figures are listed in `signoff/pending`. The main ones:
 
-- Tile: the ECO on the 94.50 um die stops on DRT-1231 at a scan hop's SI pin
-  and, in one attempt, left 216 violations on clock nets against the rails
-  (run tile-f3). Its slew repair should leave clock nets alone, and the
-  blocked flop should move. Until then the tile is not signed off on its
-  fixed die.
-- Row routing: the strips' supply stacks from M2 to M7, now every 5.76 um,
-  block M3 tracks (26 violations in run row-f2), and the router's repair
-  passes on them ran out of memory. The grid keeps the drop low, so the
-  stacks are what must change.
-- Row clock: at global route two X links drift to about 30 ps from the tiles'
-  port registers and one leaf's slew reaches 69.7 ps at TT (run row-f2); both
-  met their limits at the tree stage.
-- The row's sign-off figures are still those of run row-f1; no row built with
-  the new clock plan or grid has been routed or signed off.
+- Tile: the locked goal `outline_aspect` names figures (`width_um`,
+  `height_um`) that the sign-off command does not measure, so the tile ends
+  OPEN with every check passing (run tile-f4), and the row's levels check
+  cannot pass. The outline itself is 94.50 x 94.50 um.
+- Row hold and slew: hold at FF misses by 10.4 ps on 12 station-to-station
+  configuration registers, and 114 pins exceed the slew limit at SS (run
+  row-f3). Both passed at global route; the row needs an ECO stage on its
+  routed database, as the tile has, with a detailed route of about 80
+  minutes.
+- Own flat timing of both levels (run row-f3): setup misses by 18.3 ps at SS
+  on 12 paths from `row_id` and the Y credit inputs into tile 7, hold by
+  10.9 ps at FF on 42 endpoints, and 32 scan-data pins of tile 0 are left
+  unconstrained in the functional mode (0 in run row-f1, cause not traced).
+- X link clock skew: the link stages and the tiles' port registers are
+  54.9 ps apart at SS in the flat timing against 20 ps (27.4 ps at global
+  route, 31.5 ps in run row-f2 before the second balance). The row's branch
+  buffers are steps of 24 to 35 ps, too coarse to close it.
 - The depth-2 review found two faults in the frozen RTL: a head inside an
   open packet on the local input leaves an output VC owned (D1), and under
   round-robin a multicast barrier token can wait while unicasts take its X VC
-  (D2). Each is a stated limit of use with a proposed ECO, and no bench run
-  covers either yet.
-- `make signoff` has not yet been run end to end from a clean checkout.
+  (D2). Each is a stated limit of use with a proposed ECO. The tile bench
+  tests `+test=open_head` and `+test=barrier_wait` check the behaviour that
+  the ECOs must give, and `make known-misses` passes only while each still
+  fails on its fault (X+ VC 0 still owned 200 cycles after the open packet's
+  head left; the token waited 1,031 cycles while 108 unicasts took X+ VC 0).
+- `make signoff` has not been run end to end from a clean checkout. The
+  sign-off runs and own checks of this round ran level by level on the
+  build folders named in the records.
 - The flat timing's shift mode reads run-time copies of the clock gates'
   Liberty, since OpenSTA passes no rising edge through a gate whose test
-  enable is held at 1 (a `tool:` row in `signoff/pending`); on run row-f1 it
-  misses hold by 15.1 ps at SS and 36.5 ps at FF.
+  enable is held at 1 (a `tool:` row in `signoff/pending`, seen again with
+  `make clock-gate-case` in this round).
 - The mutants 4, 18 and 29 of the tile's draw survive, and the check passes
   without them. No legal traffic shows them: a head on yp comes from a
   neighbour whose Y offset is 5, 6 or 7, so it never arrives with offset 1
@@ -138,9 +149,9 @@ virtual environment under `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks, coverage and mutants of both levels, the tile through scan stitching, `signoff --early` at both levels, and the floorplan check with its failing case |
+| `make ci` | the test command: function checks, coverage and mutants of both levels, the tile through scan stitching, `signoff --early` at both levels, the floorplan check with its failing case, and the tile bench's known misses |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command at each level, and every own check with its failing case (hours, outside CI) |
-| `make tile-final`, `make row-final` | a level through clock tree, routing, ECO (tile) and GDS |
+| `make tile-final`, `make row-final` | a level through clock tree, routing and GDS; the tile with its ECO (repair on the routed database, detailed route again from the guides) and its SLVT setup swaps, the row with its route-fix stage |
 | `make tile-check`, `make tile-layout-check`, `make row-layout-check` | floorplan and layout figures: utilization, SLVT share, keep-out, pin sides, layers, chains |
 | `make scan-sim-tile`, `make scan-sim-row` | scan shift through every chain of the final netlists (Icarus) |
 | `make fourstate-tile`, `make fourstate-row` | four-state reset simulation of the final netlists (Icarus) |
@@ -149,6 +160,7 @@ virtual environment under `build/`.
 | `make scan-in-fanout` | shows that a scan input reaches only scan-data pins, which the functional mode's false path rests on |
 | `make views` | the hand-off views of both levels from their final databases, in `build/views/tile` and `build/views/row` (`make tile-views` and `make row-views-handoff` do one level): a copy of the GDS, a LEF abstract, Liberty at SS, TT and FF, the scan-inserted netlist, SPEF at the max and min corners, the SDC of the func and shift modes and the scan chains, and for the tile its monitor keep-out. It ends by checking that every file is there and not empty, and that the abstracts hold their supply pins (M6 for the tile, open M9 for the row) and the tile's keep-out obstruction on M1 to M4 |
 | `make virus-check` | the length and toggle rates of each level's power-virus run, from the activity that sign-off recorded |
+| `make known-misses` | the tile bench's tests of review findings D1 and D2, which must each still fail on the frozen RTL with its own message |
 | `make strap-fails` | the benches' assertions that `tile_index` and `row_id` change only in reset, each seen to fail on a pulsed strap |
 | `make clock-gate-case` | one clock gate with SE at 1 in sta, with the kit's view and with the run-time copy that flat timing reads |
 | `make model` | the Murphi models (outside CI) |
