@@ -154,8 +154,18 @@ What is open:
 
 The first two are what the tile's ECO mends on its own routed database
 (repair with the extracted parasitics, legalisation of the new cells, and a
-detailed route from the guides). The row has no such stage yet, and a
-detailed route of the row takes about 80 minutes.
+detailed route from the guides). The row has no such stage yet. One attempt
+was run outside the flow on the routed row, routing only the changed nets:
+with the extracted wires the resizer found 613 slew violations (at its 20%
+margin) and 78 hold endpoints, and added 357 cells. The router then stopped,
+as the tile's ECO had in run tile-f3::
+
+    [ERROR DRT-1231] Pin g_link\[7\].u_stage_plus.out_data\[96\]$_DFF_P_/SE does not have access point
+
+The tile's remedy, a detailed route of every net from the guides, takes
+about 80 minutes on the row and was not run. Note also that OpenROAD's timing
+of the same database and parasitics read +0.7 ps of hold at FF, where
+sign-off reads -10.4 ps, so the ECO's hold margin must cover that difference.
 
 The drop's worst points are clock buffers of the north strip's leaves:
 ``clkbuf_1_1__f_clock_north_4`` at (487.0, 126.1) on VDD, 4.57 mV, and

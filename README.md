@@ -97,8 +97,10 @@ Open items with their figures are listed in `signoff/pending`. The main ones:
 - Row hold and slew: hold at FF misses by 10.4 ps on 12 station-to-station
   configuration registers, and 114 pins exceed the slew limit at SS (run
   row-f3). Both passed at global route; the row needs an ECO stage on its
-  routed database, as the tile has, with a detailed route of about 80
-  minutes.
+  routed database, as the tile has. One attempt that routed only the changed
+  nets stopped on a pin without an access point (DRT-1231), as the tile's
+  had; the tile's remedy, a detailed route of every net from the guides,
+  takes about 80 minutes on the row and was not run.
 - Own flat timing of both levels (run row-f3): setup misses by 18.3 ps at SS
   on 12 paths from `row_id` and the Y credit inputs into tile 7, hold by
   10.9 ps at FF on 42 endpoints, and 32 scan-data pins of tile 0 are left
