@@ -37,7 +37,7 @@ view_openroad = openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit
 view_session = @mkdir -p $(dir $(1)) $(@D); echo "$(@F): running, log in $(1)"; \
 	( $(2) ) > $(1) 2>&1 || { tail -n 20 $(1); rm -f $@; exit 1; }
 
-.PHONY: views tile-views row-views-handoff views-lef-fails
+.PHONY: views tile-views row-views-handoff views-lef-fails views-sums
 
 views: tile-views row-views-handoff
 
@@ -61,6 +61,11 @@ tile-views: $(tile_view_files)
 row-views-handoff: $(row_view_files)
 	$(call view_check,rtr_row,$(row_view_files),$(VIEWS_ROW)/rtr_row.lef --macro rtr_row \
 		--supply VDD:POWER:M9 --supply VSS:GROUND:M9 --open-supply)
+
+# Checksums of every hand-off file, so that a rebuild can be held against a release
+views-sums: $(tile_view_files) $(row_view_files)
+	cd $(VIEWS_BUILD) && sha256sum $(patsubst $(VIEWS_BUILD)/%,%,$^) > SHA256SUMS.part && mv SHA256SUMS.part SHA256SUMS
+	@cat $(VIEWS_BUILD)/SHA256SUMS
 
 # Layout and netlist
 $(VIEWS_TILE)/rtr_tile.gds: $(VIEW_TILE_GDS)

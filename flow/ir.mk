@@ -28,6 +28,9 @@ IR_SCALE ?= 1.25
 IR_LIMIT_PCT ?= 3.0
 IR_MATCH_PCT ?= 5
 
+# Places whose flat drop the report lists beside their row-f1 figure
+IR_HOT_SPOTS ?= flow/ir_hot_spots.txt
+
 IR_PYTHON = $(IR_BUILD)/venv/bin/python
 IR_PACKAGES = $(IR_BUILD)/venv/packages.installed
 
@@ -48,7 +51,7 @@ IR_FLAT = OPENBLAS_NUM_THREADS=2 OMP_NUM_THREADS=2 $(IR_PYTHON) scripts/ir_flat.
 	$(foreach vt,L R SL,--cell-lef $(IR_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	--platform-rc $(IR_KIT)/setRC.tcl --rc-rules $(IR_KIT)/rcx_patterns.rules
 
-.PHONY: ir-flat ir-flat-fails ir-flat-fails-flat ir-flat-fails-row ir-flat-fails-tile ir-maps-publish
+.PHONY: ir-flat ir-flat-fails ir-flat-fails-flat ir-flat-fails-row ir-flat-fails-tile ir-hot-spots-fails ir-maps-publish
 
 # SciPy for the sparse solve and Matplotlib for the maps, beside the NumPy of the Python that runs make
 $(IR_PACKAGES):
@@ -63,9 +66,9 @@ $(IR_BUILD)/%.def:
 $(IR_TILE_DEF): $(IR_TILE_ODB)
 $(IR_ROW_DEF): $(IR_ROW_ODB)
 
-# Report and a drop map per level and rail in $(IR_BUILD)/maps
+# Report, a drop map per level and rail, and the hot-spot table (hot_spots.rst) in $(IR_BUILD)/maps
 ir-flat: $(IR_PACKAGES) $(IR_TILE_DEF) $(IR_ROW_DEF)
-	$(IR_FLAT) --tile-def $(IR_TILE_DEF) --row-def $(IR_ROW_DEF) --maps $(IR_BUILD)/maps | tee $(IR_BUILD)/ir_flat.rpt; exit $${PIPESTATUS[0]}
+	$(IR_FLAT) --tile-def $(IR_TILE_DEF) --row-def $(IR_ROW_DEF) --hot-spots $(IR_HOT_SPOTS) --maps $(IR_BUILD)/maps | tee $(IR_BUILD)/ir_flat.rpt; exit $${PIPESTATUS[0]}
 
 # Copies maps to runs/pictures, named after the run: make ir-maps-publish IR_RUN=row-f2 IR_PUBLISH="flat-VDD tile-VSS"
 IR_PUBLISH ?= flat-VDD flat-VSS
@@ -113,3 +116,7 @@ ir-flat-fails-row: $(IR_PACKAGES) $(IR_TILE_DEF) $(IR_CASE_ROW_DEF)
 
 ir-flat-fails-tile: $(IR_PACKAGES) $(IR_CASE_TILE_DEF)
 	$(call ir_must_fail,tile,--level tile --tile-def $(IR_CASE_TILE_DEF),tile .* floating islands hold [0-9]* cells)
+
+# A place off the row's outline stops the script after the DEFs are read, ahead of every solve.
+ir-hot-spots-fails: $(IR_PACKAGES) $(IR_TILE_DEF) $(IR_ROW_DEF) tests/cases/ir_hot_spot_off_row.txt
+	$(call ir_must_fail,hot_spots,--level flat --tile-def $(IR_TILE_DEF) --row-def $(IR_ROW_DEF) --hot-spots tests/cases/ir_hot_spot_off_row.txt,hot spot .*: no node within)

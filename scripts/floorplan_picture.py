@@ -19,6 +19,7 @@
 # units both ways are shared logic (scan enable and reset trees, the grant
 # logic between allocator and input units) and are drawn grey.
 import json
+import os
 import re
 import sys
 from collections import Counter
@@ -209,6 +210,14 @@ def classify(block, units, crossbar_rule):
     return placed, dict(counts), dict(rules)
 
 
+def build_relative(path):
+    # The caption names the database inside the build folder, wherever that lies.
+    parts = os.path.normpath(path).split(os.sep)
+    if "build" in parts:
+        return "/".join(parts[len(parts) - parts[::-1].index("build"):])
+    return os.path.basename(path)
+
+
 def extract(kind, database, output):
     import odb
 
@@ -217,7 +226,7 @@ def extract(kind, database, output):
     block = db.getChip().getBlock()
     picture = {
         "kind": kind,
-        "database": database,
+        "database": build_relative(database),
         "dbu": block.getDbUnitsPerMicron(),
         "die": box_of(block.getDieArea()),
         "core": box_of(block.getCoreArea()),

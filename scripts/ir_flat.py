@@ -24,6 +24,13 @@ DISTRIBUTED_VIA_UM = 2.0
 # shapes through this resistance, which shorts the pins together.
 SINK_OHMS = 1e-3
 
+# Hot spots
+HOT_SPOT_RADIUS_UM = 2.0
+
+# The monitor keep-out at each tile's southwest corner has no metal below M5,
+# so its own square holds no rail node; the window takes the rails around it.
+KEEP_OUT_WINDOW_UM = 20.0
+
 
 class Failure(Exception):
     pass
@@ -1235,6 +1242,8 @@ def main():
     parser.add_argument("--row-odb", help="the row database, which the row run must have read with --tile-lef")
     parser.add_argument("--match-pct", type=float, default=5.0,
                         help="largest difference from the command, in percent of its figure, at which a level agrees")
+    parser.add_argument("--hot-spots", help="places to report after the flat solve: name, rail, x and y in um, "
+                                            "and the drop of run row-f1 there in percent")
     parser.add_argument("--maps", required=True)
     args = parser.parse_args()
     try:
@@ -1262,6 +1271,23 @@ def check_power(power, cells, classes, label):
         raise Failure(f"{len(missing)} {label} cells have no power figure, such as {missing[0]}")
 
 
+def read_hot_spots(path):
+    """Per place: its name, rail, x and y in um, and the row-f1 figure as written."""
+    if not os.path.isfile(path):
+        raise Failure(f"missing input {path}")
+    places = []
+    for number, line in enumerate(open(path), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 5 or not all(re.fullmatch(r"-?[\d.]+", word) for word in words[2:]):
+            raise Failure(f"{path} line {number}: give a name, a rail, x and y in um and the row-f1 drop in %")
+        places.append((words[0], words[1], float(words[2]), float(words[3]), words[4]))
+    if not places:
+        raise Failure(f"{path}: no place")
+    return places
+
+
 def analyse(args):
     levels = [level for level in LEVELS if level in (args.level or LEVELS)]
     judged = len(levels) == len(LEVELS)
@@ -1277,6 +1303,11 @@ def analyse(args):
     for path in (args.tech_lef, args.platform_rc, *args.cell_lef) + ((args.bumps,) if with_row else ()):
         if not os.path.isfile(path):
             raise Failure(f"missing input {path}")
+    hot_spots = None
+    if args.hot_spots:
+        if "flat" not in levels:
+            raise Failure("--hot-spots needs the flat level")
+        hot_spots = read_hot_spots(args.hot_spots)
 
     tech = read_tech_lef(args.tech_lef)
     sheet, cut = resistances(args, tech[0], tech[2], tech[3])
@@ -1331,6 +1362,18 @@ def analyse(args):
             if net not in context.bumps or not context.bumps[net]:
                 raise Failure(f"{args.bumps} has no feed points for {net}")
         nets = [(net, tile_net_of[net]) for net in sorted(row["nets"])]
+
+    # A place off the row can have no rail node near it, so it fails here, ahead of every solve.
+    if hot_spots:
+        die, dbu = context.row["die"], context.dbu
+        for name, rail, x, y, _ in hot_spots:
+            if rail not in row["nets"]:
+                raise Failure(f"{args.hot_spots}: hot spot {name} is on {rail}, which is no supply net of the row")
+            away_x = max(die[0] - x * dbu, x * dbu - die[2], 0) / dbu
+            away_y = max(die[1] - y * dbu, y * dbu - die[3], 0) / dbu
+            if np.hypot(away_x, away_y) > HOT_SPOT_RADIUS_UM:
+                raise Failure(f"hot spot {name} {rail} ({x:g}, {y:g}) um: no node within {HOT_SPOT_RADIUS_UM:g} um "
+                              f"on {tech[2][0]}, because the place is {np.hypot(away_x, away_y):.1f} um off the row")
     if "row" in levels:
         size, context.tile_pins = read_macro_pins(args.tile_lef, args.tile_master)
         die = tile["die"]
@@ -1383,6 +1426,7 @@ def analyse(args):
     worst = {}
     caveat = " (on STAND-IN power)" if tile_stand_in or row_stand_in else ""
     models = {"tile": ("signoff", "exact"), "row": ("signoff", "exact"), "flat": ("exact",)}
+    hot_rows = []
     for net, tile_net in nets:
         for level in levels:
             for model in models[level]:
@@ -1393,14 +1437,20 @@ def analyse(args):
                 worst[(level, model, net)] = result["worst"]
                 for line in report_level(context, level, model, net, result):
                     print(line)
+                if level == "flat" and hot_spots:
+                    hot_rows += hot_spot_rows(context, net, result, hot_spots)
 
-    if judged and not failures:
+    solved = not failures
+    if judged and solved:
         accepted, lines = acceptance(args, nets, worst, command)
         for line in lines:
             print(line)
         for net, (pct, _) in accepted.items():
             if pct > args.limit_pct:
                 failures.append(f"{net}: the acceptance figure {pct:.3f}% is over the limit of {args.limit_pct:g}%")
+    if hot_spots and solved:
+        for line in hot_spot_table(context, hot_rows):
+            print(line)
     for failure in failures:
         print(f"FAIL ir_flat: {failure}{caveat}")
     if failures:
@@ -1662,6 +1712,91 @@ def report_level(context, level, model, net, result):
              f"{net} static {sign} at {args.scale:g} times virus power: {grids}\n"
              f"{os.path.basename(source)}, scripts/ir_flat.py")
     lines.append(f"{label}: map {path} (at {args.scale:g} times virus power)")
+    return lines
+
+
+def hot_spot_rows(context, net, result, places):
+    """Rows of the hot-spot table for one rail of the flat solve: (name, rail, place um, row-f1, drop V, node um, owner)."""
+    dbu = context.dbu
+    network, drop = result["network"], result["drop"]
+    x, y, owners = network.node_arrays()
+    layer = context.tech[2][0]
+    on_rails = np.zeros(network.count, dtype=bool)
+    for line in network.lines:
+        if line.layer == layer:
+            on_rails[line.node_start:line.node_start + len(line.sorted_positions)] = True
+    on_rails &= np.isfinite(drop)
+
+    def worst_of(members):
+        nodes = np.flatnonzero(members & on_rails)
+        return int(nodes[np.argmax(drop[nodes])]) if len(nodes) else None
+
+    def row(name, place, before, node):
+        return (name, net, place, before, drop[node], (x[node] / dbu, y[node] / dbu),
+                owner_name(context, "flat", owners[node]))
+
+    # Listed places
+    rows = []
+    radius = HOT_SPOT_RADIUS_UM * dbu
+    for name, rail, place_x, place_y, before in places:
+        if rail != net:
+            continue
+        node = worst_of(np.hypot(x - place_x * dbu, y - place_y * dbu) <= radius)
+        if node is None:
+            raise Failure(f"hot spot {name} {rail} ({place_x:g}, {place_y:g}) um: no node within "
+                          f"{HOT_SPOT_RADIUS_UM:g} um on {layer} in the flat solve")
+        rows.append(row(name, (place_x, place_y), f"{before}%", node))
+
+    # Keep-out corners
+    die = context.tile["die"]
+    window = round(KEEP_OUT_WINDOW_UM * dbu)
+    corners = []
+    for index, (name, placement) in enumerate(context.tiles):
+        x0, y0, x1, y1 = placement.box(die[0], die[1], die[0] + window, die[1] + window)
+        node = worst_of((owners == index) & (x >= x0) & (x <= x1) & (y >= y0) & (y <= y1))
+        if node is None:
+            raise Failure(f"{net}: no node on {layer} in the {KEEP_OUT_WINDOW_UM:g} um window at the keep-out of {name}")
+        corners.append((drop[node], node, placement.point(die[0], die[1])))
+    _, node, corner = max(corners)
+    rows.append(row("keep-out corner", (corner[0] / dbu, corner[1] / dbu), None, node))
+
+    # Worst node, with the row-f1 figure of a listed place that it falls on
+    node = int(np.nanargmax(drop))
+    near = [(name, before) for name, rail, place_x, place_y, before in places
+            if rail == net and np.hypot(x[node] - place_x * dbu, y[node] - place_y * dbu) <= radius]
+    rows.append(row("worst node", (x[node] / dbu, y[node] / dbu), f"{near[0][1]}% at {near[0][0]}" if near else None, node))
+    return rows
+
+
+def hot_spot_table(context, rows):
+    """The hot-spot table as report lines, and as a list-table in the maps folder."""
+    args = context.args
+    layer = context.tech[2][0]
+    header = ("place", "rail", "at (um)", "row-f1", "1.0 times", f"{args.scale:g} times", f"worst {layer} node (um)", "in")
+    table = [header]
+    for name, rail, place, before, drop, node, owner in rows:
+        table.append((name, rail, f"({place[0]:.3f}, {place[1]:.3f})", before or "not measured",
+                      f"{100 * drop / args.supply:.4f}%", f"{100 * args.scale * drop / args.supply:.4f}%",
+                      f"({node[0]:.3f}, {node[1]:.3f})", owner))
+    widths = [max(len(entry[column]) for entry in table) for column in range(len(header))]
+    lines = ["", f"Hot spots in the flat solve, in % of {args.supply:.3f} V: the worst {layer} node within "
+                 f"{HOT_SPOT_RADIUS_UM:g} um of each place, at 1.0 and {args.scale:g} times virus power",
+             f"keep-out corner: the worst tile's {KEEP_OUT_WINDOW_UM:g} x {KEEP_OUT_WINDOW_UM:g} um window at its "
+             f"southwest corner, around the monitor keep-out; at: the tile's corner"]
+    for entry in table:
+        lines.append("  ".join(value.rjust(width) if column in (4, 5) else value.ljust(width)
+                               for column, (value, width) in enumerate(zip(entry, widths))).rstrip())
+
+    path = os.path.join(args.maps, "hot_spots.rst")
+    with open(path, "w") as handle:
+        handle.write(f".. list-table:: Hot spots in the flat solve, worst {layer} drop within {HOT_SPOT_RADIUS_UM:g} um, "
+                     f"in % of {args.supply:.2f} V\n   :header-rows: 1\n")
+        for entry in table:
+            handle.write("\n")
+            for column, value in enumerate(entry):
+                value = re.sub(r"\S*[_\[\]]\S*", lambda name: f"``{name[0]}``", value)
+                handle.write(f"   {'*' if column == 0 else ' '} - {value}\n")
+    lines.append(f"hot spots: list-table {path}")
     return lines
 
 

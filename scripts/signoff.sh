@@ -45,9 +45,10 @@ lane() {
 tile_checks=(scan-sim-tile fourstate-tile tile-layout-check)
 lane_timing=(flat-timing flat-timing-period-fails flat-timing-load-fails flat-timing-annotation-fails skew-fails
     clock-gate-case flat-timing-shift-gate-fails flat-timing-shift-period-fails)
-lane_power=(ir-flat ir-flat-fails virus-check virus-check-fails strap-fails known-misses)
+lane_power=(ir-flat ir-flat-fails ir-hot-spots-fails virus-check virus-check-fails strap-fails known-misses)
 lane_layout=(scan-sim-row scan-sim-fails fourstate-row fourstate-fails row-layout-check slvt-fails layers-fails
-    row-keepout-fails row-stack-fails tile-check-fails scan-in-fanout scan-in-fanout-fails views views-lef-fails)
+    row-keepout-fails row-stack-fails tile-check-fails scan-in-fanout scan-in-fanout-fails views views-lef-fails
+    views-sums)
 order=(tile_layout row_layout signoff_tile "${tile_checks[@]}" signoff_row
     "${lane_timing[@]}" "${lane_power[@]}" "${lane_layout[@]}")
 

@@ -185,9 +185,10 @@ virtual environment under `build/`.
 | `make scan-sim-tile`, `make scan-sim-row` | scan shift through every chain of the final netlists (Icarus) |
 | `make fourstate-tile`, `make fourstate-row` | four-state reset simulation of the final netlists (Icarus) |
 | `make flat-timing` | flat timing of both levels in sta, both modes, SS and FF, with skew and the X link segments |
-| `make ir-flat` | static IR over both grids at 1.25 times virus power, with a drop map per rail |
+| `make ir-flat` | static IR over both grids at 1.25 times virus power, with a drop map per rail and a table of the hot spots (the places of run row-f1, the monitor keep-out corners and each rail's worst node, listed in `flow/ir_hot_spots.txt`) |
 | `make scan-in-fanout` | shows that a scan input reaches only scan-data pins, which the functional mode's false path rests on |
 | `make views` | the hand-off views of both levels from their final databases, in `build/views/tile` and `build/views/row` (`make tile-views` and `make row-views-handoff` do one level): a copy of the GDS, a LEF abstract, Liberty at SS, TT and FF (check arcs with the 5% derates at two input slews, and at FF the earliest clock-to-output arrival), the scan-inserted netlist, SPEF at the max and min corners, the SDC of the func and shift modes and the scan chains, and for the tile its monitor keep-out. It ends by checking that every file is there and not empty, and that the abstracts hold their supply pins (M6 for the tile, open M9 for the row) and the tile's keep-out obstruction on M1 to M4 |
+| `make views-sums` | the SHA-256 of every hand-off file, in `build/views/SHA256SUMS` |
 | `make virus-check` | the length and toggle rates of each level's power-virus run, from the activity that sign-off recorded |
 | `make known-misses` | the tile bench's tests of review findings D1 and D2, which must each still fail on the frozen RTL with its own message |
 | `make strap-fails` | the benches' assertions that `tile_index` and `row_id` change only in reset, each seen to fail on a pulsed strap |
