@@ -9,10 +9,11 @@ LEF, Liberty, a scan-inserted netlist, SPEF and SDC for each mode, all built
 by ``make``.
 
 Signal behaviour is defined in "Ports and registers", and sizes and margins
-are derived in the "Leerfish-RTR design specification". The latest routed row
-is run release-1.0b, on the tile of the same run. Its floorplan comes from
-the same floorplan script as runs row-f2 and row-f3; the figures below that
-name run row-f3 are from that run and were not read again on release-1.0b.
+are derived in the "Leerfish-RTR design specification". Release 1.0 holds
+the routed row and tile of run release-1.0b, signed off again in run
+release-1.0c. Its floorplan comes from the same floorplan script as runs
+row-f2 and row-f3; the figures below that name run row-f3 are from that run
+and were not read again on release-1.0c.
 See the README's status for what is signed off.
 
 Outline
@@ -205,13 +206,13 @@ layout yet.
      - 46.1
      - 42.1
 
-The extracted layout gives other skews. Our flat timing of run release-1.0b,
+The extracted layout gives other skews. Our flat timing of run release-1.0c,
 with extracted parasitics at both levels, reads 50.0 ps across the block at
 SS and 35.8 ps at FF (78.8 and 66.3 ps in run row-f3). Within a tile the skew
 is 22.5 ps against a limit of 80 ps in the tile's sign-off, and 27.7 ps at
 SS and 17.8 ps at FF in each tile of that flat timing. The clock arrivals at
 an X link's stage flops and at the tile port registers that face them spread
-over 20.9 ps at SS and 20.8 ps at FF (run release-1.0b, flat, tile 6's xe
+over 20.9 ps at SS and 20.8 ps at FF (run release-1.0c, flat, tile 6's xe
 side; 25.9 and 28.7 ps in run release-1.0, 54.9 and 51.7 ps in run row-f3),
 against the specification's 20 ps. That miss is internal to the row and is
 listed as an open item. The row's clock nets

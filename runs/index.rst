@@ -228,5 +228,15 @@ stay empty until a run reaches global and detailed routing.
      - 0
      - 4,519.3 (tile)
      - the Vt stage's extraction dropped the router's patches (DRC) and the GDS merge cut short wire ends (LVS); both fixed; X link 20.9 ps flat
+   * - release-1.0c
+     - both levels, the closing make signoff, every layout stage reused
+     - tile and row sign-off PASS; every own check ends
+     - +10.8 (row, sign-off)
+     - 0
+     - +7.1 (row, sign-off)
+     - 0
+     - 0
+     - 4,519.3 (tile)
+     - release 1.0; a Vt balance judged as the flat timing judges reads 20.8 ps and is not kept (X link 20.9 ps flat)
 
 Each run's record is the file of its name. The pictures are in ``pictures/``.

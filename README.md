@@ -10,98 +10,152 @@ credit-based virtual cut-through, a 5 x 5 crossbar and an ejection unit with
 sixteen semaphores. The tile is a hardened partition and the row is the top,
 both in ASAP7 at 1.125 GHz (888.9 ps).
 
-![routed tile](runs/pictures/tile-f4.png)
+![tile placed, cells by unit](runs/pictures/tile-units.png)
 
-The routed tile of run tile-f4 (94.50 um square). The monitor keep-out is the
-hatched square at the southwest corner.
+The tile after placement (`rtr_tile/7_placed.odb` of run release-1.0c),
+its cells coloured by the unit whose registers they reach, with the pins by
+group on each side and the monitor keep-out at the southwest corner.
+
+![row floorplan](runs/pictures/row-floorplan.png)
+
+The row (`rtr_row/final.odb` of run release-1.0c): the eight tiles, the
+north and south strips of row logic with the X link stages of each ring, the
+configuration stations and the port buffers, and the clock from its pin
+through the trunk and taps to each tile and to the strips' trees.
+
+<img src="runs/pictures/tile-release-1.0c.png" width="30%"> <img src="runs/pictures/row-release-1.0c.png" width="68%">
+
+The routed tile and row of run release-1.0c (`rtr_tile/final.def` and
+`rtr_row/final.def`, drawn by `scripts/layout_picture.py`). At this scale
+the wires merge into solid areas, so the pictures show the outlines, the pin
+edges, the monitor keep-out and the tiles' abstracts between the two strips
+rather than single routes.
 
 ## Status
 
-Both levels pass the sign-off command, and release 1.0 has not been made.
+Both levels pass the sign-off command in run release-1.0c, the closing
+`make signoff` of release 1.0 (below), and every own check passes except the
+flat timing, which fails on the X link skew alone.
 
-- Tile: **SIGNOFF PASS** in run release-1.0b (27 checks passed, the lock
-  among them). Setup +6.6 ps at SS, hold +4.6 ps at FF.
-- Row: **SIGNOFF PASS** in run release-1.0b (30 checks passed). Setup
-  +10.8 ps at SS, hold +7.1 ps at FF, DRC, LVS and routing clean. This
-  verdict comes from a sign-off run by hand after the row's Vt and final
-  stages ran again with two GDS fixes (below), not from one `make signoff`.
-- Own checks: every one that ran passed except the flat timing, whose only
-  failure is the X link skew (20.9 ps at SS against 20 ps). The flat IR
-  check passed (1.19% VDD, 1.05% VSS at 1.25 times virus power); its
-  failing case, the virus check, `strap-fails`, `known-misses` and `make
-  views` had not ended at this stop.
+- Tile: **SIGNOFF PASS** (27 checks passed, the lock among them). Setup
+  +6.6 ps at SS, hold +4.6 ps at FF.
+- Row: **SIGNOFF PASS** (30 checks passed). Setup +10.8 ps at SS, hold
+  +7.1 ps at FF, DRC, LVS and routing clean.
+- Own checks: flat timing fails only on the X link skew (20.9 ps at SS and
+  20.8 ps at FF against 20 ps, pending row `skew`). Flat IR, the virus
+  check, scan shift, four-state simulation, the layout checks, `make views`
+  and every failing case pass.
 
-The design is therefore **not signed off** by its own checks. Every figure
-below comes from run release-1.0b unless its row names another run: `make
-signoff` in a clean checkout of commit 66a328e with an empty build folder,
-then the row's Vt stage, final stage and sign-off again at commit ba7d3d3
-(record in `runs/release-1.0b.rst`, sign-off excerpts in `runs/signoff/`).
-The RTL is frozen at commit 1f8c2f4.
+The design is therefore **not signed off** by its own checks, because the X
+link skew is 0.9 ps over its budget. Every figure below comes from run
+release-1.0c unless its row names another run: `make signoff` in a clean
+checkout of commit eb3c897, with every layout stage reused from run
+release-1.0b (record in `runs/release-1.0c.rst`, sign-off excerpts in
+`runs/signoff/`). The RTL is frozen at commit 1f8c2f4.
 
 What this round changed:
 
-- The row's ECO sessions, the Vt stage among them, extract their parasitics
-  in a session of their own. OpenRCX drops the router's patch rectangles
-  from every wire it extracts, so the Vt stage had written the row without
-  its 59,820 patches, and the sign-off's DRC found 22,101 V1.M2.EN.2 markers
-  at stacked vias (run release-1.0b).
-- The row's final stage merges its GDS with the SLVT and RVT cells' LEFs,
-  and drops the last point of a wire path where it lies inside the
-  extension of the point before it. The merge had ended five M2 wires 6 nm
-  short of the database, and LVS failed on them (run release-1.0b).
-- The row bench's tests `cut` and `turns` catch row mutants 23, 92, 99, 100
-  and 103, and the tile bench's `reset_partner` catches tile mutant 96.
-- Three trials routed only the changed nets of the tile's ECO and each
-  stopped on DRT-1231 at a scan pin of an untouched net, so the tile's ECO
-  keeps its full route from the guides (run release-1.0b).
+- `make signoff` ran end to end, without a step by hand, and every own
+  check ended.
+- The flat IR report lists the first grid's hot spots (run row-f1), the
+  monitor keep-out corners and each rail's worst node with their drop now,
+  and `make views-sums` writes a SHA-256 of every hand-off file.
+- A last trial on the X link clock judged the Vt stage's balance exactly
+  as the flat timing does. Its measure then agreed with the flat timing
+  (20.8 ps) and the flat figures did not move, so it was not kept.
+
+## Release 1.0
+
+Release 1.0 is tag `v1.0`. Its layouts and figures come from run
+release-1.0c, which ran at commit eb3c897. The tagged commit differs from
+eb3c897 only in documents: the run's record and checksums, the figures in
+this file, in `signoff/pending` and in the integration notes, the sign-off
+excerpts and the pictures. `make signoff` rebuilds every file below from
+the tagged commit, the hand-off views in `build/views`.
+
+| Item | Where |
+|---|---|
+| GDS of the tile and the row | `build/views/tile/rtr_tile.gds`, `build/views/row/rtr_row.gds` |
+| LEF abstracts (the tile with its keep-out obstruction on M1 to M4, the row with open M9 supply pins) | `build/views/*/rtr_*.lef`, `build/views/tile/rtr_tile_keepout.txt` |
+| Liberty at SS, TT and FF | `build/views/*/rtr_*_{SS,TT,FF}.lib` |
+| Scan-inserted netlists | `build/views/*/rtr_*.v` |
+| SPEF at the max and min corners | `build/views/*/rtr_*_{max,min}.spef` |
+| SDC of the func and shift modes | `build/views/*/rtr_*_{func,shift}.sdc` |
+| Scan chains | `build/views/*/rtr_*_scan_chains.txt` |
+| SHA-256 of each of those files | `runs/release-1.0c.sha256` (`make views-sums`) |
+| IR maps at 1.25 times virus power and the hot-spot table | `runs/pictures/ir-release-1.0c-flat-VDD.png`, `-VSS.png`, `runs/release-1.0c.rst` |
+| Integration notes | `doc/integration.rst` |
+| Run records and sign-off excerpts | `runs/`, `runs/signoff/` |
+
+A rebuild on another machine may differ from the release. The tile's layout
+did not repeat exactly between runs release-1.0 and release-1.0b at the
+same thread count (setup +5.3 against +6.6 ps), so compare a rebuild with
+the checksums and run the sign-off on it.
+
+Open at release:
+
+- The X link clock skew, 20.9 ps at SS and 20.8 ps at FF against 20 ps
+  (pending rows `skew` and `flat_timing`, best figure and cause there).
+- The depth-2 review's findings D1 and D2 are limits of use of the frozen
+  RTL (below). `make known-misses` shows that each still fails on its fault.
+- The surviving mutants, tile 4, 18, 29, 105 and 108 and row 1, 10 and 18,
+  with the argument for each below.
+- The changed-net ECO route, which stopped on DRT-1231 in every trial, so
+  the tile routes its ECO again from the guides and the row's Vt stage
+  changes no wire.
+- The flat timing's shift mode reads run-time copies of the clock gates'
+  Liberty (a `tool:` row, `flat_timing_clock_gates`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile setup at SS, extracted | >= 0 | +6.6 ps | release-1.0b sign-off |
-| Tile hold at FF, extracted | >= 0 | +4.6 ps | release-1.0b sign-off |
-| Tile slew, capacitance | Liberty's | no pin over | release-1.0b sign-off |
-| Tile clock skew | 80 ps | 22.5 ps (sign-off); in every tile of the row 27.7 ps at SS and 17.8 ps at FF (own flat script) | release-1.0b |
-| Tile outline | 94.50 um square (8,840 to 8,935 um2) | 94.50 x 94.50 um (8,930 um2) | release-1.0b sign-off |
-| Tile utilization | 52% | 52.2% with taps | release-1.0b, own layout check |
-| Tile cell area | | 4,519.3 um2 (sign-off), 30,541 placed cells | release-1.0b |
-| SLVT share, tile | at most 28% | 3.0% (918 of 30,541) | release-1.0b, own layout check |
-| Tile IR drop at virus power | 0.8% (the tile's share) | 0.60% | release-1.0b sign-off |
-| Tile power at virus load, TT | | 23.7 mW | release-1.0b sign-off |
-| Tile DRC, LVS, routing | clean | clean | release-1.0b sign-off |
-| Row setup at SS, extracted | >= 0 | +10.8 ps | release-1.0b sign-off |
-| Row hold at FF, extracted | >= 0 | +7.1 ps (func and shift) | release-1.0b sign-off |
-| Row slew at SS | Liberty's 320 ps | no pin over, 305.7 ps worst (an X link stage D pin) | release-1.0b sign-off |
-| Row port skew | 44.4 ps | 5.1 ps | release-1.0b sign-off |
-| Tile clock pins | within 10 ps | 6.3 ps apart on the extracted row at the worst corner (7.9 ps before the Vt stage) | release-1.0b, Vt stage |
-| Skew across the block | 100 ps | 50.0 ps at SS, 35.8 ps at FF | release-1.0b, own flat script |
-| X link stages against the tiles' port registers | 20 ps | 20.9 ps at SS, 20.8 ps at FF | release-1.0b, own flat script |
-| Row outline | one row, channels at most 12 um | 859.356 x 141.48 um, 11.484 um channels | release-1.0b |
-| Cells at the top | about 12,000 (estimate) | 31,117 (sign-off's placed cells of the row, fill aside) | release-1.0b sign-off |
-| SLVT share, block | at most 28% | 2.7% (7,385 of 275,445) | release-1.0b, own layout check |
-| IR drop of the row at virus power | 1.6% (the row's share) | 0.68% | release-1.0b sign-off |
-| IR drop over both grids at 1.25 times virus power | 3% | 1.19% VDD, 1.05% VSS | release-1.0b, own script (`make ir-flat`) |
-| Block power at virus load, TT | | 207.1 mW | release-1.0b sign-off |
-| Row DRC, LVS, routing | clean | clean | release-1.0b sign-off (third run) |
-| Scan shift through every chain | every chain | tile 16 of 16, row 32 of 32 | release-1.0b, own script |
-| Control outputs known after reset | every one | tile 30 of 30, row 18 of 18 | release-1.0b, own script |
+| Tile setup at SS, extracted | >= 0 | +6.6 ps | release-1.0c sign-off |
+| Tile hold at FF, extracted | >= 0 | +4.6 ps | release-1.0c sign-off |
+| Tile slew, capacitance | Liberty's | no pin over | release-1.0c sign-off |
+| Tile clock skew | 80 ps | 22.5 ps (sign-off); in every tile of the row 27.7 ps at SS and 17.8 ps at FF (own flat script) | release-1.0c |
+| Tile outline | 94.50 um square (8,840 to 8,935 um2) | 94.50 x 94.50 um (8,930 um2) | release-1.0c sign-off |
+| Tile utilization | 52% | 52.2% with taps | release-1.0c, own layout check |
+| Tile cell area | | 4,519.3 um2 (sign-off), 30,541 placed cells | release-1.0c |
+| SLVT share, tile | at most 28% | 3.0% (918 of 30,541) | release-1.0c, own layout check |
+| Tile IR drop at virus power | 0.8% (the tile's share) | 0.60% | release-1.0c sign-off |
+| Tile power at virus load, TT | | 23.7 mW | release-1.0c sign-off |
+| Tile DRC, LVS, routing | clean | clean | release-1.0c sign-off |
+| Row setup at SS, extracted | >= 0 | +10.8 ps | release-1.0c sign-off |
+| Row hold at FF, extracted | >= 0 | +7.1 ps (func and shift) | release-1.0c sign-off |
+| Row slew at SS | Liberty's 320 ps | no pin over, 305.7 ps worst (an X link stage D pin) | release-1.0c sign-off |
+| Row port skew | 44.4 ps | 5.1 ps | release-1.0c sign-off |
+| Tile clock pins | within 10 ps | 6.3 ps apart on the extracted row at the worst corner (7.9 ps before the Vt stage) | release-1.0b, Vt stage (reused in release-1.0c) |
+| Skew across the block | 100 ps | 50.0 ps at SS, 35.8 ps at FF | release-1.0c, own flat script |
+| X link stages against the tiles' port registers | 20 ps | 20.9 ps at SS, 20.8 ps at FF | release-1.0c, own flat script |
+| Row outline | one row, channels at most 12 um | 859.356 x 141.48 um, 11.484 um channels | release-1.0c |
+| Cells at the top | about 12,000 (estimate) | 31,117 (sign-off's placed cells of the row, fill aside) | release-1.0c sign-off |
+| SLVT share, block | at most 28% | 2.7% (7,385 of 275,445) | release-1.0c, own layout check |
+| IR drop of the row at virus power | 1.6% (the row's share) | 0.68% | release-1.0c sign-off |
+| IR drop over both grids at 1.25 times virus power | 3% | 1.19% VDD, 1.05% VSS | release-1.0c, own script (`make ir-flat`) |
+| Block power at virus load, TT | | 207.1 mW | release-1.0c sign-off |
+| Row DRC, LVS, routing | clean | clean | release-1.0c sign-off |
+| Scan shift through every chain | every chain | tile 16 of 16, row 32 of 32 | release-1.0c, own script |
+| Control outputs known after reset | every one | tile 30 of 30, row 18 of 18 | release-1.0c, own script |
 | Head latency | at most 4 cycles | 3 | tile bench, `bench_head_latency_cycles` |
 | Ejection throughput | at least 1000 flits per 1000 cycles | 1000 | tile bench, `bench_eject_flits_per_kcycle` |
 | Folded X link, one VC | a packet at most every 10 cycles | 9 | row bench, `bench_xvc_packet_cycles` |
-| Mutants caught, tile | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | release-1.0b sign-off |
-| Mutants caught, row | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | release-1.0b sign-off |
-| Line and branch coverage, tile | 90% | 100% and 98.6% | release-1.0b sign-off |
-| Line and branch coverage, row | 90% | 99.7% and 98.0% | release-1.0b sign-off |
+| Mutants caught, tile | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | release-1.0c sign-off |
+| Mutants caught, row | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | release-1.0c sign-off |
+| Line and branch coverage, tile | 90% | 100% and 98.6% | release-1.0c sign-off |
+| Line and branch coverage, row | 90% | 99.7% and 98.0% | release-1.0c sign-off |
 
 Open items with their figures are listed in `signoff/pending`. The main ones:
 
 - X link clock skew: the link stages and the tiles' port registers are
   20.9 ps apart at SS and 20.8 ps at FF in the flat timing, on tile 6's xe
   side, against 20 ps (25.9 and 28.7 ps in run release-1.0, 34.2 ps at SS
-  in run row-f4, 54.9 and 51.7 ps in run row-f3). The Vt stage's balance by
-  buffer flavour reads every leaf at 18.3 ps or less on its own measure and
-  the tile clock pins 6.3 ps apart, so its measure reads 2.6 ps less than
-  the flat timing on leaf south 7. Making the Vt stage judge each X link
-  side as the flat timing does is the next step.
+  in run row-f4, 54.9 and 51.7 ps in run row-f3). The Vt stage balances the
+  clock by buffer flavour. In run release-1.0c a trial judged that balance
+  exactly as the flat timing does, side by side with late arrivals and the
+  row's derates. Its measure then agreed with the flat timing and read
+  20.8 ps on the xe sides of tiles 6 and 7 after the balance, and the flat
+  figures did not move, so the trial was not kept. Leaf south 7 clocks the
+  stages of the link between those two sides, and at FF the two extremes
+  are both its own stage flops, so that leaf's spread has to come down.
 - The row's ECO with changed-net routing (`make row-eco`) stays outside
   `row-final`. In run row-f4 the router, asked to route the 34 nets of a
   clock balance, reported 834,144 violations a third of the way through its
@@ -110,10 +164,6 @@ Open items with their figures are listed in `signoff/pending`. The main ones:
   had not touched, also with that net's wires taken off and with pin access
   run again (run release-1.0b). The tile's ECO routes again from the
   guides, and the row's Vt stage changes no wire.
-- `make signoff` has not yet run end to end on the final flow. In run
-  release-1.0b it built both levels from a clean checkout, and the row's
-  final stage, Vt stage and sign-off then ran again by hand after the two
-  GDS faults above were fixed.
 - The row's mutant draw leaves mutants 1, 10 and 18 alive (27 of 30 caught
   against a bar of 26, and 20 of 20 of the control draw against 14). The row
   bench's `+test=cut` catches 23 and 103 (a partner resets after its head
@@ -138,7 +188,7 @@ Open items with their figures are listed in `signoff/pending`. The main ones:
 - The flat timing's shift mode reads run-time copies of the clock gates'
   Liberty, since OpenSTA passes no rising edge through a gate whose test
   enable is held at 1 (a `tool:` row in `signoff/pending`; `make
-  clock-gate-case` shows it again in run release-1.0b).
+  clock-gate-case` shows it again in run release-1.0c).
 - The tile's draw leaves mutants 4, 18 and 29 and, of the control draw,
   105 and 108 alive, and the check passes without them (27 of 30 and 18 of
   20 since `+test=reset_partner` also resets a partner in the cycle after it
