@@ -37,7 +37,7 @@ view_openroad = openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit
 view_session = @mkdir -p $(dir $(1)) $(@D); echo "$(@F): running, log in $(1)"; \
 	( $(2) ) > $(1) 2>&1 || { tail -n 20 $(1); rm -f $@; exit 1; }
 
-.PHONY: views tile-views row-views-handoff views-lef-fails views-sums
+.PHONY: views tile-views row-views-handoff views-lef-fails views-sums views-sums-fails
 
 views: tile-views row-views-handoff
 
@@ -63,9 +63,53 @@ row-views-handoff: $(row_view_files)
 		--supply VDD:POWER:M9 --supply VSS:GROUND:M9 --open-supply)
 
 # Checksums of every hand-off file, so that a rebuild can be held against a release
+# The GDS and the SPEF carry the time they were written, and the SDC and scan
+# chain headers name the build folder, so a rebuild of the same layout can
+# change their plain sums. CONTENT_SHA256SUMS hashes every file with those
+# dates and paths set aside (check with scripts/content_sums.py --check).
 views-sums: $(tile_view_files) $(row_view_files)
 	cd $(VIEWS_BUILD) && sha256sum $(patsubst $(VIEWS_BUILD)/%,%,$^) > SHA256SUMS.part && mv SHA256SUMS.part SHA256SUMS
-	@cat $(VIEWS_BUILD)/SHA256SUMS
+	cd $(VIEWS_BUILD) && python3 $(CURDIR)/scripts/content_sums.py $(patsubst $(VIEWS_BUILD)/%,%,$^) > CONTENT_SHA256SUMS.part \
+		&& mv CONTENT_SHA256SUMS.part CONTENT_SHA256SUMS
+	@cat $(VIEWS_BUILD)/SHA256SUMS $(VIEWS_BUILD)/CONTENT_SHA256SUMS
+
+# Content sums on small generated files: a GDS and a SPEF whose dates alone
+# differ, a GDS with one coordinate changed, and inputs that must be refused
+SUMS_CASES = $(VIEWS_BUILD)/cases/sums
+content_sums = cd $(SUMS_CASES) && python3 $(CURDIR)/scripts/content_sums.py
+
+views-sums-fails:
+	python3 tests/cases/content_sums_cases.py $(SUMS_CASES)
+	cd $(SUMS_CASES) && sha256sum dated_a.gds dated_b.gds > plain.sums
+	$(content_sums) dated_a.gds dated_b.gds geometry.gds dated_a.spef dated_b.spef > content.sums
+	$(call sums_case,plain.sums,dated_a.gds,dated_b.gds,differ,plain sums of GDS with other dates)
+	$(call sums_case,content.sums,dated_a.gds,dated_b.gds,same,GDS with other dates)
+	$(call sums_case,content.sums,dated_a.gds,geometry.gds,differ,GDS with one coordinate changed)
+	$(call sums_case,content.sums,dated_a.spef,dated_b.spef,same,SPEF with another *DATE)
+	$(call sums_refused,truncated.gds,truncated XY record,truncated GDS)
+	$(call sums_refused,malformed.gds,LAYER record .* data type 3,GDS with a malformed record)
+	$(call sums_refused,absent.gds,No such file,missing file)
+	$(call sums_refused,rtr_case.def,unknown file kind,DEF)
+
+# $(call sums_case,SUMS,FIRST,SECOND,same or differ,WHAT): FIRST and SECOND must have the same or different sums in SUMS
+define sums_case
+	@first=$$(awk '$$2 == "$(2)" {print $$1}' $(SUMS_CASES)/$(1)); second=$$(awk '$$2 == "$(3)" {print $$1}' $(SUMS_CASES)/$(1)); \
+	if [ -z "$$first" ] || [ -z "$$second" ]; then echo "$(5): no sum in $(1)"; exit 1; fi; \
+	if [ "$$first" = "$$second" ]; then found=same; else found=differ; fi; \
+	if [ $$found = $(4) ]; then echo "$(5): sums $(4) as they should"; \
+	else echo "$(5): sums $$found, expected $(4)"; exit 1; fi
+endef
+
+# $(call sums_refused,FILE,PATTERN,WHAT): the sums of FILE must fail with a message matching PATTERN
+define sums_refused
+	@if ($(content_sums) $(1)) > $(SUMS_CASES)/refused.log 2>&1; then \
+		cat $(SUMS_CASES)/refused.log; echo "$(3): summed, should have been refused"; exit 1; \
+	elif grep -q "$(2)" $(SUMS_CASES)/refused.log; then \
+		cat $(SUMS_CASES)/refused.log; echo "$(3): refused as it should"; \
+	else \
+		cat $(SUMS_CASES)/refused.log; echo "$(3): refused for another reason"; exit 1; \
+	fi
+endef
 
 # Layout and netlist
 $(VIEWS_TILE)/rtr_tile.gds: $(VIEW_TILE_GDS)
