@@ -17,6 +17,8 @@ all: tile-place row-place
 -include flow/bench.mk
 -include flow/handoff.mk
 -include flow/docs.mk
+-include flow/eco.mk
+-include flow/eco_bench.mk
 
 # function checks
 bench:

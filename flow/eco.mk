@@ -1,0 +1,105 @@
+# Release 1.1: the functional ECO on the released tile
+# The patches in eco/ apply to a copy of rtl/ and tb/, which the ECO's bench, coverage, mutants and
+# proofs read. rtl/ and tb/ stay as release 1.0 froze them.
+
+ECO_BUILD ?= build/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+
+.PHONY: eco-src
+
+# The copy is made again when a patch or a frozen source changes its content.
+eco-src:
+	@mkdir -p $(ECO_BUILD)
+	@hash=$$(cat $(ECO_PATCHES) rtl/*.sv tb/*.sv | sha256sum | cut -c1-64); \
+	if [ -f $(ECO_SRC)/.sha256 ] && [ "$$hash" = "$$(cat $(ECO_SRC)/.sha256)" ]; then \
+		echo "eco-src: inputs unchanged"; \
+	else \
+		rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/ && \
+		for p in $(ECO_PATCHES); do \
+			if [ -s $$p ]; then patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_SRC) < $$p || exit 1; fi; \
+		done && \
+		echo "$$hash" > $(ECO_SRC)/.sha256 && echo "eco-src: $(ECO_SRC) patched"; \
+	fi
+
+# ECO tile stages, each run again when its inputs' content or its command changes
+ECO_TILE := $(ECO_BUILD)/rtr_tile
+ECO_SOURCES = $(ECO_SRC)/rtl/rtr_pkg.sv $(sort $(filter-out $(ECO_SRC)/rtl/rtr_pkg.sv \
+	$(addprefix $(ECO_SRC)/,$(TILE_ROW_ONLY)),$(wildcard $(ECO_SRC)/rtl/rtr_*.sv)))
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/tile/config.mk \
+	WORK_HOME=$(CURDIR)/$(ECO_TILE)/orfs NUM_CORES=$${TILE_THREADS} DONT_USE_CELLS='$(TILE_DONT_USE)' \
+	TILE_SOURCES='$(ECO_SOURCES)'
+ECO_ORFS_RESULTS = $(ECO_TILE)/orfs/results/asap7/rtr_tile/base
+ECO_ORFS_REPORTS = $(ECO_TILE)/orfs/reports/asap7/rtr_tile/base
+
+# $(call eco_stage,OUTPUT,INPUT FILES,COMMAND): as tile_stage, in the ECO's folder
+define eco_stage
+	@mkdir -p $(ECO_TILE)/logs $(ECO_TILE)/reports
+	@hash=$$( { cat $(2); echo '$(subst ','',$(3))'; } | sha256sum | cut -c1-64); \
+	if [ -f $(ECO_TILE)/$(1) ] && [ "$$hash" = "$$(cat $(ECO_TILE)/$(basename $(1)).sha256 2>/dev/null)" ]; then \
+		echo "eco $(basename $(1)): inputs unchanged"; \
+	else \
+		rm -f $(ECO_TILE)/$(basename $(1)).sha256; \
+		echo "eco $(basename $(1)): running, log in $(ECO_TILE)/logs/$(basename $(1)).log"; \
+		start=$$(date +%s); \
+		if ! ( $(3) ) > $(ECO_TILE)/logs/$(basename $(1)).log 2>&1; then tail -n 40 $(ECO_TILE)/logs/$(basename $(1)).log; exit 1; fi; \
+		echo "eco $(basename $(1)): $$(( $$(date +%s) - start )) s" | tee -a $(ECO_TILE)/logs/times.txt; \
+		echo "$$hash" > $(ECO_TILE)/$(basename $(1)).sha256; \
+	fi
+endef
+
+# $(call eco_openroad,SCRIPT,INPUT DATABASE,OUTPUT DATABASE)
+eco_openroad = TILE_INPUT=$(2) TILE_OUTPUT=$(3) TILE_BUILD=$(ECO_TILE) \
+	openroad -no_init -no_splash -threads $${TILE_THREADS} -exit $(1)
+
+.PHONY: eco-synth
+
+# The resynthesised ECO netlist, which only the equivalence proof reads
+eco-synth: eco-src
+	$(call eco_stage,1_synth.v,$(ECO_SOURCES) flow/tile/config.mk flow/tile/func.sdc,\
+		$(ECO_ORFS) clean_synth && $(ECO_ORFS) synth && \
+		cp $(ECO_ORFS_RESULTS)/1_2_yosys.v $(ECO_TILE)/1_synth.v && \
+		cp $(ECO_ORFS_REPORTS)/synth_stat.txt $(ECO_TILE)/1_synth_stat.txt)
+
+.PHONY: eco-start eco-patch eco-route eco-vt eco-final eco-tile
+
+# The released tile that the ECO starts from
+ECO_START_DB = $(TILE_BUILD)/final.odb
+ECO_START_FILES = $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.v $(TILE_BUILD)/final.def
+ECO_RELEASE_SUMS = runs/release-1.0c.content.sha256
+
+# The start's date-free sums against release 1.0's. A start that is not the
+# released layout stops the ECO unless ECO_START=rebuild names it a rebuild.
+ECO_START ?= released
+eco-start: tile-final
+	@mkdir -p $(ECO_TILE)
+	python3 scripts/eco_start.py --release $(ECO_RELEASE_SUMS) --start $(ECO_START) \
+		--file tile/rtr_tile.gds=$(TILE_BUILD)/final.gds --file tile/rtr_tile.v=$(TILE_BUILD)/final.v \
+		--output $(ECO_TILE)/start.txt
+
+eco-patch: eco-start eco-synth
+	$(call eco_stage,1_patch.odb,$(TILE_COMMON) eco/tile/patch.tcl $(ECO_START_DB) $(TILE_BUILD)/spef/rtr_tile.spef \
+		$(TILE_BUILD)/scan_chains.txt,\
+		TILE_SPEF=$(TILE_BUILD)/spef/rtr_tile.spef TILE_CHAINS=$(TILE_BUILD)/scan_chains.txt \
+		$(call eco_openroad,eco/tile/patch.tcl,$(ECO_START_DB),$(ECO_TILE)/1_patch.odb))
+
+eco-route: eco-patch
+	$(call eco_stage,2_route.odb,$(TILE_COMMON) eco/tile/route.tcl $(ECO_TILE)/1_patch.odb,\
+		$(call eco_openroad,eco/tile/route.tcl,$(ECO_TILE)/1_patch.odb,$(ECO_TILE)/2_route.odb))
+
+# Setup recovery by same-footprint Vt swaps, the tile's own Vt stage on the ECO's database
+eco-vt: eco-route
+	$(call eco_stage,3_vt.odb,$(TILE_COMMON) flow/tile/extract.tcl flow/tile/vt_swap.tcl $(ECO_TILE)/2_route.odb,\
+		TILE_INPUT=$(ECO_TILE)/2_route.odb TILE_OUTPUT=$(ECO_TILE)/2_route.spef \
+		openroad -no_init -no_splash -exit flow/tile/extract.tcl && \
+		TILE_SPEF=$(ECO_TILE)/2_route.spef $(call eco_openroad,flow/tile/vt_swap.tcl,$(ECO_TILE)/2_route.odb,$(ECO_TILE)/3_vt.odb))
+
+# Final database, DEF, netlist, SPEF and X port latency by the tile's own final stage, then the GDS
+eco-final: eco-vt
+	$(call eco_stage,final.odb,$(TILE_COMMON) flow/tile/final.tcl flow/tile/latency.tcl $(ECO_TILE)/3_vt.odb,\
+		$(call eco_openroad,flow/tile/final.tcl,$(ECO_TILE)/3_vt.odb,$(ECO_TILE)/final.odb) && \
+		mkdir -p $(ECO_ORFS_RESULTS) && cp $(ECO_TILE)/final.def $(ECO_ORFS_RESULTS)/6_final.def && \
+		rm -f $(ECO_ORFS_RESULTS)/6_1_merged.gds $(ECO_ORFS_RESULTS)/6_final.gds && \
+		$(ECO_ORFS) $(TILE_GDS_ARGS) do-gds && cp $(ECO_ORFS_RESULTS)/6_final.gds $(ECO_TILE)/final.gds)
+
+eco-tile: eco-final
