@@ -5,6 +5,11 @@ export TMPDIR := /tmp
 
 THREADS ?= 8
 
+# Release 1.1: the patched tile and the sign-off runs of both levels that the own checks read
+RELEASE_TILE ?= build/eco/rtr_tile
+RELEASE_SIGNOFF_TILE ?= build/signoff/rtr_tile_eco
+RELEASE_SIGNOFF_ROW ?= build/signoff/rtr_row_eco
+
 .PHONY: all ci bench model signoff clean
 
 all: tile-place row-place

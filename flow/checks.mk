@@ -8,11 +8,11 @@ export FLOW_HOME
 # The kit has one set of extraction rules, so the flow writes one SPEF a level
 # for both corners. A file named after the corner (SS.spef) is taken instead
 # where it exists.
-TILE_FINAL_NETLIST ?= build/rtr_tile/final.v
+TILE_FINAL_NETLIST ?= $(RELEASE_TILE)/final.v
 ROW_FINAL_NETLIST ?= build/rtr_row/final.v
-TILE_SPEF_DIR ?= build/rtr_tile/spef
+TILE_SPEF_DIR ?= $(RELEASE_TILE)/spef
 ROW_SPEF_DIR ?= build/rtr_row/spef
-TILE_FINAL_ODB ?= build/rtr_tile/final.odb
+TILE_FINAL_ODB ?= $(RELEASE_TILE)/final.odb
 ROW_FINAL_ODB ?= build/rtr_row/final.odb
 tile_spef = $(or $(wildcard $(TILE_SPEF_DIR)/$(1).spef),$(TILE_SPEF_DIR)/rtr_tile.spef)
 row_spef = $(or $(wildcard $(ROW_SPEF_DIR)/$(1).spef),$(ROW_SPEF_DIR)/rtr_row.spef)
@@ -177,7 +177,7 @@ flat-timing-shift-period-fails: $(call flat_seq,SS)
 
 # Layout
 # The tile's chains are compared with the stitch order where that file exists.
-TILE_SCAN_CHAINS ?= build/rtr_tile/scan_chains.txt
+TILE_SCAN_CHAINS ?= $(RELEASE_TILE)/scan_chains.txt
 tile-layout-check:
 	@mkdir -p $(CHECK_BUILD)/layout
 	CHECK_DB=$(TILE_FINAL_ODB) $(if $(wildcard $(TILE_SCAN_CHAINS)),CHECK_CHAINS=$(TILE_SCAN_CHAINS)) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \

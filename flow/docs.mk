@@ -2,8 +2,8 @@
 
 VIRUS_BUILD := build/virus
 VIRUS_CHECK = python3 scripts/virus_check.py
-TILE_VIRUS_ACTIVITY ?= build/signoff/rtr_tile/activity
-ROW_VIRUS_ACTIVITY ?= build/signoff/rtr_row/activity
+TILE_VIRUS_ACTIVITY ?= $(RELEASE_SIGNOFF_TILE)/activity
+ROW_VIRUS_ACTIVITY ?= $(RELEASE_SIGNOFF_ROW)/activity
 
 .PHONY: virus-check virus-check-fails
 
@@ -12,7 +12,7 @@ VIRUS_DEPTH = $(shell sed -n 's/.*int VC_DEPTH = \([0-9]*\);.*/\1/p' rtl/rtr_pkg
 
 virus-check:
 	@mkdir -p $(VIRUS_BUILD)
-	$(VIRUS_CHECK) --depth $(VIRUS_DEPTH) --activity $(TILE_VIRUS_ACTIVITY) --netlist build/rtr_tile/final.v \
+	$(VIRUS_CHECK) --depth $(VIRUS_DEPTH) --activity $(TILE_VIRUS_ACTIVITY) --netlist $(RELEASE_TILE)/final.v \
 		| tee $(VIRUS_BUILD)/rtr_tile.rpt; \
 		tile=$${PIPESTATUS[0]}; \
 	$(VIRUS_CHECK) --depth $(VIRUS_DEPTH) --activity $(ROW_VIRUS_ACTIVITY) --netlist build/rtr_row/final.v \

@@ -103,3 +103,92 @@ eco-final: eco-vt
 		$(ECO_ORFS) $(TILE_GDS_ARGS) do-gds && cp $(ECO_ORFS_RESULTS)/6_final.gds $(ECO_TILE)/final.gds)
 
 eco-tile: eco-final
+
+# Row ECO: the released row takes the patched tile's views and GDS
+ECO_ROW := $(ECO_BUILD)/rtr_row
+ECO_ROW_VIEWS := $(ECO_ROW)/views
+ECO_ROW_RESULTS = $(ECO_ROW)/orfs/results/asap7/rtr_row/base
+ECO_TILE_VIEW = TILE_ODB=$(ECO_TILE)/final.odb TILE_SPEF=$(ECO_TILE)/spef/rtr_tile.spef
+ECO_VIEW_INPUTS = $(ECO_TILE)/final.odb $(ECO_TILE)/spef/rtr_tile.spef flow/row/tile_views.tcl flow/row/model_arcs.tcl \
+	flow/row/tile_model.sdc flow/row/kit.tcl
+
+# $(call eco_row_stage,OUTPUT,INPUT FILES,COMMAND)
+define eco_row_stage
+	@mkdir -p $(ECO_ROW)/logs $(dir $(1))
+	@hash=$$( { cat $(2); echo '$(subst ','',$(3))'; } | sha256sum | cut -c1-64); \
+	if [ -f $(1) ] && [ "$$hash" = "$$(cat $(1).sha256 2>/dev/null)" ]; then \
+		echo "eco $(notdir $(1)): inputs unchanged"; \
+	else \
+		rm -f $(1).sha256; \
+		echo "eco $(notdir $(1)): running, log in $(ECO_ROW)/logs/$(notdir $(1)).log"; \
+		start=$$(date +%s); \
+		if ! ( $(3) ) > $(ECO_ROW)/logs/$(notdir $(1)).log 2>&1; then tail -n 40 $(ECO_ROW)/logs/$(notdir $(1)).log; exit 1; fi; \
+		echo "eco $(notdir $(1)): $$(( $$(date +%s) - start )) s" | tee -a $(ECO_ROW)/logs/times.txt; \
+		echo "$$hash" > $(1).sha256; \
+	fi
+endef
+
+# $(call eco_view_lib,CORNER): one corner a session
+eco_view_lib = $(call eco_row_stage,$(ECO_ROW_VIEWS)/rtr_tile_$(1).lib,$(ECO_VIEW_INPUTS),\
+	$(ECO_TILE_VIEW) TILE_VIEW=lib TILE_CORNER=$(1) TILE_OUTPUT=$(ECO_ROW_VIEWS)/rtr_tile_$(1).lib \
+	openroad -no_init -no_splash -threads 2 -exit flow/row/tile_views.tcl)
+
+.PHONY: eco-row-views eco-row-view-SS eco-row-view-TT eco-row-view-FF eco-row-compare eco-row-compare-fails eco-row
+
+eco-row-view-SS eco-row-view-TT eco-row-view-FF: eco-row-view-%: eco-final
+	$(call eco_view_lib,$*)
+
+eco-row-views: eco-final
+	$(call eco_row_stage,$(ECO_ROW_VIEWS)/rtr_tile.lef,$(ECO_TILE)/final.odb flow/row/tile_views.tcl,\
+		TILE_ODB=$(ECO_TILE)/final.odb TILE_VIEW=lef TILE_OUTPUT=$(ECO_ROW_VIEWS)/rtr_tile.lef \
+		openroad -no_init -no_splash -exit flow/row/tile_views.tcl)
+	$(MAKE) --no-print-directory -j 3 eco-row-view-SS eco-row-view-TT eco-row-view-FF
+
+# The abstract must equal the released one, and the X port latency and arcs stay within 1 ps
+ECO_COMPARE = python3 scripts/eco_compare_views.py --latency $(TILE_BUILD)/x_port_latency.txt $(ECO_TILE)/x_port_latency.txt
+eco-row-compare: eco-row-views row-views
+	$(ECO_COMPARE) --lef $(ROW_VIEWS)/rtr_tile.lef $(ECO_ROW_VIEWS)/rtr_tile.lef \
+		--lib $(ROW_VIEWS)/rtr_tile_SS.lib $(ECO_ROW_VIEWS)/rtr_tile_SS.lib \
+		--lib $(ROW_VIEWS)/rtr_tile_FF.lib $(ECO_ROW_VIEWS)/rtr_tile_FF.lib | tee $(ECO_ROW)/compare.txt; \
+		exit $${PIPESTATUS[0]}
+
+# The comparison must fail on a copy of the slow view with one X port arc 2 ps later
+eco-row-compare-fails: eco-row-views
+	@mkdir -p $(ECO_ROW)/cases
+	python3 tests/cases/lib_shift_arc.py $(ECO_ROW_VIEWS)/rtr_tile_SS.lib xe_out_head 2.0 $(ECO_ROW)/cases/rtr_tile_SS_late.lib
+	@if $(ECO_COMPARE) --lef $(ECO_ROW_VIEWS)/rtr_tile.lef $(ECO_ROW_VIEWS)/rtr_tile.lef \
+		--lib $(ECO_ROW_VIEWS)/rtr_tile_SS.lib $(ECO_ROW)/cases/rtr_tile_SS_late.lib > $(ECO_ROW)/cases/compare.log 2>&1; then \
+		cat $(ECO_ROW)/cases/compare.log; echo "the comparison passed an arc 2 ps late"; exit 1; \
+	elif grep -q "^FAIL 1 figures moved" $(ECO_ROW)/cases/compare.log; then \
+		grep "^FAIL" $(ECO_ROW)/cases/compare.log; echo "the comparison failed as it should"; \
+	else \
+		cat $(ECO_ROW)/cases/compare.log; echo "the comparison failed for another reason"; exit 1; \
+	fi
+
+# The row's GDS with the patched tile merged in, from the released row's DEF
+ECO_ROW_GDS_ARGS = ADDITIONAL_GDS="$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds \
+	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds $(CURDIR)/$(ECO_TILE)/final.gds" \
+	ADDITIONAL_LEFS="$(CURDIR)/$(ECO_ROW_VIEWS)/rtr_tile.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef"
+eco-row: eco-row-compare row-final
+	$(call eco_row_stage,$(ECO_ROW)/final.gds,$(ROW_BUILD)/final.def $(ECO_TILE)/final.gds $(ECO_ROW_VIEWS)/rtr_tile.lef,\
+		mkdir -p $(ECO_ROW_RESULTS) && cp $(ROW_BUILD)/final.def $(ECO_ROW_RESULTS)/6_final.def && \
+		rm -f $(ECO_ROW_RESULTS)/6_1_merged.gds $(ECO_ROW_RESULTS)/6_final.gds && \
+		$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/row/config.mk \
+			WORK_HOME=$(CURDIR)/$(ECO_ROW)/orfs NUM_CORES=$(ROW_THREADS) DONT_USE_CELLS='$(ROW_DONT_USE)' \
+			ROW_TILE_LIB=$(CURDIR)/$(ECO_ROW_VIEWS)/rtr_tile_SS.lib $(ECO_ROW_GDS_ARGS) do-gds && \
+		cp $(ECO_ROW_RESULTS)/6_final.gds $(ECO_ROW)/final.gds)
+
+# The start check must stop on a start whose netlist is not the released one: the patched tile's
+.PHONY: eco-start-fails
+eco-start-fails: eco-final
+	@mkdir -p $(ECO_TILE)/cases
+	@if python3 scripts/eco_start.py --release $(ECO_RELEASE_SUMS) --file tile/rtr_tile.v=$(ECO_TILE)/final.v \
+		--output $(ECO_TILE)/cases/start.txt > $(ECO_TILE)/cases/start.log 2>&1; then \
+		cat $(ECO_TILE)/cases/start.log; echo "eco_start passed the patched netlist as the released one"; exit 1; \
+	elif grep -q "^start: not the released layout, 1 of 1 files differ" $(ECO_TILE)/cases/start.log; then \
+		tail -n 1 $(ECO_TILE)/cases/start.log; echo "eco_start stopped as it should"; \
+	else \
+		cat $(ECO_TILE)/cases/start.log; echo "eco_start failed for another reason"; exit 1; \
+	fi

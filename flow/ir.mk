@@ -5,20 +5,20 @@ FLOW_HOME ?= /opt/orfs/flow
 IR_KIT = $(FLOW_HOME)/platforms/asap7
 
 # Routed databases by default; the placed ones have the same supply grids.
-IR_TILE_ODB ?= build/rtr_tile/final.odb
+IR_TILE_ODB ?= $(RELEASE_TILE)/final.odb
 IR_ROW_ODB ?= build/rtr_row/final.odb
 IR_BUMPS ?= build/rtr_row/bumps.toml
 
 # The tile's abstract as the row was built and signed off with it
-IR_TILE_LEF ?= build/rtr_row/views/rtr_tile.lef
+IR_TILE_LEF ?= build/eco/rtr_row/views/rtr_tile.lef
 
 # Sign-off runs on those databases: each level's IR figures (report.json) and
 # its power per instance at virus load (power/instances.tsv: instance, cell,
 # then internal, switching, leakage and total power in W). uniform:MW as a
 # power file spreads MW over the cells of the level by area instead, and the
 # report marks it as a stand-in.
-IR_TILE_SIGNOFF ?= build/signoff/rtr_tile
-IR_ROW_SIGNOFF ?= build/signoff/rtr_row
+IR_TILE_SIGNOFF ?= $(RELEASE_SIGNOFF_TILE)
+IR_ROW_SIGNOFF ?= $(RELEASE_SIGNOFF_ROW)
 IR_TILE_POWER ?= $(IR_TILE_SIGNOFF)/power/instances.tsv
 IR_ROW_POWER ?= $(IR_ROW_SIGNOFF)/power/instances.tsv
 

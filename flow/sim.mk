@@ -4,8 +4,8 @@ SIM_BUILD := build/netsim
 FLOW_HOME ?= /opt/orfs/flow
 
 SIM_TILE_TOP ?= rtr_tile
-SIM_TILE_NETLIST ?= build/rtr_tile/final.v
-SIM_TILE_CHAINS ?= build/rtr_tile/scan_chains.txt
+SIM_TILE_NETLIST ?= $(RELEASE_TILE)/final.v
+SIM_TILE_CHAINS ?= $(RELEASE_TILE)/scan_chains.txt
 SIM_ROW_TOP ?= rtr_row
 SIM_ROW_NETLIST ?= build/rtr_row/final.v
 SIM_ROW_CHAINS ?= build/rtr_row/scan_chains.txt

@@ -1,5 +1,6 @@
 #!/bin/bash
-# Both levels to GDS, the sign-off command at each level, then the project's own checks.
+# Release 1.1: release 1.0's layouts, the ECO on them, the sign-off command at each level, then the project's
+# own checks on the patched tile and the row that holds it.
 # Every step runs, and the summary at the end lists each step's result in the order below.
 # The row's layout runs beside the tile's sign-off and the tile's own checks, and the row's
 # sign-off beside the own checks that do not read it. No two lanes build the same file.
@@ -38,33 +39,38 @@ signoff_level() {
 lane() {
     local target
     for target in "$@"; do
-        run "$target" make "$target"
+        case $target in
+            # one corner a session, the corners side by side
+            views) run "$target" make -j 4 "$target" ;;
+            *) run "$target" make "$target" ;;
+        esac
     done
 }
 
-tile_checks=(scan-sim-tile fourstate-tile tile-layout-check)
+tile_checks=(scan-sim-tile fourstate-tile tile-layout-check eco-start-fails)
 lane_timing=(flat-timing flat-timing-period-fails flat-timing-load-fails flat-timing-annotation-fails skew-fails
     clock-gate-case flat-timing-shift-gate-fails flat-timing-shift-period-fails)
 lane_power=(ir-flat ir-flat-fails ir-hot-spots-fails virus-check virus-check-fails strap-fails known-misses)
 lane_layout=(scan-sim-row scan-sim-fails fourstate-row fourstate-fails row-layout-check slvt-fails layers-fails
-    row-keepout-fails row-stack-fails tile-check-fails scan-in-fanout scan-in-fanout-fails views views-lef-fails
-    views-sums)
-order=(tile_layout row_layout signoff_tile "${tile_checks[@]}" signoff_row
+    row-keepout-fails row-stack-fails tile-check-fails scan-in-fanout scan-in-fanout-fails eco-row-compare-fails
+    views views-lef-fails views-sums views-sums-fails)
+order=(tile_layout eco_tile row_layout eco_row signoff_tile "${tile_checks[@]}" signoff_row
     "${lane_timing[@]}" "${lane_power[@]}" "${lane_layout[@]}")
 
-# Layout of the tile
+# Release 1.0's tile, then the ECO on it
 run tile_layout make tile-final TILE_THREADS=$threads
+run eco_tile make eco-tile TILE_THREADS=$threads
 
-# The row's layout beside the tile's sign-off and the tile's own checks (the row's levels
-# check reads the tile's sign-off, so the row's sign-off waits for both)
-run row_layout make row-final row-bumps ROW_THREADS=$row_threads &
+# Release 1.0's row and the row's ECO beside the tile's sign-off and the tile's own checks (the
+# row's levels check reads the tile's sign-off, so the row's sign-off waits for both)
+( run row_layout make row-final row-bumps ROW_THREADS=$row_threads; run eco_row make eco-row ROW_THREADS=$row_threads ) &
 row_pid=$!
-( run signoff_tile signoff_level rtr_tile 3; lane "${tile_checks[@]}" ) &
+( run signoff_tile signoff_level rtr_tile_eco 3; lane "${tile_checks[@]}" ) &
 tile_pid=$!
 wait $row_pid $tile_pid
 
 # The IR and virus checks read the row's sign-off run; the other lanes read only the layout.
-( run signoff_row signoff_level rtr_row "$row_threads"; lane "${lane_power[@]}" ) &
+( run signoff_row signoff_level rtr_row_eco "$row_threads"; lane "${lane_power[@]}" ) &
 lane "${lane_timing[@]}" &
 lane "${lane_layout[@]}" &
 wait
