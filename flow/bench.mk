@@ -58,22 +58,24 @@ strap-fails: bench-build
 	$(call strap_case,rtr_tile,+test=registers,row_id)
 	$(call strap_case,rtr_row,+test=xvc +seed=9,row_id)
 
-# $(call known_miss,TEST,MESSAGE): on the frozen RTL the tile bench's TEST must fail with MESSAGE and nothing else
+# $(call known_miss,TEST,MESSAGE[,FOLDER]): on the frozen RTL the tile bench built in FOLDER (the 1.0 bench's by
+# default) must fail TEST with MESSAGE and nothing else
 define known_miss
-	@log=$(BENCH_BUILD)/rtr_tile/$(1).log; \
-	$(BENCH_BUILD)/rtr_tile/obj/bench +test=$(1) > $$log 2>&1; \
+	@dir=$(or $(3),$(BENCH_BUILD)/rtr_tile); log=$$dir/$(1).log; \
+	$$dir/obj/bench +test=$(1) > $$log 2>&1; \
 	if grep -q "^BENCH PASS" $$log; then \
-		echo "rtr_tile bench passed +test=$(1), so the fault no longer shows"; exit 1; \
+		echo "$$dir bench passed +test=$(1), so the fault no longer shows"; exit 1; \
 	elif grep -q "^BENCH FAIL cycle [0-9]*: $(1): $(2)" $$log \
 		&& ! grep "^BENCH FAIL cycle" $$log | grep -qv ": $(1): $(2)" \
 		&& grep -q "^BENCH FAIL 1 errors" $$log; then \
-		grep "^BENCH FAIL cycle" $$log; echo "rtr_tile bench: +test=$(1) failed on its known fault as it should"; \
+		grep "^BENCH FAIL cycle" $$log; echo "$$dir bench: +test=$(1) failed on its known fault as it should"; \
 	else \
-		tail -n 20 $$log; echo "rtr_tile bench failed +test=$(1) for another reason"; exit 1; \
+		tail -n 20 $$log; echo "$$dir bench failed +test=$(1) for another reason"; exit 1; \
 	fi
 endef
 
-# Findings D1 and D2 of the design review's depth-2 round are still in the frozen RTL, so both tests must fail
-known-misses: $(BENCH_BUILD)/rtr_tile/obj/bench
+# Findings D1 and D2 of the design review's depth-2 round are still in the frozen RTL, so both tests must fail, and
+# so must the release 1.1 bench's tests of them (eco-known-misses)
+known-misses: $(BENCH_BUILD)/rtr_tile/obj/bench eco-known-misses
 	$(call known_miss,open_head,X+ VC 0 still owned)
 	$(call known_miss,barrier_wait,token waited)
