@@ -326,23 +326,42 @@ its tail), returns the credits of the dropped flits and adds one to
 * is a multicast with ``dest_y`` different from the own logical Y under XY
   order.
 
-A packet from the core that has no tail by its ``VC_DEPTH``-th flit is cut
-there. The tile sets ``tail`` on that flit, drops every later flit up to and
-including the core's own tail, returns their credits and adds one to
-``STATUS.cut``. The flits after the cut never leave the tile. A data flit that
-arrives on a VC with no open packet is dropped and its credit returned, and it
-is not counted.
+A packet from the core is cut at its ``VC_DEPTH``-th flit or at a head,
+whichever comes first. A packet that has no tail by its ``VC_DEPTH``-th flit
+is cut there. The tile sets ``tail`` on that flit, drops every later flit up
+to and including the core's own tail, returns their credits and adds one to
+``STATUS.cut``. The flits after the cut never leave the tile.
 
-Only a data flit can be cut. A core must end every packet with ``tail``
-before it sends the next head on the same VC, and the tile does not check
-this. A head that arrives while a packet is open on its VC is taken as the
-start of a new packet, and the open packet is never closed. At depth 2 that
-is a head sent as the second flit of a packet. The open packet then leaves
-without a tail, or with the route of the later head, and the output VC that
-it takes stays owned, in this tile and in the next tiles on its path, until
-those tiles are reset. No later packet leaves on that output VC. A correction
-of the input unit is proposed as an ECO (Design review, section Depth-2
-round, finding D1).
+A head that arrives while a packet is open on its VC (its head taken, its
+tail not yet) is taken as a data flit of that packet. The tile clears its head
+bit and sets ``tail``, so the head closes the open packet and leaves with that
+packet's route. The rest of the head's own packet is dropped up to and
+including its tail, every credit is returned, and ``STATUS.cut`` counts one
+for the cut packet. A head that carries ``tail`` itself closes the open packet
+in the same way, and nothing is dropped after it. Such a head is not a head
+any more, so it is not checked, its ``src_x`` and ``src_y`` are left as the
+core wrote them, and a malformed one closes the open packet like any other
+and is not counted in ``STATUS.dropped``.
+
+The core sees the following. The open packet is delivered whole, with the 128
+bits of the later head as its last data flit, so a write packet writes them in
+every core that it reaches, at ``addr`` + k - 1 for position k (see Local
+output and ejection). The later head's own packet is not delivered anywhere.
+Every flit that the core sent gets its credit back, the closing head when it
+crosses the crossbar and each dropped flit as it is dropped. For example, a
+core sends on ``loc`` VC 0 a write head for X+ without ``tail`` and then, as
+the second flit, a head for Y+ with ``tail``. The second head becomes the data
+flit of the write and is written at the write's ``addr``, nothing leaves
+toward Y+, both credits return and ``STATUS.cut`` counts one.
+
+The cut at a head is built for a ``VC_DEPTH`` of 2, where an open packet holds
+only its head when the next flit arrives. At a larger depth a head that
+arrives before the packet's last data slot is kept as a plain data flit of
+the open packet, which then closes at its tail or at flit ``VC_DEPTH`` as
+above, and ``STATUS.cut`` can count that packet twice.
+
+A data flit that arrives on a VC with no open packet is dropped and its credit
+returned, and it is not counted.
 
 Heads that arrive on X or Y links are not checked again.
 
@@ -412,9 +431,9 @@ the local output before then stays in its input VC buffer and holds the local
 output's reservation (see Arbitration) until the counter is back at 4. No other
 packet is granted the local output meanwhile, so packets from every input for
 the own core wait behind the token. A unicast token goes once the core has
-returned the credits of the outstanding writes. A multicast token keeps the
-reservation only while its X VC is free with full credits, as any multicast
-does (see Arbitration).
+returned the credits of the outstanding writes. A multicast token goes in the
+same way, because no other head can take its X VC while it holds the
+reservation (see Arbitration).
 
 .. list-table:: Requests that meet on one semaphore in one cycle
    :header-rows: 1
@@ -467,20 +486,32 @@ output the order is free, but both are delivered whole and neither
 interleaves with the other within a VC.
 
 A multicast barrier token that holds the reservation also waits for earlier
-writes to complete (see Semaphores), and until they do, its X output serves
-its own arbitration. When that grants the token's X VC to a unicast head, the
-reservation ends and the local output takes further writes. Under
-round-robin a multicast barrier token can therefore wait for as long as
-writes keep reaching its own core and unicast packets keep taking its next X
-VC. A barrier that must complete in bounded time uses unicast tokens, whose
-reservation of the local output does not depend on an X VC.
+writes to complete (see Semaphores). From the cycle after it reserves the
+local output until it leaves, its X VC counts as taken for every other head,
+unicast or multicast, on every input, the other VC of the token's own input
+included. Only the reservation can take that VC, and data flits of packets
+that already hold a VC move as before. The reservation therefore lasts until
+the token goes, unless the token's input is emptied because its partner's
+ready falls. In the cycle in which the token makes the reservation, its X
+output can still grant that VC to another head, and the reservation then ends
+as for any multicast.
+
+The wait of a token that holds the reservation is bounded by the core. No
+other packet is granted the local output meanwhile, so no write is added and
+the write-credit counter only rises. At most four writes are outstanding, one
+for each entry of the core's write buffer. The token can be granted in the
+cycle after the core returns the last of their credits on ``loc_wr_credit``.
+Under round-robin its X output may first take its own turn as described
+above, which serves one head for that output's other VC, and data flits on
+that VC that the output ranks higher can go first.
 
 Two VCs of one input
 ~~~~~~~~~~~~~~~~~~~~
 
 An input sends at most one flit per cycle through the crossbar, and a
 multicast flit that leaves on two outputs counts once. A head for a link
-output can move when its VC there is unowned and holds ``VC_DEPTH`` credits.
+output can move when its VC there is unowned, holds ``VC_DEPTH`` credits and
+is not held for a multicast barrier token (see Arbitration).
 A head for the local output can move when that output is neither busy nor
 reserved for another head. A write packet also needs room in the core's
 buffer, and a multicast also needs its X VC as above. A head that holds the

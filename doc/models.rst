@@ -4,7 +4,8 @@ Protocol models
 Two Murphi models check the rules of "Ports and registers" where requests
 meet. ``model/credit.m`` covers the credit and VC protocol of the links, with
 ready levels and resets, at the level of messages. ``model/alloc.m`` covers the
-allocator pipeline of one tile cycle by cycle, with multicast. ``make model``
+allocator pipeline of one tile cycle by cycle, with multicast and, for release
+1.1, multicast barrier tokens that wait for the core's writes. ``make model``
 runs both with Rumur (``model/run.sh``), outside CI, on two threads. A failed
 property, a cover that is never reached or a run longer than five minutes
 fails it. Rumur is the Debian package ``rumur``.
@@ -18,15 +19,19 @@ fails it. Rumur is the Debian package ``rumur``.
      - Result
    * - ``credit.m``
      - 1,299,268
-     - 109 s
+     - 63 s
      - no error
    * - ``alloc.m``
-     - 246,240
-     - 34 s
-     - no error, rule 5 (the RTL's allocator) at ``VC_DEPTH`` = 2
+     - 1,224,198
+     - 132 s
+     - no error, rule 5 with the barrier token's mask at ``VC_DEPTH`` = 2
 
-These figures come from the commands of ``model/run.sh`` run on one thread,
-with Rumur 2025.02.02, after rule 5 was added. Before that, ``make model``
+These figures come from ``make model`` on two threads with Rumur
+2025.02.02. The times include the liveness pass and were taken while other
+jobs loaded the machine. Of the allocator's states about 274,000 belong to the
+one-tile and two-tile cases and the rest to the barrier case. The figures of
+release 1.0 (``credit.m`` 109 s, ``alloc.m`` 246,240 states in 34 s) came
+from the same commands on one thread. Before that, ``make model``
 checked rule 4 at ``VC_DEPTH`` = 3 (1,557,953 states, 188 s on two threads,
 no error), and ``credit.m`` took 84 s on two threads.
 
@@ -36,11 +41,14 @@ the credit invariant, the checks on arriving flits (overflow, order, first
 flit a head, dateline), both liveness properties, the round-robin bound, the
 limit on all grants that pass a unicast, the pairing of multicast copies and
 the ownership of an output VC. Under rule 5 the round-robin bound failed when
-the X arbiter's order was never updated (146,858 states) and when multicast
+the X arbiter's order was never updated (146,858 states, and 51,894 with the
+counting of release 1.1) and when multicast
 heads went first at the X output (41,973 states). The limit on all grants
 that pass a unicast failed, and with the bounds off the liveness property
 failed, when a multicast could reserve the local output while its X VC lacked
 credits and held it until the VC was ready (233,462 and 220,208 states).
+The checks of the barrier case failed on the variants in section Barrier
+tokens below.
 
 Credit and VC protocol
 ----------------------
@@ -186,11 +194,12 @@ sources upstream drive their flits into the VC buffers. The registered grant
 and the crossbar cycle carry no decision, so a granted flit is checked and
 handed on at its grant. Buffers hold ``VC_DEPTH`` = 2 flits.
 
-The inputs are the case of finding R1 in "Design review". The
+In the one-tile case the inputs are the case of finding R1 in "Design
+review". The
 X- and Y- inputs receive multicasts that need the local output and X+ VC 0,
 and the Y+ input receives unicasts for the local output, X+ VC 0 or X+ VC 1.
 Packets have one or two flits, with gaps of any length between flits. In
-``make model`` each input has one VC buffer. With ``UNICAST_VCS`` = 2 the Y+
+this case of ``make model`` each input has one VC buffer. With ``UNICAST_VCS`` = 2 the Y+
 input has two, fed one flit a cycle on either VC. This is the smallest tile at
 which requests collide: two multicasts that need the same two outputs, and a
 unicast that competes for each output in turn. A receiver after X+ returns
@@ -224,6 +233,25 @@ Multicast). Each tile's core port sends multicasts to its own core and to the
 other tile, whose X input ends their span and needs only the local output.
 Flits and credits between the tiles take any number of cycles.
 
+A third start state, the barrier case, is the allocator of release 1.1 at the
+smallest size at which findings D2 and E1 of "Design review" can occur. Its
+Y+ input has two VCs. VC 0 receives multicast barrier tokens for the local
+output and X+ VC 0, and VC 1 receives unicasts, one flit a cycle over both
+VCs. A second input receives unicasts for X+ and multicast writes. The core's
+write buffer takes one credit for each data flit granted the local output and
+returns it after any number of cycles. Both arbitration modes are checked,
+under static priority with either input ranked first. A write head needs room for its data
+flit, and a token needs every credit back before it is granted the local
+output. From the cycle after a token reserves the local output, X+ VC 0 is
+masked for every other head, the other VC of Y+ included, as in ``rtr_alloc``
+of release 1.1. The input with two VCs follows ``rtr_alloc`` in full: an
+urgent flit first, then a unicast head for the yielding X output behind the
+reservation on the other VC, then the VC that a shared output ranks higher,
+then the turn. In ``make model`` the write buffer has two entries, Y+ VC 1
+sends no unicast for X+ VC 1 and the second input none for the local output
+(``WRITE_SLOTS`` 2, ``ALL_KINDS`` false). That keeps the case to about
+950,000 states.
+
 .. list-table:: Properties of ``alloc.m``
    :header-rows: 1
 
@@ -233,11 +261,15 @@ Flits and credits between the tiles take any number of cycles.
      - liveness: from every state the tiles can reach a state in which no head
        waits; the sources may stop, so a head that can never be granted fails
    * - Round-robin bound
-     - a head that could move counts the heads of other inputs granted the
-       local output, or its own X VC, while it waits; more than the VCs of
-       the other inputs fails (two with one VC per input; with two VCs on
-       Y+, three for a multicast and two for a unicast); under rules 4 and 5
-       only the grants of the X output's own arbitration count on the X VC
+     - a head that could move at the start of the cycle counts the heads of
+       other inputs granted the local output, or its own X VC, while it
+       waits; more than the VCs of the other inputs fails (two with one VC
+       per input; with two VCs on Y+, three for a multicast and two for a
+       unicast; in the barrier case one for Y+ and two for the other input);
+       under rules 4 and 5 only the grants of the X output's own arbitration
+       count on the X VC; under rule 5 a reservation counts when it is
+       granted, for the heads that could move when it was made; cycles in
+       which the head's input offers its other VC are not counted
    * - No unicast starved
      - under round-robin a unicast head that could move also counts every
        head granted its X VC, reservations included; more than two fails
@@ -248,12 +280,33 @@ Flits and credits between the tiles take any number of cycles.
        flits only from their owner
    * - Credits
      - an X credit counter never goes below zero or above ``VC_DEPTH``, and a
-       data flit of a granted packet always has a credit
+       data flit of a granted packet always has a credit; a write to the core
+       always has a credit of its write buffer
+   * - Reservation held
+     - while the local output is reserved it serves only the reserving head;
+       while a barrier token holds the reservation no other head is granted
+       its X VC
+   * - Token bound
+     - under round-robin a token that holds the reservation, or whose input
+       offers it to the local output, counts every other head granted X+
+       VC 0, heads of its own input included; more than the VCs of the other
+       inputs (one) fails
+   * - Token leaves
+     - a token that holds the reservation with every write credit back is
+       granted within two cycles: one for a data flit that its yielding X
+       output ranks higher, one for the head that the X output then serves
+       first
+   * - Token after the writes
+     - a barrier token is applied only when every earlier write has its
+       credit back
    * - The hard cases are reached
      - covers: both multicasts and a unicast head wait together; a multicast
        data flit waits while a unicast holds the other X VC; each tile's X
        input holds a packet for the local output while both core ports hold
-       multicast heads
+       multicast heads; a token waits for writes while a unicast for X+ VC 0
+       waits on the other VC of Y+, and while a multicast write waits for
+       X+ VC 0; a token with its writes complete waits while its X output
+       yields
 
 Switch cycles that a multicast head takes from the other X VC are not counted
 against the round-robin bound. The model lets credits return at once, so a VC
@@ -379,6 +432,69 @@ remains the alternative and works as follows.
   VC with credits for the whole packet. The VC waits at most while the local
   output serves each other input once.
 
+Barrier tokens
+~~~~~~~~~~~~~~
+
+The barrier case was checked with the mask as ``rtr_alloc`` of release 1.1
+builds it and on three changed copies, each made once by hand.
+
+.. list-table:: Barrier case
+   :header-rows: 1
+
+   * - Variant
+     - States
+     - Result
+   * - mask as built, ``make model``
+     - 1,224,198 (whole model)
+     - all properties hold
+   * - mask as built, four-entry write buffer and every kind of packet
+       (``WRITE_SLOTS`` 4, ``ALL_KINDS`` true), four threads, 498 s
+     - 4,938,500 (whole model)
+     - all properties hold
+   * - no mask (``TOKEN_MASK`` false)
+     - 129,991
+     - reservation held fails
+   * - no mask, without the check of the reservation held
+     - 197,930
+     - token bound fails
+   * - mask over the other inputs only
+     - 125,287
+     - reservation held fails
+   * - mask over the other inputs only, without the check of the
+       reservation held
+     - 188,876
+     - token bound fails
+   * - ``TOKEN_WAIT`` 1
+     - 894,458
+     - token leaves fails
+
+The failures were found in the search, before the liveness pass. The traces,
+in short:
+
+* No mask, finding D2. Y+ VC 1 sends a two-flit write to the core, whose
+  credit stays out. A token arrives on Y+ VC 0 while X+ VC 0 is free, wins
+  the local output and reserves it because the write is not complete. The
+  second input then sends a unicast head for X+ VC 0, and the X output's own
+  arbitration grants it that VC while the token waits.
+* Mask over the other inputs only, finding E1. With one write outstanding the
+  token reserves the local output in the cycle in which the X output grants
+  X+ VC 0 to a unicast of the second input, which is that input's one
+  allowed pass. The model's receiver returns the credit at once, so the VC is
+  free again and the reservation lives on. Y+ VC 1 then sends a unicast head
+  for X+ VC 0. Y+ offers it while the token waits for its write, and it takes
+  the VC, the second pass.
+* ``TOKEN_WAIT`` 1. The X output yields after an earlier reservation when the
+  token's writes complete. It first grants the data flit of a unicast on X+
+  VC 1, which it ranks above the token, and then a new unicast head for X+
+  VC 1 on its own turn. The token goes in the third cycle.
+
+With the mask, a token that holds the reservation keeps it until it goes, so
+it waits only for the core to return its write credits and then for the own
+turn of its X output. Before it reserves the local output it is a multicast
+like any other, and the bounds above hold for it. A token can still lose its
+X VC once to each VC of another input, in the cycle in which it makes the
+reservation or while its input offers it to the local output.
+
 Decisions
 ~~~~~~~~~
 
@@ -407,15 +523,35 @@ Decisions
 * Under static priority a named multicast can delay a head of higher priority
   for the same X VC by one local output grant. Under rules 0 and 4 a multicast
   of lower priority can take an X VC ahead of such a head, and keep doing so.
+* Since release 1.1 the round-robin bound judges whether a head could move on
+  the state at the start of the cycle, and a reservation counts when it is
+  granted, for the heads that could move when it was made. Judged after the
+  grant, as before, a reservation that a multicast won while the Y+ input
+  offered the other VC of a token counted against the token (the case of
+  finding D3). The one-tile and two-tile cases grow from 246,240 to about
+  274,000 states with this count and still pass. Rules 0 to 4 were not run
+  again with it.
+* The token bound counts the passes of a token's own input as well, because
+  finding E1 comes from that input's other VC. It counts only in cycles in
+  which the token holds the reservation or is offered to the local output.
+  Counted in every cycle, it fails with the mask too (31,829 states). A
+  multicast write of the second input passes the token once, and in the next
+  cycle Y+ offers a write on its other VC for that VC's turn, so the token
+  asks for nothing and a unicast of the second input takes X+ VC 0.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
-* The core's write buffer credits and barrier tokens. The local output accepts
-  a flit in every cycle, as it does once a write packet has been started
-  ("Ports and registers", section Local output and ejection). A token that
-  reserves the local output while it waits for its writes to complete is
-  therefore outside the model, and finding D2 of "Design review" lies there.
+* In the one-tile and two-tile cases, the core's write buffer and barrier
+  tokens. Their local output accepts a flit in every cycle, as it does once a
+  write packet has been started ("Ports and registers", section Local output
+  and ejection). The barrier case has both.
+* In the barrier case, the other three inputs of the tile, unicast tokens,
+  tokens on X VC 1, tokens on two inputs, and the reservation that ends when
+  the token's input is emptied after its partner's ready falls. In ``make
+  model`` its write buffer has two entries instead of four, Y+ VC 1 sends no
+  unicast for X+ VC 1 and the second input none for the local output. With
+  four entries and every kind of packet it was run once (table above).
 * The second VC of every input in ``make model``. There each input has one VC
   buffer, so rule 5's input stage (the urgent flit first, the choice between
   two VCs that want one output, the turn between them) is not exercised, and
@@ -424,9 +560,11 @@ What it leaves out
   million states, and its search alone takes about 15 minutes, so it is not
   part of ``make model``. It was run once with the bounds and once without
   them.
-* Two VCs on a multicast input, so a reservation is always held by an input
-  with one VC. The RTL's rule that such an input offers a unicast head on its
-  other VC while the X output waits for it is not modelled.
+* Two VCs on a multicast input in the one-tile and two-tile cases, so there a
+  reservation is always held by an input with one VC. The barrier case has a
+  multicast input with two VCs, and the RTL's rule that such an input offers
+  a unicast head on its other VC while the X output yields is modelled
+  there.
 * The Y outputs, multicasts on X VC 1 and tiles beyond the second.
 * Malformed heads, closing tails and ready levels at the allocator.
 * The fixed delays of the pipeline. The RTL's allocator reads registered
@@ -490,3 +628,19 @@ that the specification requires.
      - every packet is delivered, and the grants that pass the VC 0 head are
        counted against the bound of "Ports and registers" once it is corrected
        (finding D3 of "Design review")
+   * - A multicast barrier token on ``yp`` VC 0 reserves the local output
+       while a write to the core is outstanding, and a unicast head for the
+       token's X VC arrives on another input, round-robin (barrier case, no
+       mask)
+     - tile bench, barrier wait run
+     - the unicast does not take the X VC while the token waits, and the
+       token leaves once the write credit is back
+   * - The same with the unicast head on the other VC of ``yp`` (barrier
+       case, mask over the other inputs only)
+     - tile bench, barrier wait run with the unicasts on ``yp`` VC 1
+     - the same
+   * - A token holds the reservation when its writes complete while its X
+       output yields, with a unicast on the output's other VC sending its data
+       flit and a new head (``TOKEN_WAIT`` 1)
+     - tile bench, barrier wait run
+     - the token leaves after that head, with no other head granted its X VC

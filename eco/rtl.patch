@@ -1,5 +1,16 @@
 --- a/rtl/rtr_alloc.sv
 +++ b/rtl/rtr_alloc.sv
+@@ -75,8 +75,8 @@
+   // Reservation of the local output. It ends when its input is flushed or its X VC is taken or
+   // short of credits. Nothing else can change the reserving head, so we check only these. The
+   // other requests see only the reservation register, which keeps this check off their path and
+-  // costs one idle cycle when a reservation ends. Unicast heads for the reserved X VC still
+-  // offer, and the X output masks them while the reservation is urgent.
++  // costs one idle cycle when a reservation ends. Heads for the X VC of a multicast write's
++  // reservation still offer, and the X output masks them while the reservation is urgent.
+   logic [NUM_PORTS-1:1] reserved_ports;
+   logic                 reserved_yield;
+   logic                 reserved_live;
 @@ -94,6 +94,17 @@
    assign reserved_go = reserved_live && (!reserved_token || write_idle);
    assign local_free = !local_owned && !reserved;

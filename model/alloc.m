@@ -7,6 +7,16 @@
 -- link take any number of cycles, which covers the folded link's loop of
 -- VC_DEPTH + 7 cycles and every slower receiver.
 
+-- The barrier start state is the release 1.1 allocator (rule 5 with the
+-- token's mask) at its smallest: one tile, a multicast input (Y+) with two
+-- VCs, barrier tokens for the local output and X+ VC 0 on VC 0 and unicasts
+-- on VC 1, and one more input with unicasts and multicast writes. The core
+-- completes each write after any number of cycles. make model runs it with
+-- a write buffer of two entries, no unicast for X+ VC 1 on Y+ VC 1 and none
+-- for the local output on the other input (WRITE_SLOTS, ALL_KINDS). It
+-- leaves out the other three inputs, unicast tokens, tokens on X VC 1, a
+-- second multicast input and ready levels.
+
 const
   DEPTH: 2;
   FAIRNESS: 2;
@@ -17,6 +27,20 @@ const
 
   -- Round-robin bounds checked (false leaves the other properties)
   CHECK_BOUNDS: true;
+
+  -- Barrier start state: core write buffer of 4 entries as in the RTL and
+  -- every kind of packet from both sources, or 2 entries and fewer kinds
+  -- to fit make model (see the sources of the barrier case)
+  WRITE_SLOTS: 2;
+  ALL_KINDS: false;
+
+  -- X VC of a waiting barrier token masked for every other head (release 1.1)
+  TOKEN_MASK: true;
+
+  -- Cycles that a token holding the reservation may wait once the core's
+  -- writes are complete: one for a data flit that the yielding X output
+  -- ranks higher, and one for a head that it serves first
+  TOKEN_WAIT: 2;
 
   -- Multicast rule
   -- 0: local output first, a multicast only while its X VC is ready
@@ -47,12 +71,13 @@ type
   Port: enum { LOCAL, XPORT };
   Vc: 0..1;
   Count: 0..DEPTH;
-  Kind: enum { MULTICAST, TO_LOCAL, TO_X0, TO_X1 };
+  Kind: enum { MULTICAST, TO_LOCAL, TO_X0, TO_X1, TOKEN };
   Policy: enum { ROUND_ROBIN, STATIC_PRIORITY };
-  Setup: enum { ONE_TILE, TWO_TILES };
+  Setup: enum { ONE_TILE, TWO_TILES, BARRIER };
   Rank: 0..NONE-1;
   Skips: 0..NONE-1;
   Code: 0..6;
+  Credits: 0..WRITE_SLOTS;
   Candidates: array [Stream] of boolean;
 
   -- A buffer holds one packet at a time, because a sender starts a packet
@@ -67,6 +92,8 @@ type
     tailIn: boolean;
     skipped: array [Port] of Skips;
     passed: 0..FAIRNESS;
+    lost: Skips;
+    behind: boolean;
   end;
 
   -- Flits of one packet between the X output of one tile and the X input
@@ -93,6 +120,8 @@ type
     yielding: boolean;
     turn: boolean;
     lane: Lane;
+    writeCredits: Credits;
+    tokenWait: 0..TOKEN_WAIT;
   end;
 
 var
@@ -109,21 +138,54 @@ var
 -- local output, X+ VC 0 or X+ VC 1. X+ feeds a receiver.
 -- Two tiles: each tile's core port (input 1) sends multicasts to its own
 -- core and to the other tile, whose X input (input 0) ends their span.
+-- Barrier: Y+ (input 0) receives multicast barrier tokens for the local
+-- output and X+ VC 0 on its VC 0 and unicasts on its VC 1. Input 1 receives
+-- unicasts and multicast writes. The core's write buffer returns credits.
 -- Buffers are numbered by stream: one per input, and UNICAST_VCS on Y+
--- from stream 2 on.
+-- from stream 2 on. In the barrier case streams 0 and 1 are the two VCs of
+-- input 0, and stream 2 is input 1.
 function inputOf(i: Stream): Input;
 begin
-  if i < 2 then
+  if setup = BARRIER then
+    return i < 2 ? 0 : 1;
+  elsif i < 2 then
     return i;
   else
     return 2;
   endif;
 end;
 
+-- lower stream of the input with two VCs
+function twinLow(): Choice;
+begin
+  if setup = BARRIER then
+    return 0;
+  elsif setup = ONE_TILE & UNICAST_VCS = 2 then
+    return 2;
+  else
+    return NONE;
+  endif;
+end;
+
+function twinOf(i: Stream): Choice;
+begin
+  if twinLow() = NONE then
+    return NONE;
+  elsif i = twinLow() then
+    return i + 1;
+  elsif i = twinLow() + 1 then
+    return i - 1;
+  else
+    return NONE;
+  endif;
+end;
+
 -- streams of other inputs, the most that can pass a head on one output
 function otherStreams(i: Stream): Skips;
 begin
-  if i < 2 then
+  if setup = BARRIER then
+    return i < 2 ? 1 : 2;
+  elsif i < 2 then
     return NONE - 1;
   else
     return 2;
@@ -132,7 +194,7 @@ end;
 
 function fedBySource(t: Tile; i: Stream): boolean;
 begin
-  if setup = ONE_TILE then
+  if setup != TWO_TILES then
     return t = 0;
   else
     return i = 1;
@@ -162,7 +224,12 @@ end;
 
 function needsLocal(kind: Kind): boolean;
 begin
-  return kind = MULTICAST | kind = TO_LOCAL;
+  return kind = MULTICAST | kind = TO_LOCAL | kind = TOKEN;
+end;
+
+function isMulticast(kind: Kind): boolean;
+begin
+  return kind = MULTICAST | kind = TOKEN;
 end;
 
 function needsX(kind: Kind): boolean;
@@ -188,6 +255,26 @@ end;
 function xReady(t: Tile; v: Vc): boolean;
 begin
   return !tile[t].xOwned[v] & tile[t].xCredit[v] = DEPTH;
+end;
+
+-- Core write buffer: a write packet starts with room for its data flits,
+-- and a token waits until every earlier write is complete.
+function writeRoom(t: Tile): boolean;
+begin
+  return tile[t].writeCredits >= DEPTH - 1;
+end;
+
+function writeIdle(t: Tile): boolean;
+begin
+  return tile[t].writeCredits = WRITE_SLOTS;
+end;
+
+function tokenReserves(t: Tile): boolean;
+begin
+  if tile[t].reserved then
+    return kindAt(t, tile[t].reserver) = TOKEN;
+  endif;
+  return false;
 end;
 
 -- Every condition of a head met except the arbitration
@@ -218,6 +305,9 @@ begin
     return false;
   endif;
   if needsX(kind) & !xReady(t, vcOf(kind)) then
+    return false;
+  endif;
+  if kind != TOKEN & needsLocal(kind) & !writeRoom(t) then
     return false;
   endif;
   return true;
@@ -292,22 +382,27 @@ begin
   endif;
 end;
 
--- Under static priority only the order of the two VCs of the unicast input
+-- Under static priority only the order of the two VCs of one input
 -- matters, so the others keep fixed ages.
 procedure settleAges(t: Tile);
 var
   later: boolean;
+  low: Choice;
 begin
+  low := twinLow();
   if policy = STATIC_PRIORITY then
     for p: Port do
       alias age: tile[t].age[p] do
-        later := UNICAST_VCS = 2 & age[NONE - 1] > age[2];
+        later := false;
+        if low != NONE then
+          later := age[low + 1] > age[low];
+        endif;
         for i: Stream do
           age[i] := i;
         end;
         if later then
-          age[2] := NONE - 1;
-          age[NONE - 1] := 2;
+          age[low] := low + 1;
+          age[low + 1] := low;
         endif;
       end;
     end;
@@ -388,15 +483,27 @@ begin
   undefine tile[t].reserver;
 end;
 
+-- unicast head for the X output
+function unicastToX(t: Tile; i: Stream): boolean;
+begin
+  if headAt(t, i) then
+    return kindAt(t, i) = TO_X0 | kindAt(t, i) = TO_X1;
+  endif;
+  return false;
+end;
+
 -- Rule 5, the RTL's allocator. Each input offers one VC: an urgent flit
 -- first, else the VC that a shared output ranks higher, else the VC whose
 -- turn it is. The local and X arbiters then pick among the offers. A
 -- multicast head that both pick moves at once. One that only the local
 -- output picks reserves it, and the local output idles in that cycle. The
 -- reservation is registered and lives while X+ VC 0 stays ready, and the X
--- output serves it ahead of its own heads except on its turn.
+-- output serves it ahead of its own heads except on its turn. A barrier
+-- token also waits for the core's writes, and while it holds the
+-- reservation no other head sees X+ VC 0 free.
 procedure allocateRtl(t: Tile; var localGrant: Choice; var xGrant: Choice;
-                      var reservationGrant: boolean);
+                      var reservationGrant: boolean; var picked: Candidates;
+                      var reserveBy: Choice);
 var
   linkHead: Candidates;
   linkBody: Candidates;
@@ -406,16 +513,21 @@ var
   reservedReq: Candidates;
   urgent: Candidates;
   offer: Candidates;
-  picked: Candidates;
+  claim: Candidates;
   localRequest: Candidates;
   xRequest: Candidates;
+  headFree: array [Vc] of boolean;
   localWin: Choice;
   xWin: Choice;
-  reserveBy: Choice;
+  behind: Choice;
+  low: Choice;
+  high: Stream;
   live: boolean;
+  masked: boolean;
   anyUrgent: boolean;
   heldBack: boolean;
   multicast: boolean;
+  token: boolean;
   localOk: boolean;
   linkWon: boolean;
   laterVc: boolean;
@@ -429,6 +541,10 @@ begin
 
   alias s: tile[t] do
     live := s.reserved & xReady(t, 0);
+    masked := TOKEN_MASK & tokenReserves(t);
+    for v: Vc do
+      headFree[v] := xReady(t, v) & !(v = 0 & masked);
+    end;
 
     -- requests of every input VC
     for i: Stream do
@@ -440,8 +556,10 @@ begin
       if front(t, i) then
         kind := kindAt(t, i);
         if headAt(t, i) then
-          linkHead[i] := (kind = TO_X0 | kind = TO_X1) & xReady(t, vcOf(kind));
-          localHead[i] := (kind = TO_LOCAL | kind = MULTICAST & xReady(t, 0))
+          linkHead[i] := (kind = TO_X0 | kind = TO_X1) & headFree[vcOf(kind)];
+          localHead[i] := (kind = TO_LOCAL & writeRoom(t)
+                           | kind = MULTICAST & headFree[0] & writeRoom(t)
+                           | kind = TOKEN & headFree[0])
                           & !s.localOwned & !s.reserved;
         else
           linkBody[i] := kind = TO_X0 | kind = TO_X1;
@@ -450,29 +568,55 @@ begin
         endif;
       endif;
       reservedReq[i] := live & s.reserver = i;
+      if reservedReq[i] then
+        reservedReq[i] := kindAt(t, i) != TOKEN | writeIdle(t);
+      endif;
       urgent[i] := multicastBody[i] | reservedReq[i] & !s.yielding;
       offer[i] := linkHead[i] | linkBody[i] | localBody[i] | multicastBody[i]
                   | localHead[i] | reservedReq[i];
       picked[i] := offer[i];
     end;
 
-    -- input stage of the unicast input
-    if UNICAST_VCS = 2 then
-      if offer[2] & offer[NONE - 1] then
-        if urgent[NONE - 1] then
+    -- input stage of the input with two VCs
+    low := twinLow();
+    if low != NONE then
+      high := low + 1;
+      behind := NONE;
+      if s.reserved & s.yielding then
+        if s.reserver = low & unicastToX(t, high) then
+          behind := high;
+        elsif s.reserver = high & unicastToX(t, low) then
+          behind := low;
+        endif;
+      endif;
+      if offer[low] & offer[high] then
+        if urgent[high] then
           laterVc := true;
-        elsif urgent[2] then
+        elsif urgent[low] then
           laterVc := false;
-        elsif needsLocal(kindAt(t, 2)) = needsLocal(kindAt(t, NONE - 1)) then
-          shared := needsLocal(kindAt(t, 2)) ? LOCAL : XPORT;
-          laterVc := s.age[shared][NONE - 1] > s.age[shared][2];
+        elsif behind != NONE then
+          laterVc := behind = high;
+        elsif needsLocal(kindAt(t, low)) = needsLocal(kindAt(t, high)) then
+          shared := needsLocal(kindAt(t, low)) ? LOCAL : XPORT;
+          laterVc := s.age[shared][high] > s.age[shared][low];
         else
           laterVc := s.turn;
         endif;
-        picked[2] := !laterVc;
-        picked[NONE - 1] := laterVc;
+        picked[low] := !laterVc;
+        picked[high] := laterVc;
       endif;
     endif;
+
+    -- A token claims X+ VC 0 while it holds the reservation or its input
+    -- offers its head to the local output.
+    for i: Stream do
+      claim[i] := false;
+      if headAt(t, i) then
+        if kindAt(t, i) = TOKEN then
+          claim[i] := picked[i] & localHead[i] | s.reserved & s.reserver = i;
+        endif;
+      endif;
+    end;
 
     -- output stage
     anyUrgent := exists i: Stream do urgent[i] end;
@@ -482,7 +626,7 @@ begin
       if anyUrgent then
         xRequest[i] := picked[i] & urgent[i];
       else
-        multicast := front(t, i) & kindAt(t, i) = MULTICAST;
+        multicast := front(t, i) & isMulticast(kindAt(t, i));
         xRequest[i] := picked[i]
                        & (linkHead[i] | linkBody[i] | multicast & localHead[i]
                           | multicast & reservedReq[i] & !heldBack);
@@ -494,9 +638,10 @@ begin
     -- grants
     for i: Stream do
       if picked[i] then
-        multicast := front(t, i) & kindAt(t, i) = MULTICAST;
+        multicast := front(t, i) & isMulticast(kindAt(t, i));
+        token := front(t, i) & kindAt(t, i) = TOKEN;
         linkWon := xWin = i;
-        localOk := localWin = i;
+        localOk := localWin = i & (!token | writeIdle(t));
         if localBody[i] | multicastBody[i] | localOk & (!multicast | linkWon)
            | reservedReq[i] & (!multicast | linkWon) then
           localGrant := i;
@@ -507,11 +652,42 @@ begin
             reservationGrant := true;
           endif;
         endif;
-        if localOk & multicast & !linkWon then
+        if localWin = i & !(localOk & (!multicast | linkWon)) then
           reserveBy := i;
         endif;
       endif;
     end;
+
+    -- checks of the reservation
+    if s.reserved & localGrant != NONE then
+      assert localGrant = s.reserver "the local output serves another packet while it is reserved";
+    endif;
+    if tokenReserves(t) & xGrant != NONE then
+      if xGrant != s.reserver & headAt(t, xGrant) then
+        assert vcOf(kindAt(t, xGrant)) != 0 "a head takes the X VC that a waiting barrier token has reserved";
+      endif;
+    endif;
+    if tokenReserves(t) & live & writeIdle(t) & !reservationGrant then
+      assert s.tokenWait < TOKEN_WAIT "a token with its writes complete waits too long for its X output";
+      s.tokenWait := s.tokenWait + 1;
+    else
+      s.tokenWait := 0;
+    endif;
+
+    -- Round-robin bound of a token on X+ VC 0, heads of its own input
+    -- included
+    if policy = ROUND_ROBIN & CHECK_BOUNDS & xGrant != NONE then
+      if headAt(t, xGrant) & vcOf(kindAt(t, xGrant)) = 0 then
+        for i: Stream do
+          if claim[i] & i != xGrant then
+            alias b: s.buffer[i] do
+              assert b.lost < otherStreams(i) "a waiting barrier token loses its X VC too often";
+              b.lost := b.lost + 1;
+            end;
+          endif;
+        end;
+      endif;
+    endif;
 
     -- reservation register
     if live then
@@ -525,7 +701,7 @@ begin
       release(t);
     endif;
 
-    -- turn of the X output, and of the unicast input's two VCs
+    -- turn of the X output, and of the two VCs of one input
     if policy = ROUND_ROBIN then
       if reservationGrant then
         s.yielding := true;
@@ -535,10 +711,10 @@ begin
         endif;
       endif;
     endif;
-    if UNICAST_VCS = 2 then
-      if localGrant = 2 | xGrant = 2 then
+    if low != NONE then
+      if localGrant = low | xGrant = low then
         s.turn := true;
-      elsif localGrant = NONE - 1 | xGrant = NONE - 1 then
+      elsif localGrant = high | xGrant = high then
         s.turn := false;
       endif;
     endif;
@@ -547,7 +723,8 @@ end;
 
 -- Grants of one tile on the registers of the cycle
 procedure allocate(t: Tile; var localGrant: Choice; var xGrant: Choice;
-                   var reservationGrant: boolean);
+                   var reservationGrant: boolean; var picked: Candidates;
+                   var reserveBy: Choice);
 var
   candidates: Candidates;
   named: array [Vc] of Choice;
@@ -556,7 +733,9 @@ begin
   localGrant := NONE;
   xGrant := NONE;
   reservationGrant := false;
+  reserveBy := NONE;
   clearCandidates(candidates);
+  clearCandidates(picked);
 
   switch RESERVATION
   case 0:
@@ -728,7 +907,7 @@ begin
     endif;
 
   case 5:
-    allocateRtl(t, localGrant, xGrant, reservationGrant);
+    allocateRtl(t, localGrant, xGrant, reservationGrant, picked, reserveBy);
   endswitch;
 end;
 
@@ -744,6 +923,8 @@ begin
   b.skipped[LOCAL] := 0;
   b.skipped[XPORT] := 0;
   b.passed := 0;
+  b.lost := 0;
+  b.behind := false;
 end;
 
 procedure clearLane(var lane: Lane);
@@ -766,6 +947,8 @@ begin
       b.skipped[LOCAL] := 0;
       b.skipped[XPORT] := 0;
       b.passed := 0;
+      b.lost := 0;
+      b.behind := false;
     else
       assert b.busy & !b.tailIn "body flit without an open packet";
       assert b.waiting + b.granted < DEPTH "VC buffer overflow";
@@ -789,7 +972,7 @@ begin
     kind := b.kind;
     v := vcOf(kind);
 
-    assert kind != MULTICAST | local = x "one copy of a multicast moves without the other";
+    assert !isMulticast(kind) | local = x "one copy of a multicast moves without the other";
     assert needsLocal(kind) | !local "flit sent to the local output by mistake";
     assert needsX(kind) | !x "flit sent to the X output by mistake";
 
@@ -819,7 +1002,7 @@ begin
     if x then
       assert tile[t].xCredit[v] > 0 "X credit below zero";
       tile[t].xCredit[v] := tile[t].xCredit[v] - 1;
-      if setup = ONE_TILE then
+      if setup != TWO_TILES then
         tile[t].inFlight[v] := tile[t].inFlight[v] + 1;
       else
         alias lane: tile[t].lane do
@@ -832,6 +1015,15 @@ begin
           lane.tail := tail;
         end;
       endif;
+    endif;
+
+    -- core write buffer
+    if local & !head & setup = BARRIER then
+      assert tile[t].writeCredits > 0 "write without a credit of the core";
+      tile[t].writeCredits := tile[t].writeCredits - 1;
+    endif;
+    if local & kind = TOKEN then
+      assert writeIdle(t) "barrier token applied before the earlier writes are complete";
     endif;
 
     if tail & local then
@@ -848,6 +1040,8 @@ begin
     b.skipped[LOCAL] := 0;
     b.skipped[XPORT] := 0;
     b.passed := 0;
+    b.lost := 0;
+    b.behind := false;
     if tail then
       clearBuffer(b);
     endif;
@@ -858,22 +1052,42 @@ begin
   endif;
 end;
 
--- Round-robin bound. A head that could move counts the heads of other
--- inputs granted the local output, or its X VC, while it waits, and may see
--- one grant for each VC of the other inputs. Switch cycles that a multicast
+-- Round-robin bound. A head that could move at the start of the cycle
+-- counts the heads of other inputs granted the local output, or its X VC,
+-- while it waits, and may see one grant for each VC of the other inputs.
+-- Cycles in which its input offers its other VC instead are not counted.
+-- Under rule 5 a reservation passes the heads that could move when it was
+-- made, and counts for them when it is granted. Switch cycles that a multicast
 -- head takes from another X VC are not counted: one VC starts a packet only
 -- every VC_DEPTH + 7 cycles, while this model lets credits return at once.
 -- Under rules 4 and 5 the bound counts only the X output's own grants. A
 -- unicast also counts every head granted its X VC, against a limit of its
 -- own.
 procedure countSkips(t: Tile; localGrant: Choice; xGrant: Choice;
-                     reservationGrant: boolean);
+                     reservationGrant: boolean; picked: Candidates; could: Candidates;
+                     reserveBy: Choice; lapse: boolean);
 var
   kind: Kind;
+  twin: Choice;
+  aside: boolean;
 begin
   for i: Stream do
-    if headAt(t, i) & localGrant != i & xGrant != i
-       & (RESERVATION = 5 ? eligibleRtl(t, i) : eligible(t, i)) then
+    twin := twinOf(i);
+    aside := false;
+    if twin != NONE then
+      aside := picked[twin];
+    endif;
+    alias b: tile[t].buffer[i] do
+      if b.behind & (reservationGrant | lapse) then
+        if reservationGrant then
+          assert b.skipped[LOCAL] < otherStreams(i)
+            "round-robin passes over a packet waiting for the local output too often";
+          b.skipped[LOCAL] := b.skipped[LOCAL] + 1;
+        endif;
+        b.behind := false;
+      endif;
+    end;
+    if could[i] & localGrant != i & xGrant != i & !aside then
       kind := kindAt(t, i);
       alias b: tile[t].buffer[i] do
         if needsLocal(kind) & localGrant != NONE then
@@ -881,6 +1095,11 @@ begin
             assert b.skipped[LOCAL] < otherStreams(i)
               "round-robin passes over a packet waiting for the local output too often";
             b.skipped[LOCAL] := b.skipped[LOCAL] + 1;
+          endif;
+        endif;
+        if needsLocal(kind) & reserveBy != NONE then
+          if inputOf(reserveBy) != inputOf(i) then
+            b.behind := true;
           endif;
         endif;
         if needsX(kind) & xGrant != NONE then
@@ -891,7 +1110,7 @@ begin
                 "round-robin passes over a packet waiting for its X VC too often";
               b.skipped[XPORT] := b.skipped[XPORT] + 1;
             endif;
-            if kind != MULTICAST then
+            if !isMulticast(kind) then
               assert b.passed < FAIRNESS
                 "a unicast waiting for its X VC is passed over too often in all";
               b.passed := b.passed + 1;
@@ -909,13 +1128,14 @@ end;
 -- tile are alike, except for the naming pointers of rule 3, so we keep only
 -- one of each pair of mirrored states. A counterexample may therefore swap
 -- inputs 0 and 1 between steps.
-function bufferKey(b: Buffer): 0..2000;
+function bufferKey(b: Buffer): 0..4000;
 begin
   if !b.busy then
     return 0;
   endif;
   return 1 + (b.tailIn ? 1 : 0) + 2 * b.waiting + 8 * b.granted
-         + 32 * b.skipped[LOCAL] + 128 * b.skipped[XPORT] + 512 * b.passed;
+         + 32 * b.skipped[LOCAL] + 128 * b.skipped[XPORT] + 512 * b.passed
+         + (b.behind ? 2048 : 0);
 end;
 
 function mirror(i: Stream): Stream;
@@ -989,12 +1209,15 @@ begin
     s.yielding := false;
     s.turn := false;
     clearLane(s.lane);
+    s.writeCredits := WRITE_SLOTS;
+    s.tokenWait := 0;
   end;
 end;
 
 -- Static priority: the unicast input takes each rank in turn, and the two
 -- multicast inputs, which are alike, keep one order. With two tiles only
--- the order of the X input and the core port matters.
+-- the order of the X input and the core port matters, and in the barrier
+-- case that of its two inputs.
 ruleset which: Setup; arbitration: Policy; order: 0..2 do
   startstate "tiles empty"
   begin
@@ -1029,11 +1252,22 @@ var
   localGrant: Choice;
   xGrant: Choice;
   reservationGrant: boolean;
+  picked: Candidates;
+  could: Candidates;
+  reserveBy: Choice;
+  lapse: boolean;
 begin
   for t: Tile do
-    allocate(t, localGrant, xGrant, reservationGrant);
+    lapse := tile[t].reserved & !xReady(t, 0);
+    for i: Stream do
+      could[i] := headAt(t, i);
+      if could[i] then
+        could[i] := RESERVATION = 5 ? eligibleRtl(t, i) : eligible(t, i);
+      endif;
+    end;
+    allocate(t, localGrant, xGrant, reservationGrant, picked, reserveBy);
     if policy = ROUND_ROBIN & CHECK_BOUNDS then
-      countSkips(t, localGrant, xGrant, reservationGrant);
+      countSkips(t, localGrant, xGrant, reservationGrant, picked, could, reserveBy, lapse);
     endif;
     if policy = ROUND_ROBIN | RESERVATION = 5 then
       if localGrant != NONE then
@@ -1127,7 +1361,7 @@ end;
 -- The unicast source drives one flit a cycle, on either of its VCs.
 ruleset first: 0..2; second: 0..2; third: Code; thirdVc: 0..UNICAST_VCS-1 do
   rule "clock edge: sources"
-    granted
+    granted & setup != BARRIER
     & canSend(sourceTile(0), sourceInput(0), first, false)
     & canSend(sourceTile(1), sourceInput(1), second, false)
     & (setup = ONE_TILE & canSend(0, 2 + thirdVc, third, true) | third = 0)
@@ -1142,11 +1376,59 @@ ruleset first: 0..2; second: 0..2; third: Code; thirdVc: 0..UNICAST_VCS-1 do
   end;
 end;
 
+-- Barrier case: Y+ drives one flit a cycle, a token on VC 0 or a unicast
+-- flit on VC 1. Input 1 drives a unicast flit (codes 1 to 6) or a multicast
+-- write head (7, and 8 with its tail). Without ALL_KINDS, Y+ VC 1 sends no
+-- unicast for X+ VC 1 and input 1 none for the local output.
+function canSendBarrier(i: Stream; code: 0..8): boolean;
+begin
+  if code <= 6 then
+    return canSend(0, i, code, true);
+  endif;
+  return !tile[0].buffer[i].busy;
+end;
+
+procedure driveBarrier(i: Stream; code: 0..8);
+begin
+  if code <= 6 then
+    drive(0, i, code, true);
+  else
+    store(0, i, true, code = 8, MULTICAST);
+  endif;
+end;
+
+ruleset token: boolean; second: Code; third: 0..8 do
+  rule "clock edge: sources of the barrier case"
+    granted & setup = BARRIER & RESERVATION = 5
+    & (!token | second = 0 & !tile[0].buffer[0].busy)
+    & (ALL_KINDS | tile[0].buffer[1].busy | second < 5)
+    & (ALL_KINDS | tile[0].buffer[2].busy | third = 0 | third > 2)
+    & canSendBarrier(1, second)
+    & canSendBarrier(2, third)
+  ==>
+  begin
+    if token then
+      store(0, 0, true, true, TOKEN);
+    endif;
+    driveBarrier(1, second);
+    driveBarrier(2, third);
+    granted := false;
+  end;
+end;
+
+-- The core completes a write after any number of cycles.
+rule "core completes a write"
+  !granted & setup = BARRIER & tile[0].writeCredits < WRITE_SLOTS
+==>
+begin
+  tile[0].writeCredits := tile[0].writeCredits + 1;
+end;
+
 -- X links
 
 ruleset v: Vc do
   rule "receiver after the X output returns a credit"
-    !granted & setup = ONE_TILE & tile[0].inFlight[v] > 0
+    !granted & setup != TWO_TILES & tile[0].inFlight[v] > 0
   ==>
   begin
     tile[0].inFlight[v] := tile[0].inFlight[v] - 1;
@@ -1210,3 +1492,14 @@ cover "a multicast body flit waits while a unicast holds the other X VC"
 cover "each tile's X input holds a packet for its local output"
   setup = TWO_TILES & tile[0].buffer[0].busy & tile[1].buffer[0].busy
   & headAt(0, 1) & headAt(1, 1);
+
+cover "a token waits for writes while a unicast for its X VC waits on its input's other VC"
+  setup = BARRIER & tokenReserves(0) & !writeIdle(0) & xReady(0, 0)
+  & headAt(0, 1) & kindAt(0, 1) = TO_X0;
+
+cover "a token waits for writes while a multicast write waits for its X VC"
+  setup = BARRIER & tokenReserves(0) & !writeIdle(0) & xReady(0, 0)
+  & headAt(0, 2) & kindAt(0, 2) = MULTICAST;
+
+cover "a token with its writes complete waits while its X output yields"
+  setup = BARRIER & tokenReserves(0) & writeIdle(0) & xReady(0, 0) & tile[0].yielding;
