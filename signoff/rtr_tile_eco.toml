@@ -86,3 +86,29 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
+
+# The ECO against the released tile. Its cells and the resized gates move in
+# legalisation, the mask registers join a clock leaf that clocks no X port
+# register, and the filler is placed again around them.
+[frozen]
+start = "$tile/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER*", "eco_*", "alloc.x_vc_open*"]
+reason = "release 1.1's functional patch for findings D1 and D2: its new cells and mask registers (eco_*, alloc.x_vc_open*), and the filler, which is removed for the patch and placed again"
+
+# The patch's own targets
+[[goal]]
+figure = "cells_added"
+max = 30
+
+[[goal]]
+figure = "cells_resized"
+max = 40
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# Recorded only: every signal net is routed again from its guides (signoff/pending, changed-net route)
+[[goal]]
+figure = "nets_rerouted"
