@@ -258,8 +258,10 @@ which.
        VC 0 to leave within 200 cycles, ``STATUS.cut`` to count one and every
        credit to return. On the frozen RTL it fails (X+ VC 0 is still owned
        200 cycles on), and ``make known-misses`` passes only while it does.
-       The cases on VC 1 and with the X+ receiver withholding credits are not
-       covered.
+       Release 1.1 takes the ECO (section ECO 1 round). ``+test=open_head``,
+       ``open_head_vc1`` (the case on ``loc`` VC 1) and ``open_head_held``
+       (the X+ receiver holds its credits while the head cuts the packet)
+       pass on it and fail on the frozen RTL.
    * - D2
      - Round-robin, YX order. A multicast barrier token enters tile 0 on
        ``yp`` for logical X 0 to 2 along X+, so it needs the local output and
@@ -296,7 +298,10 @@ which.
        VC buffer while the streams run, and the semaphore to change only
        after every earlier write has been credited. On the frozen RTL the
        token waited 1,031 cycles while 108 unicasts took X+ VC 0, and
-       ``make known-misses`` passes only while it fails.
+       ``make known-misses`` passes only while it fails. Release 1.1 takes
+       the ECO with the mask over every input (E1). ``+test=barrier_wait``,
+       ``barrier_wait_yp`` and ``barrier_wait_ym`` pass on it (the token
+       waits 8, 16 and 17 cycles) and fail on the frozen RTL.
    * - D3
      - "Ports and registers" (section Arbitration) says that an input with a
        waiting packet is passed over by at most four grants to other inputs.
@@ -317,10 +322,11 @@ which.
        eight grants at the local output and six at a link output. While its
        input offers its other VC instead, for that VC's turn, other grants
        can pass it as well.
-     - Tile bench ``+test=arbitration`` runs both VCs of every input against
-       the local output but checks only delivery. It should check the bound
-       of eight there, and six on ``yp`` fed on both VCs from four inputs.
-       The model's trace is a bench case in "Protocol models".
+     - Tile bench ``+test=round_robin_bound`` (release 1.1) measures the
+       grants that pass a waiting head: eight at most at the local output of
+       tile 0 and six at ``yp`` of tile 3 fed on both VCs from four inputs,
+       and it fails above either bound. It reads 8 and 6, on the frozen RTL
+       as well. The model's trace is a bench case in "Protocol models".
    * - D4
      - The specification's Throughput section gives the folded X and Y links
        at depth 2 but not the local link. A core that keeps to the interface
@@ -335,10 +341,11 @@ which.
      - Add the local link to the Throughput section: ``VC_DEPTH`` + 3 cycles
        between heads on one VC, 0.8 flits per cycle over both VCs at depth 2
        (115 Gb/s, half of it payload).
-     - Not measured. Tile bench ``+test=throughput`` could stream
-       maximum-length writes to the own core on both ``loc`` VCs, with the
-       core returning each write credit in the next cycle, and report the
-       flits accepted on ``loc_in`` per 1,000 cycles, expected 800.
+     - Tile bench ``+test=local_link`` (release 1.1) streams maximum-length
+       writes to the own core on both ``loc`` VCs, with the core returning
+       each write credit in the next cycle, and prints the flits accepted on
+       ``loc_in`` per 1,000 cycles (``FIGURE loc_flits_per_kcycle``). It
+       reads 800 and fails below 800.
    * - D5
      - ``make model`` checked the allocator at ``VC_DEPTH`` 3 with one VC
        buffer per input, and its arbiters ranked inputs. It granted a

@@ -352,7 +352,9 @@ crosses the crossbar and each dropped flit as it is dropped. For example, a
 core sends on ``loc`` VC 0 a write head for X+ without ``tail`` and then, as
 the second flit, a head for Y+ with ``tail``. The second head becomes the data
 flit of the write and is written at the write's ``addr``, nothing leaves
-toward Y+, both credits return and ``STATUS.cut`` counts one.
+toward Y+, both credits return and ``STATUS.cut`` counts one. If the
+partner's ready falls before the closed packet has left, the flush counts it
+once more, as it does for a packet cut at flit ``VC_DEPTH``.
 
 The cut at a head is built for a ``VC_DEPTH`` of 2, where an open packet holds
 only its head when the next flit arrives. At a larger depth a head that
@@ -503,7 +505,20 @@ for each entry of the core's write buffer. The token can be granted in the
 cycle after the core returns the last of their credits on ``loc_wr_credit``.
 Under round-robin its X output may first take its own turn as described
 above, which serves one head for that output's other VC, and data flits on
-that VC that the output ranks higher can go first.
+that VC that the output ranks higher can go first. Meanwhile its X VC carries
+nothing else at this tile, so a core must complete writes without waiting on
+its own injection, or a token that waits for those writes holds the VC for
+good. Under static priority the token holds the reservation in the same way,
+and higher-priority heads for the local output then wait for the core's
+writes as well.
+
+The wait before the reservation is not bounded. A multicast, token or write,
+asks for the local output only in a cycle in which both that output and its X
+VC are free. If the X VC frees only in cycles in which the local output is
+busy, for instance with two-flit writes in every other cycle, no reservation
+is made and another head can take the VC each time it frees (Design review,
+section ECO 1 round, finding F1). A barrier that must finish in bounded time
+under such traffic uses unicast tokens.
 
 Two VCs of one input
 ~~~~~~~~~~~~~~~~~~~~

@@ -93,17 +93,20 @@ load_ff = 4
 [frozen]
 start = "$tile/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*", "eco_*", "alloc.x_vc_open*"]
-reason = "release 1.1's functional patch for findings D1 and D2: its new cells and mask registers (eco_*, alloc.x_vc_open*), and the filler, which is removed for the patch and placed again"
+except = ["alloc.x_vc_open*", "_30633_", "_30714_", "_30715_", "_30809_", "_30811_", "_30834_", "_30836_", "_30900_",
+    "_30944_", "_30946_", "rebuffer11720", "rebuffer11722", "rebuffer11723"]
+reason = "release 1.1's functional patch for findings D1 and D2: the four mask registers join the clock leaf of the reserved target registers, and the OA22 request gates that take the mask as a third input become OA33 cells, and the buffers in front of the OAI22 request gates become OR2 cells, whose larger footprints move them in legalisation"
 
 # The patch's own targets
 [[goal]]
 figure = "cells_added"
 max = 30
 
+# The request gates that take the mask (16 OA22 to OA33, 4 buffers to OR2) and
+# the Vt stage's swaps to SLVT
 [[goal]]
 figure = "cells_resized"
-max = 40
+max = 200
 
 [[goal]]
 figure = "cells_removed"
