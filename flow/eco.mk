@@ -183,7 +183,8 @@ ECO_ROW_GDS_ARGS = ADDITIONAL_GDS="$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef"
 eco-row: eco-row-compare row-final
 	$(call eco_row_stage,$(ECO_ROW)/final.gds,$(ROW_BUILD)/final.def $(ECO_TILE)/final.gds $(ECO_ROW_VIEWS)/rtr_tile.lef,\
-		mkdir -p $(ECO_ROW_RESULTS) && cp $(ROW_BUILD)/final.def $(ECO_ROW_RESULTS)/6_final.def && \
+		mkdir -p $(ECO_ROW_RESULTS) $(ECO_ROW)/orfs/logs/asap7/rtr_row/base && \
+		cp $(ROW_BUILD)/final.def $(ECO_ROW_RESULTS)/6_final.def && \
 		rm -f $(ECO_ROW_RESULTS)/6_1_merged.gds $(ECO_ROW_RESULTS)/6_final.gds && \
 		$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/row/config.mk \
 			WORK_HOME=$(CURDIR)/$(ECO_ROW)/orfs NUM_CORES=$(ROW_THREADS) DONT_USE_CELLS='$(ROW_DONT_USE)' \
