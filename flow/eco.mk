@@ -157,7 +157,7 @@ eco-row-compare: eco-row-views row-views
 # moved by 2 ps in a copy of the slow view
 eco-row-compare-fails: eco-row-views
 	@mkdir -p $(ECO_ROW)/cases
-	sed -E '0,/RECT/s/RECT +([0-9.]+) /RECT  \1001 /' $(ECO_ROW_VIEWS)/rtr_tile.lef > $(ECO_ROW)/cases/rtr_tile_moved.lef
+	sed -E '0,/^ +RECT /s/^( +RECT +)([0-9.]+) /\1\2001 /' $(ECO_ROW_VIEWS)/rtr_tile.lef > $(ECO_ROW)/cases/rtr_tile_moved.lef
 	python3 tests/cases/lib_shift_arc.py $(ECO_ROW_VIEWS)/rtr_tile_SS.lib xe_out_head 2.0 $(ECO_ROW)/cases/rtr_tile_SS_late.lib
 	@if $(ECO_COMPARE) --lef $(ECO_ROW_VIEWS)/rtr_tile.lef $(ECO_ROW)/cases/rtr_tile_moved.lef \
 		--lib $(ECO_ROW_VIEWS)/rtr_tile_SS.lib $(ECO_ROW_VIEWS)/rtr_tile_SS.lib > $(ECO_ROW)/cases/compare_lef.log 2>&1; then \
