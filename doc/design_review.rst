@@ -395,3 +395,166 @@ One VC of a folded X link carries a full packet every nine cycles, within the
 requirement's ten. Its payload is one data flit in nine cycles, 16 Gb/s per VC
 and 32 Gb/s for the link with both VCs busy (64 Gb/s of flits), against 28.8
 and 57.6 Gb/s at depth 3.
+
+ECO 1 round
+-----------
+
+Release 1.1 fixes D1 and D2 by a functional ECO on the released tile. Its
+plan had one review round against the requirements, findings E1 to E5, and
+the change itself was then read by a reviewer who had no part in it, in
+three passes: ordinary traffic, resets and malformed input, and the timing
+of the allocator loop. That reviewer read the first form of the patch, in
+which the mask was a gate on the reservation registers over all eight link
+VCs and the cut event entered at the register's input, and ran its cases on
+a patched copy of the tile bench (Verilator). Findings F1 to F9 came from
+that reading. The patch that was built answers F2, F3, F5 and F6 as the fix
+column says. F1 stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Round-robin, YX order, tile 0 in row 1, the barrier_wait traffic, but
+       the unicasts for X+ VC 0 come on the token's own input on its other
+       VC (``yp`` VC 1). While the reservation waits for ``write_idle``,
+       ``yp`` VC 0 offers nothing, the input's pick goes to VC 1 and its head
+       takes X+ VC 0, so a mask over other inputs only leaves the token
+       waiting as long as the writes run.
+     - high
+     - While a token holds the reservation, every head for its X VC but the
+       reservation itself is masked, the reserving input's other VC
+       included.
+     - Tile bench ``+test=barrier_wait_yp`` and ``barrier_wait_ym`` pass on
+       release 1.1 (16 and 17 cycles) and fail on the frozen RTL (1,033 and
+       1,027 cycles). On a copy of the RTL with the mask over other inputs
+       only, ``barrier_wait_yp`` fails and ``barrier_wait`` passes (run by
+       hand, not kept). ``model/alloc.m`` with a second VC on the multicast
+       input fails without the mask and with it over other inputs only, and
+       passes with it ("Protocol models").
+   * - E2
+     - Copying the resynthesised cones of every register behind a grant into
+       the routed tile replaces the repaired allocator loop with unrepaired
+       logic around locked cells.
+     - high
+     - The patch is made by query at the gates where the mask and the head
+       rule enter (``eco/tile/patch.tcl``), and the resynthesised netlist is
+       only ``files.synth``. Setup is recovered by same-footprint Vt swaps.
+     - Sign-off ``equiv`` and ``rtl`` of the ECO configuration, the
+       patch's size under [frozen] and the timing before and after in the
+       record of run release-1.1.
+   * - E3
+     - Fed the patched tile, every row stage runs again and the row is not
+       the released one; fed the released tile, the row signs off against
+       views that are not the patched GDS.
+     - high
+     - The row's stages keep reading the released tile. ``make eco-row``
+       writes the patched tile's views, holds its abstract to the released
+       one and merges the patched GDS into the released row.
+     - ``make eco-row-compare`` (abstract equal) and the row's ECO
+       configuration with its [frozen] table.
+   * - E4
+     - New flops on a leaf that clocks X port registers, or a route that
+       takes up the clock wires, move the tile's X port latency, which the
+       row was balanced on.
+     - medium
+     - The mask registers go on the clock leaf of the reserved target
+       registers, which the patch checks clocks no X port register, and the
+       route keeps the clock nets' wires. The patched views are compared
+       with the released ones.
+     - ``make eco-row-compare`` and the flat timing's X link skew of release
+       1.1 (run release-1.1).
+   * - E5
+     - The released layout is not what a rebuild gives, and the GDS stamps
+       its writing time, so no checksum can tell.
+     - high
+     - ``make views-sums`` also writes sums with the writers' dates set
+       aside, and the ECO's first stage holds its start to release 1.0's
+       (``scripts/eco_start.py``). The host dependence was traced to one
+       instance's mirroring in the tile's clock-tree stage (run record
+       release-1.1).
+     - ``make views-sums-fails``, ``make eco-start-fails``, and the start
+       record of run release-1.1.
+   * - F1
+     - Round-robin, the barrier_wait traffic with the X+ receiver returning
+       each credit 6 cycles after its flit instead of 5. X+ VC 0 frees every
+       10 cycles, each time while two-flit writes own the local output. A
+       multicast asks for the local output only when that output and its X
+       VC are both free, so the token never reserves, the mask never applies
+       and ``loc``'s unicast takes the VC each time. Over 8 seeds and credit
+       delays of 3 to 10, 9 of 64 runs waited over 1,000 cycles, and a
+       multicast write waits in the same way.
+     - high
+     - Open in release 1.1, and stated as a limit of use in "Ports and
+       registers" (section Arbitration). A fix has to hold a waiting
+       multicast's X VC before it reserves, with an alternation of its own
+       at each X output. A form of that passed the reviewer's cases on a
+       copy of the RTL but was neither model-checked nor timed, and it needs
+       six flops and some tens of cells.
+     - Not covered by a kept test. The allocator model checks the token's
+       wait only once it holds the reservation.
+   * - F2
+     - The first form put one gate on the ``vc_free`` paths and three on the
+       reservation registers' paths at the start of the allocator loop,
+       whose slack was +5 to +7 ps.
+     - high
+     - The mask has registers of its own (``x_vc_open``), loaded with the
+       reservation's next state, so they hold it in the same cycle. An OA22
+       request gate takes the mask as a third input (OA33), and an OAI22
+       gate gets an OR in front of it, made from its buffer where one feeds
+       it alone.
+     - Sign-off timing of the ECO configuration (run release-1.1).
+   * - F3
+     - The first form masked all eight link VCs in the RTL and four in the
+       gates.
+     - medium
+     - The RTL masks the four X VCs.
+     - Sign-off ``equiv`` passes with nothing unproved.
+   * - F4
+     - While a token waits for its core's writes, its X VC carries nothing
+       else at that tile. A core that drains its write buffer only while
+       its own injection moves would hold it for good.
+     - medium
+     - "Ports and registers" (section Arbitration) and the integration
+       notes state that a core completes writes without waiting on its own
+       injection.
+     - Not covered by a test.
+   * - F5
+     - The first form joined the cut to ``cut_event`` at the register's
+       input, after the grant select.
+     - medium
+     - The cut joins the next-state gate at its input with more slack.
+     - Sign-off timing of the ECO configuration.
+   * - F6
+     - The ECO's bench list held neither ``open_head`` nor
+       ``barrier_wait``.
+     - medium
+     - Both run in release 1.1's list with the new tests.
+     - Sign-off ``bench`` of the ECO configuration.
+   * - F7
+     - The head rule holds only at ``VC_DEPTH`` 2. At depth 3 the cut head
+       stays a data flit and the cut is counted twice.
+     - low
+     - "Ports and registers" (section Malformed heads) states the limit. The
+       tile is built at depth 2.
+     - Not covered by a test.
+   * - F8
+     - The specification did not say what the core sees after a cut head.
+     - low
+     - Section Malformed heads gives the delivered data, the counts and the
+       flush after a cut.
+     - Tile bench ``+test=open_head``, ``open_head_vc1`` and
+       ``open_head_held``.
+   * - F9
+     - Under static priority a token that holds the reservation makes
+       higher-priority heads for the local output wait for the core's
+       writes, and the token can still starve behind a higher-priority
+       stream.
+     - low
+     - Section Arbitration states it.
+     - Not covered by a test.

@@ -397,7 +397,10 @@ one ``loc_wr_credit`` pulse per write, and only when the data is in its memory
 and visible to a read. A semaphore flag relies on this, because the row raises
 it only after every write ejected before the barrier token has been credited.
 The core must drain the buffer into its memory without waiting for anything
-that the network has to deliver first, or the network can deadlock.
+that the network has to deliver first, its own packets on ``loc_in``
+included, or the network can deadlock. Since release 1.1 a multicast barrier
+token that waits for these writes also keeps its next X VC at that tile, so
+a core that stalls its writes stalls that VC of the ring as well.
 
 While ``loc_rdy`` is low the core treats its write buffer as empty for
 credits. It may complete or drop the entries, but returns no credit for them
@@ -408,6 +411,23 @@ run tile-f4's sign-off) assumes a core that takes a write every cycle and
 returns its credit in the next cycle. A slower memory lowers the ejection
 rate, never its correctness. A semaphore flag is a level, and the core clears
 it with a one-cycle pulse on its bit of ``loc_sem_clear``.
+
+Packets that a core leaves open
+-------------------------------
+
+A core ends every packet with ``tail``, and the tile closes a packet that
+breaks this rule rather than let it hold an output VC. At depth 2 a packet is
+a head and at most one data flit. A second flit without ``tail`` is written
+with ``tail`` set, as in release 1.0. Since release 1.1 a second flit that is
+itself a head closes the open packet in the same way: it is delivered as that
+packet's data flit with ``tail`` set, so its 128 bits reach the open packet's
+destination as data (a write stores them at its ``addr``). The later head's
+own packet is not delivered anywhere. Its remaining flits are dropped up to
+its tail, every flit gets its credit back on ``loc_in_credit``, the closing
+head when it crosses the crossbar and each dropped flit as it is dropped,
+and ``STATUS.cut`` counts one for the cut packet. A core that reads
+``STATUS.cut`` above zero has sent a packet without its tail, and that
+packet carried a data word that the core did not mean for it.
 
 AHB-Lite map
 ------------

@@ -175,21 +175,22 @@ eco-row-compare-fails: eco-row-views
 		cat $(ECO_ROW)/cases/compare_arc.log; echo "the comparison did not report the late arc"; exit 1; \
 	fi
 
-# The row's GDS with the patched tile merged in, from the released row's DEF
+# The row's GDS with the patched tile merged in, from the released row's DEF, and the released
+# row's database as the ECO's own, which [frozen] holds to the released one
 ECO_ROW_GDS_ARGS = ADDITIONAL_GDS="$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds \
 	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds $(CURDIR)/$(ECO_TILE)/final.gds" \
 	ADDITIONAL_LEFS="$(CURDIR)/$(ECO_ROW_VIEWS)/rtr_tile.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef"
 eco-row: eco-row-compare row-final
-	$(call eco_row_stage,$(ECO_ROW)/final.gds,$(ROW_BUILD)/final.def $(ECO_TILE)/final.gds $(ECO_ROW_VIEWS)/rtr_tile.lef,\
+	$(call eco_row_stage,$(ECO_ROW)/final.gds,$(ROW_BUILD)/final.def $(ROW_BUILD)/final.odb $(ECO_TILE)/final.gds $(ECO_ROW_VIEWS)/rtr_tile.lef,\
 		mkdir -p $(ECO_ROW_RESULTS) $(ECO_ROW)/orfs/logs/asap7/rtr_row/base && \
 		cp $(ROW_BUILD)/final.def $(ECO_ROW_RESULTS)/6_final.def && \
 		rm -f $(ECO_ROW_RESULTS)/6_1_merged.gds $(ECO_ROW_RESULTS)/6_final.gds && \
 		$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/row/config.mk \
 			WORK_HOME=$(CURDIR)/$(ECO_ROW)/orfs NUM_CORES=$(ROW_THREADS) DONT_USE_CELLS='$(ROW_DONT_USE)' \
 			ROW_TILE_LIB=$(CURDIR)/$(ECO_ROW_VIEWS)/rtr_tile_SS.lib $(ECO_ROW_GDS_ARGS) do-gds && \
-		cp $(ECO_ROW_RESULTS)/6_final.gds $(ECO_ROW)/final.gds)
+		cp $(ECO_ROW_RESULTS)/6_final.gds $(ECO_ROW)/final.gds && cp $(ROW_BUILD)/final.odb $(ECO_ROW)/final.odb)
 
 # The start check must stop on a start whose netlist is not the released one: the patched tile's
 .PHONY: eco-start-fails

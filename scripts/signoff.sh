@@ -57,17 +57,18 @@ lane_layout=(scan-sim-row scan-sim-fails fourstate-row fourstate-fails row-layou
 order=(tile_layout eco_tile row_layout eco_row signoff_tile "${tile_checks[@]}" signoff_row
     "${lane_timing[@]}" "${lane_power[@]}" "${lane_layout[@]}")
 
-# Release 1.0's tile, then the ECO on it
+# Release 1.0's tile; then the row's layout, which reads only the released tile, beside the tile's
+# ECO, the tile's sign-off and the tile's own checks. The row's ECO waits for both layouts, and the
+# row's sign-off for the tile's sign-off too (its levels check reads it).
 run tile_layout make tile-final TILE_THREADS=$threads
-run eco_tile make eco-tile TILE_THREADS=$threads
-
-# Release 1.0's row and the row's ECO beside the tile's sign-off and the tile's own checks (the
-# row's levels check reads the tile's sign-off, so the row's sign-off waits for both)
-( run row_layout make row-final row-bumps ROW_THREADS=$row_threads; run eco_row make eco-row ROW_THREADS=$row_threads ) &
+( run row_layout make row-final row-bumps ROW_THREADS=$row_threads ) &
 row_pid=$!
+run eco_tile make eco-tile TILE_THREADS=$threads
 ( run signoff_tile signoff_level rtr_tile_eco 3; lane "${tile_checks[@]}" ) &
 tile_pid=$!
-wait $row_pid $tile_pid
+wait $row_pid
+run eco_row make eco-row ROW_THREADS=$row_threads
+wait $tile_pid
 
 # The IR and virus checks read the row's sign-off run; the other lanes read only the layout.
 ( run signoff_row signoff_level rtr_row_eco "$row_threads"; lane "${lane_power[@]}" ) &

@@ -10,11 +10,11 @@ eco_row = "build/eco/rtr_row"
 tile = "build/eco/rtr_tile"
 views = "build/eco/rtr_row/views"
 
-# The row's database and netlist are the released ones; only its GDS takes
-# the patched tile in.
+# The row's database is a copy of the released one and its netlist is the
+# released one; only its GDS takes the patched tile in.
 [files]
 synth = "$row/1_synth.v"
-odb = "$row/final.odb"
+odb = "$eco_row/final.odb"
 gds = "$eco_row/final.gds"
 
 [[mode]]
