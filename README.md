@@ -64,6 +64,28 @@ What this round changed:
   as the flat timing does. Its measure then agreed with the flat timing
   (20.8 ps) and the flat figures did not move, so it was not kept.
 
+## Release 1.1 (in progress)
+
+Run release-1.1, `make signoff` in a clean checkout of commit 2019f62
+with `ECO_START=rebuild` allowed, started from an empty build folder. Its
+ECO start equals release 1.0's tile (the date-free sums of GDS and netlist,
+`build/eco/rtr_tile/start.txt`). Results of the steps that ended before
+this commit:
+
+- Tile with findings D1 and D2 fixed by the functional ECO:
+  **SIGNOFF PASS** (28 passed), setup +8.4 ps at SS, hold +3.6 ps at FF,
+  cell area 4,523.2 um2 (release 1.0: +6.6 ps, +4.6 ps, 4,519.3 um2).
+- Row with the patched tile: **SIGNOFF FAIL** on `frozen` alone (30 passed,
+  setup +12.6 ps, hold +7.3 ps): the command will not compare a database
+  with itself, and the row's ECO changes no row cell or wire (`tool:` row
+  `frozen_row` in `signoff/pending`).
+- Flat timing fails on the X link skew alone: 19.4 ps at SS, 20.8 ps at FF
+  against 20 ps (tile 6 xe); setup +6.3 ps, hold +4.5 ps. Flat IR passes.
+  Scan shift, four-state, layout checks and their failing cases pass.
+- Not ended at this commit: `make views`, the sums, the virus check,
+  `known-misses` and the IR failing cases. The worst-path table before and
+  after the ECO and the ECO picture are not made yet.
+
 ## Release 1.0
 
 Release 1.0 is tag `v1.0`. Its layouts and figures come from run
