@@ -87,7 +87,7 @@
      logic [31:0] inner_head;
      tile = 0;
      row = 1;
-@@ -2694,65 +2709,116 @@
+@@ -2694,65 +2709,124 @@
          to_yplus.push_back(list[i]);
      end
      if (to_xplus.size() < 2 || to_yplus.size() < 2) begin
@@ -226,7 +226,15 @@
 -  task automatic run_barrier_wait();
 +  // finding D2). The unicasts for X+ VC 0 come from the core, from the token's own input on its other VC, or
 +  // from ym, and three other inputs stream writes to the own core.
-+  task automatic run_barrier_wait(int unicast_port);
++  // X+ credit delay of the late-credit case (+credit_delay=N, 6 by default)
++  function automatic int late_credit_delay();
++    int delay;
++    if (!$value$plusargs("credit_delay=%d", delay))
++      delay = 6;
++    return delay;
++  endfunction
++
++  task automatic run_barrier_wait(int unicast_port, int credit_delay = 5);
      int list [$];
      int feeds [PORTS][$];
 +    int writer;
@@ -235,7 +243,7 @@
      int tile;
      int row;
      int token;
-@@ -2762,6 +2828,7 @@
+@@ -2762,6 +2836,7 @@
      int left;
      int unicasts;
      int waited;
@@ -243,7 +251,7 @@
      logic [3:0] sem;
      logic [15:0] inc;
      route_entry_t e;
-@@ -2769,6 +2836,8 @@
+@@ -2769,35 +2844,43 @@
      row = 1;
      sem = 4'd5;
      inc = 16'd3;
@@ -252,7 +260,12 @@
      reset_tile(tile, row, 3);
      reset_partners();
      cfg_write_reg(REG_CTRL, 32'h1);
-@@ -2779,25 +2848,31 @@
+     cfg_write_reg(REG_SEM_TARGET + 6'(sem), {16'h0, inc});
+-    receive_min[XE] = 5;
+-    receive_max[XE] = 5;
++    receive_min[XE] = credit_delay;
++    receive_max[XE] = credit_delay;
+     core_min = 1;
      core_max = 1;
      collect(list, tile, row, 1'b1, -1, 1'b0);
  
@@ -291,7 +304,7 @@
      // The streams run until the token leaves, or for 1000 cycles after it reached its VC buffer
      start = cyc;
      token = -1;
-@@ -2806,8 +2881,7 @@
+@@ -2806,8 +2889,7 @@
      flag_rise[sem] = NEVER;
      while (cyc < stop) begin
        if (token < 0 && cyc == start + 60) begin
@@ -301,7 +314,7 @@
          receive_head_log[XE].delete();
        end
        if (token >= 0 && arrival == NEVER && packet_head_cycle[token] != NEVER) begin
-@@ -2823,43 +2897,44 @@
+@@ -2823,43 +2905,44 @@
          end
        tick();
      end
@@ -359,7 +372,7 @@
    endtask
  
    // Uncontended head latency and ejection throughput
-@@ -2946,6 +3021,179 @@
+@@ -2946,6 +3029,179 @@
      drain("throughput", 3000);
    endtask
  
@@ -539,7 +552,7 @@
    // Power virus: row-wide multicasts of alternating data on every input
    task automatic run_workload();
      int list [$];
-@@ -3316,11 +3564,13 @@
+@@ -3316,11 +3572,13 @@
      end
    endtask
  
@@ -558,7 +571,7 @@
      dropped_expected = 0;
      cut_expected = 0;
      cut_seen = 0;
-@@ -3328,15 +3578,52 @@
+@@ -3328,15 +3586,53 @@
      delivered_local = 0;
      delivered_out = 0;
      lost_packets = 0;
@@ -581,6 +594,7 @@
 +      "barrier_wait": run_barrier_wait(LOC);
 +      "barrier_wait_yp": run_barrier_wait(YP);
 +      "barrier_wait_ym": run_barrier_wait(YM);
++      "barrier_wait_late_credit": run_barrier_wait(LOC, late_credit_delay());
 +      "round_robin_bound": run_round_robin_bound();
 +      "local_link": run_local_link();
 +      "reset_partner": run_reset_partner();
@@ -614,7 +628,7 @@
  
      route_entries = 0;
      while (route_entries < ROUTE_ENTRIES && route_table[route_entries] !== '1)
-@@ -3398,28 +3685,29 @@
+@@ -3398,28 +3694,29 @@
      reset_partners();
      ticks(4);
  
@@ -666,7 +680,7 @@
      if (errors == 0)
        $display("BENCH PASS");
      else
-@@ -3456,8 +3744,19 @@
+@@ -3456,8 +3753,19 @@
        if (p != LOC)
          out_credit[p] = '0;
      end

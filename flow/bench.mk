@@ -58,7 +58,7 @@ strap-fails: bench-build
 	$(call strap_case,rtr_tile,+test=registers,row_id)
 	$(call strap_case,rtr_row,+test=xvc +seed=9,row_id)
 
-# $(call known_miss,TEST,MESSAGE[,FOLDER]): on the frozen RTL the tile bench built in FOLDER (the 1.0 bench's by
+# $(call known_miss,TEST,MESSAGE[,FOLDER]): the tile bench built in FOLDER (the 1.0 bench on the frozen RTL by
 # default) must fail TEST with MESSAGE and nothing else
 define known_miss
 	@dir=$(or $(3),$(BENCH_BUILD)/rtr_tile); log=$$dir/$(1).log; \

@@ -145,19 +145,38 @@ eco-row-views: eco-final
 	$(MAKE) --no-print-directory -j 3 eco-row-view-SS eco-row-view-TT eco-row-view-FF
 
 # The abstract must equal the released one. X port latency and arcs that move by more than 1 ps are
-# reported, and the row's sign-off and flat timing then judge the row on the new views.
+# reported, and the row's sign-off and flat timing then judge the row on the new views. The row's own
+# database must equal the released row's, since release 1.1 changes no row cell or wire: the row that this
+# build made from release 1.0's scripts is held to release 1.0's date-free sums (a rebuild goes on under
+# ECO_START=rebuild, as at the tile), and the ECO's database to that row, by a DEF written from each.
 ECO_COMPARE = python3 scripts/eco_compare_views.py --latency $(TILE_BUILD)/x_port_latency.txt $(ECO_TILE)/x_port_latency.txt
-eco-row-compare: eco-row-views row-views
+ECO_ROW_COMPARE = $(ECO_ROW)/compare
+write_row_def = DEF_INPUT=$(1) DEF_OUTPUT=$(2) openroad -no_init -no_splash -exit scripts/write_def.tcl > $(2).log 2>&1 \
+	|| { tail -n 20 $(2).log; exit 1; }
+
+.PHONY: eco-row-defs
+eco-row-defs: eco-row
+	@mkdir -p $(ECO_ROW_COMPARE)
+	$(call write_row_def,$(ROW_BUILD)/final.odb,$(ECO_ROW_COMPARE)/released_row.def)
+	$(call write_row_def,$(ECO_ROW)/final.odb,$(ECO_ROW_COMPARE)/eco_row.def)
+
+eco-row-compare: eco-row-defs row-views
+	python3 scripts/eco_start.py --release $(ECO_RELEASE_SUMS) --start $(ECO_START) \
+		--file row/rtr_row.gds=$(ROW_BUILD)/final.gds --file row/rtr_row.v=$(ROW_BUILD)/final.v \
+		--output $(ECO_ROW)/start.txt
 	$(ECO_COMPARE) --lef $(ROW_VIEWS)/rtr_tile.lef $(ECO_ROW_VIEWS)/rtr_tile.lef \
 		--lib $(ROW_VIEWS)/rtr_tile_SS.lib $(ECO_ROW_VIEWS)/rtr_tile_SS.lib \
-		--lib $(ROW_VIEWS)/rtr_tile_FF.lib $(ECO_ROW_VIEWS)/rtr_tile_FF.lib | tee $(ECO_ROW)/compare.txt; \
+		--lib $(ROW_VIEWS)/rtr_tile_FF.lib $(ECO_ROW_VIEWS)/rtr_tile_FF.lib \
+		--def $(ECO_ROW_COMPARE)/released_row.def $(ECO_ROW_COMPARE)/eco_row.def | tee $(ECO_ROW)/compare.txt; \
 		exit $${PIPESTATUS[0]}
 
-# The comparison must fail on a copy of the abstract with one pin moved, and report an X port arc
-# moved by 2 ps in a copy of the slow view
-eco-row-compare-fails: eco-row-views
+# The comparison must fail on a copy of the abstract with one pin moved and on a copy of the row's DEF
+# with one component moved, and report an X port arc moved by 2 ps in a copy of the slow view
+eco-row-compare-fails: eco-row-defs
 	@mkdir -p $(ECO_ROW)/cases
 	sed -E '0,/^ +RECT /s/^( +RECT +)([0-9.]+) /\1\2001 /' $(ECO_ROW_VIEWS)/rtr_tile.lef > $(ECO_ROW)/cases/rtr_tile_moved.lef
+	sed -E '0,/\+ (PLACED|FIXED) \( [0-9]+ /s/\+ (PLACED|FIXED) \( ([0-9]+) /+ \1 ( \20 /' $(ECO_ROW_COMPARE)/eco_row.def \
+		> $(ECO_ROW)/cases/eco_row_moved.def
 	python3 tests/cases/lib_shift_arc.py $(ECO_ROW_VIEWS)/rtr_tile_SS.lib xe_out_head 2.0 $(ECO_ROW)/cases/rtr_tile_SS_late.lib
 	@if $(ECO_COMPARE) --lef $(ECO_ROW_VIEWS)/rtr_tile.lef $(ECO_ROW)/cases/rtr_tile_moved.lef \
 		--lib $(ECO_ROW_VIEWS)/rtr_tile_SS.lib $(ECO_ROW_VIEWS)/rtr_tile_SS.lib > $(ECO_ROW)/cases/compare_lef.log 2>&1; then \
@@ -166,6 +185,16 @@ eco-row-compare-fails: eco-row-views
 		grep "^FAIL" $(ECO_ROW)/cases/compare_lef.log; echo "the comparison failed as it should"; \
 	else \
 		cat $(ECO_ROW)/cases/compare_lef.log; echo "the comparison failed for another reason"; exit 1; \
+	fi
+	@if $(ECO_COMPARE) --lef $(ECO_ROW_VIEWS)/rtr_tile.lef $(ECO_ROW_VIEWS)/rtr_tile.lef \
+		--lib $(ECO_ROW_VIEWS)/rtr_tile_SS.lib $(ECO_ROW_VIEWS)/rtr_tile_SS.lib \
+		--def $(ECO_ROW_COMPARE)/eco_row.def $(ECO_ROW)/cases/eco_row_moved.def > $(ECO_ROW)/cases/compare_def.log 2>&1; then \
+		cat $(ECO_ROW)/cases/compare_def.log; echo "the comparison passed a row database that differs"; exit 1; \
+	elif grep -q "^FAIL the database differs" $(ECO_ROW)/cases/compare_def.log \
+		&& ! grep -q "^FAIL the patched abstract" $(ECO_ROW)/cases/compare_def.log; then \
+		grep "^database\|^FAIL" $(ECO_ROW)/cases/compare_def.log; echo "the comparison failed as it should"; \
+	else \
+		cat $(ECO_ROW)/cases/compare_def.log; echo "the comparison failed for another reason"; exit 1; \
 	fi
 	@$(ECO_COMPARE) --lef $(ECO_ROW_VIEWS)/rtr_tile.lef $(ECO_ROW_VIEWS)/rtr_tile.lef \
 		--lib $(ECO_ROW_VIEWS)/rtr_tile_SS.lib $(ECO_ROW)/cases/rtr_tile_SS_late.lib > $(ECO_ROW)/cases/compare_arc.log 2>&1; \
@@ -176,13 +205,13 @@ eco-row-compare-fails: eco-row-views
 	fi
 
 # The row's GDS with the patched tile merged in, from the released row's DEF, and the released
-# row's database as the ECO's own, which [frozen] holds to the released one
+# row's database as the ECO's own
 ECO_ROW_GDS_ARGS = ADDITIONAL_GDS="$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds \
 	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds $(CURDIR)/$(ECO_TILE)/final.gds" \
 	ADDITIONAL_LEFS="$(CURDIR)/$(ECO_ROW_VIEWS)/rtr_tile.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef"
-eco-row: eco-row-compare row-final
+eco-row: eco-row-views row-final
 	$(call eco_row_stage,$(ECO_ROW)/final.gds,$(ROW_BUILD)/final.def $(ROW_BUILD)/final.odb $(ECO_TILE)/final.gds $(ECO_ROW_VIEWS)/rtr_tile.lef,\
 		mkdir -p $(ECO_ROW_RESULTS) $(ECO_ROW)/orfs/logs/asap7/rtr_row/base && \
 		cp $(ROW_BUILD)/final.def $(ECO_ROW_RESULTS)/6_final.def && \

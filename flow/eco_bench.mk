@@ -34,9 +34,12 @@ $(FROZEN_BENCH)/obj/bench: $(ECO_DESIGN) $(FROZEN_RTL) $(ECO_TB)
 eco-bench-build: eco-src
 	@$(MAKE) --no-print-directory $(ECO_BENCH_BUILD)/rtr_tile/obj/bench $(FROZEN_BENCH)/obj/bench
 
-# The frozen RTL still has findings D1 and D2, so the 1.1 bench must fail each of their tests on its own fault
+# The frozen RTL still has findings D1 and D2, so the 1.1 bench must fail each of their tests on its own fault.
+# Release 1.1 still has finding F1: with round-robin and the X+ receiver returning each credit 6 cycles after its
+# flit, the token never reserves and waits while the core's unicasts take X+ VC 0 (seed 1).
 eco-known-misses: eco-src
-	@$(MAKE) --no-print-directory $(FROZEN_BENCH)/obj/bench
+	@$(MAKE) --no-print-directory -j 2 $(FROZEN_BENCH)/obj/bench $(ECO_BENCH_BUILD)/rtr_tile/obj/bench
+	$(call known_miss,barrier_wait_late_credit,token waited .* unicasts from the core,$(ECO_BENCH_BUILD)/rtr_tile)
 	$(call known_miss,open_head,X+ VC 0 still owned,$(FROZEN_BENCH))
 	$(call known_miss,open_head_vc1,X+ VC 0 still owned,$(FROZEN_BENCH))
 	$(call known_miss,open_head_held,packet [0-9]* was not closed on X+ VC 0,$(FROZEN_BENCH))

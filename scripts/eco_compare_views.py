@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""A patched block's views against the released ones: the abstract, the X port latency and the X port arcs."""
+"""A patched block's views against the released ones: the abstract, the X port latency and the X port arcs,
+and a database written as DEF."""
 
 import argparse
 import re
@@ -78,11 +79,22 @@ def arcs(path, pattern):
     return table
 
 
+def def_lines(path):
+    """A DEF's lines, after a check that it holds a design with placed components."""
+    with open(path) as file:
+        lines = file.read().splitlines()
+    if not any(line.startswith("DESIGN ") for line in lines) or not any(line.startswith("COMPONENTS ") for line in lines):
+        raise ViewError(f"{path}: no DESIGN or COMPONENTS section")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", nargs=2, metavar=("RELEASED", "PATCHED"), required=True)
     parser.add_argument("--latency", nargs=2, metavar=("RELEASED", "PATCHED"), required=True)
     parser.add_argument("--lib", nargs=2, action="append", metavar=("RELEASED", "PATCHED"), required=True)
+    parser.add_argument("--def", dest="def_files", nargs=2, metavar=("RELEASED", "PATCHED"),
+                        help="DEF written from each database, which must be equal")
     parser.add_argument("--ports", default=r"x[ew]_.*", help="pins whose arcs are compared")
     parser.add_argument("--limit", type=float, default=1.0, help="ps")
     arguments = parser.parse_args()
@@ -93,6 +105,17 @@ def main():
         with open(arguments.lef[0], "rb") as released, open(arguments.lef[1], "rb") as patched:
             same_lef = released.read() == patched.read()
         lines.append(f"abstract: {'equal' if same_lef else 'DIFFERS'} ({arguments.lef[1]})")
+
+        same_def = True
+        if arguments.def_files:
+            released, patched = (def_lines(path) for path in arguments.def_files)
+            same_def = released == patched
+            if same_def:
+                lines.append(f"database: equal, {len(patched)} DEF lines ({arguments.def_files[1]})")
+            else:
+                first = next((number for number, (a, b) in enumerate(zip(released, patched), 1) if a != b),
+                             min(len(released), len(patched)) + 1)
+                lines.append(f"database: DIFFERS from line {first} of {len(patched)} DEF lines ({arguments.def_files[1]})")
 
         released, patched = latency(arguments.latency[0]), latency(arguments.latency[1])
         if released.keys() != patched.keys():
@@ -119,12 +142,15 @@ def main():
     print("\n".join(lines))
     if not same_lef:
         print("FAIL the patched abstract differs from the released one")
+    if not same_def:
+        print("FAIL the database differs from the released one")
+    if not (same_lef and same_def):
         return 1
     if beyond:
         print(f"BEYOND {beyond} figures moved by more than {arguments.limit} ps: the row is to be judged on the new views")
     else:
         print(f"WITHIN X port latency and arcs within {arguments.limit} ps")
-    print("PASS abstract equal")
+    print("PASS abstract equal" + (", database equal" if arguments.def_files else ""))
     return 0
 
 

@@ -41,39 +41,46 @@ lane() {
     for target in "$@"; do
         case $target in
             # one corner a session, the corners side by side
-            views) run "$target" make -j 4 "$target" ;;
+            views | tile-views) run "$target" make -j 4 "$target" ;;
             *) run "$target" make "$target" ;;
         esac
     done
 }
 
 tile_checks=(scan-sim-tile fourstate-tile tile-layout-check eco-start-fails)
+tile_views=(tile-views)
 lane_timing=(flat-timing flat-timing-period-fails flat-timing-load-fails flat-timing-annotation-fails skew-fails
     clock-gate-case flat-timing-shift-gate-fails flat-timing-shift-period-fails)
 lane_power=(ir-flat ir-flat-fails ir-hot-spots-fails virus-check virus-check-fails strap-fails known-misses)
 lane_layout=(scan-sim-row scan-sim-fails fourstate-row fourstate-fails row-layout-check slvt-fails layers-fails
-    row-keepout-fails row-stack-fails tile-check-fails scan-in-fanout scan-in-fanout-fails eco-row-compare-fails
-    views views-lef-fails views-sums views-sums-fails)
-order=(tile_layout eco_tile row_layout eco_row signoff_tile "${tile_checks[@]}" signoff_row
-    "${lane_timing[@]}" "${lane_power[@]}" "${lane_layout[@]}")
+    row-keepout-fails row-stack-fails tile-check-fails scan-in-fanout scan-in-fanout-fails eco-row-compare-fails)
+lane_views=(views views-lef-fails views-sums views-sums-fails)
+order=(tile_layout eco_tile row_layout eco_row signoff_tile "${tile_checks[@]}" "${tile_views[@]}" signoff_row
+    "${lane_timing[@]}" "${lane_power[@]}" "${lane_layout[@]}" "${lane_views[@]}")
 
 # Release 1.0's tile; then the row's layout, which reads only the released tile, beside the tile's
-# ECO, the tile's sign-off and the tile's own checks. The row's ECO waits for both layouts, and the
-# row's sign-off for the tile's sign-off too (its levels check reads it).
+# ECO, the tile's sign-off, the tile's own checks and the tile's hand-off views. The row's ECO, with
+# its comparison against the released row, waits for both layouts, and the row's sign-off for the
+# tile's sign-off too (its levels check reads it). The hand-off views take the longest, so the
+# row's views follow the tile's in a lane of their own.
 run tile_layout make tile-final TILE_THREADS=$threads
 ( run row_layout make row-final row-bumps ROW_THREADS=$row_threads ) &
 row_pid=$!
 run eco_tile make eco-tile TILE_THREADS=$threads
 ( run signoff_tile signoff_level rtr_tile_eco 3; lane "${tile_checks[@]}" ) &
 tile_pid=$!
+lane "${tile_views[@]}" &
+views_pid=$!
 wait $row_pid
-run eco_row make eco-row ROW_THREADS=$row_threads
+run eco_row make eco-row-compare ROW_THREADS=$row_threads
 wait $tile_pid
 
 # The IR and virus checks read the row's sign-off run; the other lanes read only the layout.
 ( run signoff_row signoff_level rtr_row_eco "$row_threads"; lane "${lane_power[@]}" ) &
 lane "${lane_timing[@]}" &
 lane "${lane_layout[@]}" &
+wait $views_pid
+lane "${lane_views[@]}"
 wait
 
 echo "== summary"

@@ -1,8 +1,11 @@
 include = ["signoff/rtr_row.limits.toml", "signoff/rtr_row.bumps.toml"]
 design = "designs/rtr_row_eco.json"
 
-# Release 1.1: the released row with the patched tile's views and GDS. The
-# build folders of the released row, of the ECO's row and of the patched tile,
+# Release 1.1: the released row, with the patched tile's views and GDS in
+# place of the released tile's. No row cell or wire changes, so this
+# configuration has no [frozen] table: make eco-row-compare holds the row's
+# database and the tile's abstract equal to the released ones. The build
+# folders of the released row, of the ECO's row and of the patched tile,
 # which a run can name with -D row=, -D eco_row= and -D tile=
 [vars]
 row = "build/rtr_row"
@@ -64,10 +67,3 @@ reason = "the row's own flops are swapped for scan flops and joined to the tiles
 [[rebuilt]]
 committed = "signoff/rtr_row.bumps.toml"
 built = "$row/bumps.toml"
-
-# The row is the released one, so every kind of [frozen] holds against its
-# final database.
-[frozen]
-start = "$row/final.odb"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "release 1.1 changes only the tile inside its abstract, whose LEF equals the released one"
