@@ -4,7 +4,7 @@
 
 ECO_BUILD ?= build/eco
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/tb_row.patch
 
 .PHONY: eco-src
 
