@@ -87,7 +87,7 @@
      logic [31:0] inner_head;
      tile = 0;
      row = 1;
-@@ -2694,65 +2709,124 @@
+@@ -2694,65 +2709,125 @@
          to_yplus.push_back(list[i]);
      end
      if (to_xplus.size() < 2 || to_yplus.size() < 2) begin
@@ -226,7 +226,8 @@
 -  task automatic run_barrier_wait();
 +  // finding D2). The unicasts for X+ VC 0 come from the core, from the token's own input on its other VC, or
 +  // from ym, and three other inputs stream writes to the own core.
-+  // X+ credit delay of the late-credit case (+credit_delay=N, 6 by default)
++  // X+ credit delay of the late-credit case (+credit_delay=N, 6 by default). +prio=N selects static priority
++  // with PRIO set to N for any barrier_wait case.
 +  function automatic int late_credit_delay();
 +    int delay;
 +    if (!$value$plusargs("credit_delay=%d", delay))
@@ -243,15 +244,16 @@
      int tile;
      int row;
      int token;
-@@ -2762,6 +2836,7 @@
+@@ -2762,6 +2837,8 @@
      int left;
      int unicasts;
      int waited;
++    int prio;
 +    string source;
      logic [3:0] sem;
      logic [15:0] inc;
      route_entry_t e;
-@@ -2769,35 +2844,43 @@
+@@ -2769,35 +2846,47 @@
      row = 1;
      sem = 4'd5;
      inc = 16'd3;
@@ -260,6 +262,10 @@
      reset_tile(tile, row, 3);
      reset_partners();
      cfg_write_reg(REG_CTRL, 32'h1);
++    if ($value$plusargs("prio=%d", prio)) begin
++      cfg_write_reg(REG_CTRL, 32'h3);
++      cfg_write_reg(REG_PRIO, 32'(prio));
++    end
      cfg_write_reg(REG_SEM_TARGET + 6'(sem), {16'h0, inc});
 -    receive_min[XE] = 5;
 -    receive_max[XE] = 5;
@@ -304,7 +310,7 @@
      // The streams run until the token leaves, or for 1000 cycles after it reached its VC buffer
      start = cyc;
      token = -1;
-@@ -2806,8 +2889,7 @@
+@@ -2806,8 +2895,7 @@
      flag_rise[sem] = NEVER;
      while (cyc < stop) begin
        if (token < 0 && cyc == start + 60) begin
@@ -314,7 +320,7 @@
          receive_head_log[XE].delete();
        end
        if (token >= 0 && arrival == NEVER && packet_head_cycle[token] != NEVER) begin
-@@ -2823,43 +2905,44 @@
+@@ -2823,43 +2911,44 @@
          end
        tick();
      end
@@ -372,7 +378,7 @@
    endtask
  
    // Uncontended head latency and ejection throughput
-@@ -2946,6 +3029,179 @@
+@@ -2946,6 +3035,179 @@
      drain("throughput", 3000);
    endtask
  
@@ -552,7 +558,7 @@
    // Power virus: row-wide multicasts of alternating data on every input
    task automatic run_workload();
      int list [$];
-@@ -3316,11 +3572,13 @@
+@@ -3316,11 +3578,13 @@
      end
    endtask
  
@@ -571,7 +577,7 @@
      dropped_expected = 0;
      cut_expected = 0;
      cut_seen = 0;
-@@ -3328,15 +3586,53 @@
+@@ -3328,15 +3592,53 @@
      delivered_local = 0;
      delivered_out = 0;
      lost_packets = 0;
@@ -628,7 +634,7 @@
  
      route_entries = 0;
      while (route_entries < ROUTE_ENTRIES && route_table[route_entries] !== '1)
-@@ -3398,28 +3694,29 @@
+@@ -3398,28 +3700,29 @@
      reset_partners();
      ticks(4);
  
@@ -680,7 +686,7 @@
      if (errors == 0)
        $display("BENCH PASS");
      else
-@@ -3456,8 +3753,19 @@
+@@ -3456,8 +3759,19 @@
        if (p != LOC)
          out_credit[p] = '0;
      end
