@@ -456,8 +456,11 @@ column says. F1 stays open.
      - The row's stages keep reading the released tile. ``make eco-row``
        writes the patched tile's views, holds its abstract to the released
        one and merges the patched GDS into the released row.
-     - ``make eco-row-compare`` (abstract equal) and the row's ECO
-       configuration with its [frozen] table.
+     - ``make eco-row-compare``: the abstract equal to the released one,
+       and the row's database equal to the released row's by a DEF written
+       from each (``make eco-row-compare-fails`` shows both failing). The
+       row's ECO configuration has no [frozen] table, since no row cell or
+       wire changes.
    * - E4
      - New flops on a leaf that clocks X port registers, or a route that
        takes up the clock wires, move the tile's X port latency, which the
@@ -496,8 +499,14 @@ column says. F1 stays open.
        at each X output. A form of that passed the reviewer's cases on a
        copy of the RTL but was neither model-checked nor timed, and it needs
        six flops and some tens of cells.
-     - Not covered by a kept test. The allocator model checks the token's
-       wait only once it holds the reservation.
+     - Tile bench ``+test=barrier_wait_late_credit`` (seed 1, X+ credits 6
+       cycles after the flit) fails on release 1.1 with the token waiting
+       over 1,000 cycles, and ``make known-misses`` passes only while it
+       does. Seeds 1 to 8 with credit delays of 3 to 10 (``+seed``,
+       ``+credit_delay``) on the 1.1 bench of commit 551ef36 waited over
+       1,000 cycles in 9 of 64 runs, at delays 4, 6, 8 and 10. The
+       allocator model checks the token's wait only once it holds the
+       reservation.
    * - F2
      - The first form put one gate on the ``vc_free`` paths and three on the
        reservation registers' paths at the start of the allocator loop,

@@ -429,6 +429,29 @@ and ``STATUS.cut`` counts one for the cut packet. A core that reads
 ``STATUS.cut`` above zero has sent a packet without its tail, and that
 packet carried a data word that the core did not mean for it.
 
+Barriers under load
+-------------------
+
+A multicast barrier token can wait without bound in release 1.1 before it
+reserves the local output (Design review, finding F1). The token asks for the
+local output only in a cycle in which that output and its X VC are both free.
+When the X VC frees only while writes hold the local output, another head,
+typically a unicast from the own core, takes the VC each time, and the token
+stays in its VC buffer. A core then sees a barrier whose flag never rises
+while its own unicasts keep leaving on X+ VC 0. In the tile bench
+(``+test=barrier_wait_late_credit``, two-flit writes to the core from three
+inputs, the core's unicasts to X+ VC 0, X+ credits back 6 cycles after the
+flit) the token waited over 1,000 cycles.
+
+Static priority does not avoid it. On the 1.1 bench of commit 26489fa, seeds 1
+to 8 at X+ credit delays of 4, 6, 8 and 10 cycles waited over 1,000 cycles in
+8 of 32 runs under round-robin, in 32 of 32 with static priority and ``PRIO``
+at reset, and in 12 of 32 with static priority and ``yp`` ranked above every
+other input (``+prio=3584``). A barrier that must finish in bounded time
+under such traffic uses unicast tokens, as the specification gives
+("Ports and registers", section Arbitration). Once a token has reserved, its
+wait is bounded by the core's outstanding writes, as described there.
+
 AHB-Lite map
 ------------
 

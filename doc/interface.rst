@@ -517,8 +517,9 @@ asks for the local output only in a cycle in which both that output and its X
 VC are free. If the X VC frees only in cycles in which the local output is
 busy, for instance with two-flit writes in every other cycle, no reservation
 is made and another head can take the VC each time it frees (Design review,
-section ECO 1 round, finding F1). A barrier that must finish in bounded time
-under such traffic uses unicast tokens.
+section ECO 1 round, finding F1). Static priority does not change this,
+because the token still asks only when both are free. A barrier that must
+finish in bounded time under such traffic uses unicast tokens.
 
 Two VCs of one input
 ~~~~~~~~~~~~~~~~~~~~

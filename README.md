@@ -88,12 +88,12 @@ this commit:
 
 ## Release 1.0
 
-Release 1.0 is tag `v1.0`. Its layouts and figures come from run
-release-1.0c, which ran at commit eb3c897. The tagged commit differs from
-eb3c897 only in documents: the run's record and checksums, the figures in
-this file, in `signoff/pending` and in the integration notes, the sign-off
-excerpts and the pictures. `make signoff` rebuilds every file below from
-the tagged commit, the hand-off views in `build/views`.
+Release 1.0 is commit 79ba20a, and its layouts and figures come from run
+release-1.0c, which ran at commit eb3c897. The two commits differ only in
+documents: the run's record and checksums, the figures in this file, in
+`signoff/pending` and in the integration notes, the sign-off excerpts and the
+pictures. `make signoff` at either commit rebuilds every file below, the
+hand-off views in `build/views`.
 
 | Item | Where |
 |---|---|
@@ -101,7 +101,7 @@ the tagged commit, the hand-off views in `build/views`.
 | LEF abstracts (the tile with its keep-out obstruction on M1 to M4, the row with open M9 supply pins) | `build/views/*/rtr_*.lef`, `build/views/tile/rtr_tile_keepout.txt` |
 | Liberty at SS, TT and FF | `build/views/*/rtr_*_{SS,TT,FF}.lib` |
 | Scan-inserted netlists | `build/views/*/rtr_*.v` |
-| SPEF at the max and min corners | `build/views/*/rtr_*_{max,min}.spef` |
+| SPEF at the max and min corners, one extraction, since the kit's extraction rules hold a single model | `build/views/*/rtr_*_{max,min}.spef` |
 | SDC of the func and shift modes | `build/views/*/rtr_*_{func,shift}.sdc` |
 | Scan chains | `build/views/*/rtr_*_scan_chains.txt` |
 | SHA-256 of each of those files | `runs/release-1.0c.sha256` (`make views-sums`) |
@@ -251,7 +251,9 @@ virtual environment under `build/`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: function checks, coverage and mutants of both levels, the tile through scan stitching, `signoff --early` at both levels, the floorplan check with its failing case, and the tile bench's known misses |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command at each level, and every own check with its failing case (about four hours, outside CI). The tile's stages run at 8 threads (`THREADS`), the row's at 12 (`ROW_THREADS`); the row's layout runs beside the tile's sign-off, and the own checks beside the row's sign-off. Each step's log and result are in `build/signoff/logs` |
+| `make signoff` | release 1.0's layouts of both levels from a clean checkout, the ECO of release 1.1 on them, the sign-off command at each level on the patched tile and the row that holds it, and every own check with its failing case. The tile's stages run at 8 threads (`THREADS`), the row's at 12 (`ROW_THREADS`). The row's layout runs beside the tile's ECO, the tile's sign-off and the tile's views, and the own checks and the row's views beside the row's sign-off. Each step's log and result are in `build/signoff/logs`. `ECO_START=rebuild` lets the ECO go on from a layout that differs from release 1.0's |
+| `make eco-tile` | the functional ECO on the released tile: the start held to release 1.0's date-free sums (`make eco-start`), the patch by query, the route from the guides with the clock wires kept, the Vt stage, and the final database, views and GDS in `build/eco/rtr_tile` |
+| `make eco-row-compare` | the row with the patched tile's views and GDS (`make eco-row`), its abstract and database held to the released row's, and the X port latency and arcs that moved |
 | `make tile-final`, `make row-final` | a level through clock tree, routing and GDS; the tile with its ECO (repair on the routed database, detailed route again from the guides) and its SLVT setup swaps, the row with its route-fix stage and its Vt stage (clock balance by buffer flavour, slew and setup to SLVT, hold to RVT, no wire changed). `make row-eco`, the row's ECO with changed-net routing, stands outside `row-final` (see the open items) |
 | `make tile-check`, `make tile-layout-check`, `make row-layout-check` | floorplan and layout figures: utilization, SLVT share, keep-out, pin sides, layers, chains |
 | `make scan-sim-tile`, `make scan-sim-row` | scan shift through every chain of the final netlists (Icarus) |
@@ -262,7 +264,7 @@ virtual environment under `build/`.
 | `make views` | the hand-off views of both levels from their final databases, in `build/views/tile` and `build/views/row` (`make tile-views` and `make row-views-handoff` do one level): a copy of the GDS, a LEF abstract, Liberty at SS, TT and FF (check arcs with the 5% derates at two input slews, and at FF the earliest clock-to-output arrival), the scan-inserted netlist, SPEF at the max and min corners, the SDC of the func and shift modes and the scan chains, and for the tile its monitor keep-out. It ends by checking that every file is there and not empty, and that the abstracts hold their supply pins (M6 for the tile, open M9 for the row) and the tile's keep-out obstruction on M1 to M4 |
 | `make views-sums` | the SHA-256 of every hand-off file, in `build/views/SHA256SUMS` |
 | `make virus-check` | the length and toggle rates of each level's power-virus run, from the activity that sign-off recorded |
-| `make known-misses` | the tile bench's tests of review findings D1 and D2, which must each still fail on the frozen RTL with its own message |
+| `make known-misses` | the tile bench's tests of review findings D1 and D2, which must each still fail on the frozen RTL with its own message, and the 1.1 bench's test of finding F1, which must fail on the 1.1 RTL |
 | `make strap-fails` | the benches' assertions that `tile_index` and `row_id` change only in reset, each seen to fail on a pulsed strap |
 | `make clock-gate-case` | one clock gate with SE at 1 in sta, with the kit's view and with the run-time copy that flat timing reads |
 | `make model` | the Murphi models (outside CI) |
