@@ -447,7 +447,7 @@ column says. F1 stays open.
        only ``files.synth``. Setup is recovered by same-footprint Vt swaps.
      - Sign-off ``equiv`` and ``rtl`` of the ECO configuration, the
        patch's size under [frozen] and the timing before and after in the
-       record of run release-1.1.
+       record of run release-1.1b.
    * - E3
      - Fed the patched tile, every row stage runs again and the row is not
        the released one; fed the released tile, the row signs off against
@@ -471,18 +471,20 @@ column says. F1 stays open.
        route keeps the clock nets' wires. The patched views are compared
        with the released ones.
      - ``make eco-row-compare`` and the flat timing's X link skew of release
-       1.1 (run release-1.1).
+       1.1 (run release-1.1b: X port latency moved by 1.0 ps at most, X link
+       skew 19.4 ps at SS and 20.8 ps at FF).
    * - E5
      - The released layout is not what a rebuild gives, and the GDS stamps
        its writing time, so no checksum can tell.
      - high
      - ``make views-sums`` also writes sums with the writers' dates set
        aside, and the ECO's first stage holds its start to release 1.0's
-       (``scripts/eco_start.py``). The host dependence was traced to one
-       instance's mirroring in the tile's clock-tree stage (run record
-       release-1.1).
+       (``scripts/eco_start.py``). The two layouts come from one instance's
+       mirroring in the tile's clock-tree stage, which does not repeat from
+       one session to the next even on one host (record of run
+       release-1.1b, section Where the layout comes from).
      - ``make views-sums-fails``, ``make eco-start-fails``, and the start
-       record of run release-1.1.
+       and the tree-stage probe in the record of run release-1.1b.
    * - F1
      - Round-robin, the barrier_wait traffic with the X+ receiver returning
        each credit 6 cycles after its flit instead of 5. X+ VC 0 frees every
@@ -517,7 +519,7 @@ column says. F1 stays open.
        request gate takes the mask as a third input (OA33), and an OAI22
        gate gets an OR in front of it, made from its buffer where one feeds
        it alone.
-     - Sign-off timing of the ECO configuration (run release-1.1).
+     - Sign-off timing of the ECO configuration (run release-1.1b).
    * - F3
      - The first form masked all eight link VCs in the RTL and four in the
        gates.

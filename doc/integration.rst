@@ -206,15 +206,18 @@ layout yet.
      - 46.1
      - 42.1
 
-The extracted layout gives other skews. Our flat timing of run release-1.0c,
-with extracted parasitics at both levels, reads 50.0 ps across the block at
-SS and 35.8 ps at FF (78.8 and 66.3 ps in run row-f3). Within a tile the skew
-is 22.5 ps against a limit of 80 ps in the tile's sign-off, and 27.7 ps at
-SS and 17.8 ps at FF in each tile of that flat timing. The clock arrivals at
+The extracted layout gives other skews. Our flat timing of release 1.1 (run
+release-1.1b), with extracted parasitics at both levels, reads 50.1 ps across
+the block at SS and 35.8 ps at FF (78.8 and 66.3 ps in run row-f3). Within a
+tile the skew is 22.5 ps against a limit of 80 ps in the sign-off of the released tile, and
+28.2 to 28.6 ps at SS in each tile of that flat timing. The clock arrivals at
 an X link's stage flops and at the tile port registers that face them spread
-over 20.9 ps at SS and 20.8 ps at FF (run release-1.0c, flat, tile 6's xe
-side; 25.9 and 28.7 ps in run release-1.0, 54.9 and 51.7 ps in run row-f3),
-against the specification's 20 ps. That miss is internal to the row and is
+over 19.4 ps at SS and 20.8 ps at FF on tile 6's xe side, against the
+specification's 20 ps. The figure follows the tile's layout, which the same
+scripts do not always repeat (record of run release-1.1b, section Where the
+layout comes from): the released layout gave 20.9 and 20.8 ps in release 1.0
+(run release-1.0c), and the other layout 25.9 and 28.7 ps (run release-1.0
+and a clean rebuild). That miss is internal to the row and is
 listed as an open item. The row's clock nets
 above the leaves route on double spacing, and the Vt stage balances the taps
 and leaves by the flavour of their buffers on extracted parasitics.

@@ -238,5 +238,25 @@ stay empty until a run reaches global and detailed routing.
      - 0
      - 4,519.3 (tile)
      - release 1.0; a Vt balance judged as the flat timing judges reads 20.8 ps and is not kept (X link 20.9 ps flat)
+   * - release-1.1
+     - both levels, release 1.1's make signoff at 2019f62 from an empty build folder
+     - tile SIGNOFF PASS; row stopped on [frozen] of an unchanged database; stopped before the views
+     - +8.4 (tile, sign-off)
+     - 0
+     - +3.6 (tile, sign-off)
+     - 0
+     - 0
+     - 4,523.2 (tile)
+     - the row's [frozen] table goes, and make eco-row-compare holds the row's database instead (record in release-1.1b)
+   * - release-1.1b
+     - both levels, the closing make signoff of release 1.1 at 551ef36 from an empty build folder
+     - tile and row sign-off PASS; every own check ends
+     - +12.6 (row, sign-off)
+     - 0
+     - +7.3 (row, sign-off)
+     - 0
+     - 0
+     - 4,523.2 (tile)
+     - release 1.1; the ECO starts from the released tile; the tree stage's mirroring does not repeat between sessions (X link 20.8 ps flat at FF)
 
 Each run's record is the file of its name. The pictures are in ``pictures/``.

@@ -268,7 +268,7 @@ Own checks
    * - ``clock-gate-case``
      - PASS: with SE at 1 the kit's view still gives no rising edge at the register, and the run-time copy gives 15.35 ps at SS and 7.84 ps at FF, as in run release-1.0c (the ``flat_timing_clock_gates`` row stays)
    * - ``ir-flat``
-     - PASS: 1.188% on VDD and 1.045% on VSS at 1.25 times virus power against 3%. The command's own runs read 0.597% and 0.570% (tile) and 0.684% and 0.670% (row) at virus power
+     - PASS: 1.188% on VDD and 1.045% on VSS at 1.25 times virus power against 3% (maps ``pictures/ir-release-1.1-flat-VDD.png`` and ``-VSS.png``). The command's own runs read 0.597% and 0.570% (tile) and 0.684% and 0.670% (row) at virus power
    * - ``ir-flat-fails``, ``ir-hot-spots-fails``
      - PASS
    * - ``virus-check``, ``virus-check-fails``

@@ -33,58 +33,124 @@ rather than single routes.
 
 ## Status
 
-Both levels pass the sign-off command in run release-1.0c, the closing
-`make signoff` of release 1.0 (below), and every own check passes except the
-flat timing, which fails on the X link skew alone.
+Release 1.1 is the tile with review findings D1 and D2 fixed by a functional
+ECO on the released layout, in the released row. Both levels pass the
+sign-off command in run release-1.1b, the closing `make signoff` of release
+1.1 (below), and every own check passes except the flat timing, which fails
+on the X link skew at FF alone.
 
-- Tile: **SIGNOFF PASS** (27 checks passed, the lock among them). Setup
-  +6.6 ps at SS, hold +4.6 ps at FF.
-- Row: **SIGNOFF PASS** (30 checks passed). Setup +10.8 ps at SS, hold
-  +7.1 ps at FF, DRC, LVS and routing clean.
-- Own checks: flat timing fails only on the X link skew (20.9 ps at SS and
-  20.8 ps at FF against 20 ps, pending row `skew`). Flat IR, the virus
-  check, scan shift, four-state simulation, the layout checks, `make views`
-  and every failing case pass.
+- Tile: **SIGNOFF PASS** (28 checks passed, the lock and [frozen] among
+  them). Setup +8.4 ps at SS, hold +3.6 ps at FF.
+- Row: **SIGNOFF PASS** (30 checks passed). Setup +12.6 ps at SS, hold
+  +7.3 ps at FF, DRC, LVS and routing clean.
+- Own checks: flat timing fails only on the X link skew, 20.8 ps at FF
+  against 20 ps (19.4 ps at SS, pending row `skew`). Flat IR, the virus
+  check, scan shift, four-state simulation, the layout checks, the ECO's
+  start and row comparisons, `known-misses`, `make views`, the sums and
+  every failing case pass.
 
 The design is therefore **not signed off** by its own checks, because the X
-link skew is 0.9 ps over its budget. Every figure below comes from run
-release-1.0c unless its row names another run: `make signoff` in a clean
-checkout of commit eb3c897, with every layout stage reused from run
-release-1.0b (record in `runs/release-1.0c.rst`, sign-off excerpts in
-`runs/signoff/`). The RTL is frozen at commit 1f8c2f4.
+link skew is 0.8 ps over its budget at FF, and finding F1 stays open (below).
+Every figure in this section and the next comes from run release-1.1b unless
+it names another run: `make signoff ECO_START=rebuild` in a clean checkout
+of commit 551ef36 with an empty build folder, which took 3 hours 49 minutes
+on 15 cores (record in `runs/release-1.1b.rst`, sign-off excerpts in
+`runs/signoff/rtr_*_eco.txt`). The frozen RTL stays at commit 1f8c2f4, and
+the ECO's RTL and bench changes are the patches in `eco/`.
 
-What this round changed:
+## Release 1.1
 
-- `make signoff` ran end to end, without a step by hand, and every own
-  check ended.
-- The flat IR report lists the first grid's hot spots (run row-f1), the
-  monitor keep-out corners and each rail's worst node with their drop now,
-  and `make views-sums` writes a SHA-256 of every hand-off file.
-- A last trial on the X link clock judged the Vt stage's balance exactly
-  as the flat timing does. Its measure then agreed with the flat timing
-  (20.8 ps) and the flat figures did not move, so it was not kept.
+Release 1.1 is built at commit 551ef36. The commits after it up to the one
+that carries this section add the row bench's checks for mutants 22 and 92
+(commit 6e50520), the 1.1 bench's `+prio` option (commit 26489fa), the
+worst-path script, the probe and picture scripts and the documents. None of
+them changes a layout or sign-off script.
 
-## Release 1.1 (in progress)
+What changed:
 
-Run release-1.1, `make signoff` in a clean checkout of commit 2019f62
-with `ECO_START=rebuild` allowed, started from an empty build folder. Its
-ECO start equals release 1.0's tile (the date-free sums of GDS and netlist,
-`build/eco/rtr_tile/start.txt`). Results of the steps that ended before
-this commit:
+- D1 is fixed. A head on the local input inside an open packet closes that
+  packet as its data flit, and the later packet is dropped to its tail
+  ("Ports and registers", section Malformed heads).
+- D2 is fixed where the token has reserved. From the cycle after a barrier
+  token reserves the local output, its X VC is taken for every other head
+  ("Ports and registers", section Arbitration). Before it reserves, the
+  token can still wait without bound (F1, below).
+- The ECO started from the released tile: the date-free sums of the tile's
+  GDS and netlist equal release 1.0's. The row's GDS and netlist equal
+  release 1.0's too, and the row's database is the released one (a DEF
+  written from each, 2,190,072 lines, equal).
 
-- Tile with findings D1 and D2 fixed by the functional ECO:
-  **SIGNOFF PASS** (28 passed), setup +8.4 ps at SS, hold +3.6 ps at FF,
-  cell area 4,523.2 um2 (release 1.0: +6.6 ps, +4.6 ps, 4,519.3 um2).
-- Row with the patched tile: **SIGNOFF FAIL** on `frozen` alone (30 passed,
-  setup +12.6 ps, hold +7.3 ps): the command will not compare a database
-  with itself, and the row's ECO changes no row cell or wire (`tool:` row
-  `frozen_row` in `signoff/pending`).
-- Flat timing fails on the X link skew alone: 19.4 ps at SS, 20.8 ps at FF
-  against 20 ps (tile 6 xe); setup +6.3 ps, hold +4.5 ps. Flat IR passes.
-  Scan shift, four-state, layout checks and their failing cases pass.
-- Not ended at this commit: `make views`, the sums, the virus check,
-  `known-misses` and the IR failing cases. The worst-path table before and
-  after the ECO and the ECO picture are not made yet.
+![tile ECO](runs/pictures/tile-eco-release-1.1.png)
+
+The cells that the ECO changed (`scripts/eco_picture.py`, the patched
+tile's DEF against the released one). The sign-off command's [frozen] check
+counts 27 cells added, 0 removed, 187 resized (170 of them the Vt stage's
+swaps to SLVT), 13 moved and 20,528 nets routed again, since the route
+takes every signal net from its guides.
+
+| Timing (ps) | Release 1.0 tile | Release 1.1 tile |
+|---|---|---|
+| Setup at SS, sign-off | +6.6 (run release-1.0c) | +8.4 |
+| Hold at FF, sign-off | +4.6 (run release-1.0c) | +3.6 |
+| Allocator loop from `write_idle`, setup at SS (`eco/tile/paths.tcl`) | +9.0 | +14.0 |
+| From the reservation registers, setup at SS (`eco/tile/paths.tcl`) | +9.3 | +8.4 |
+| From the mask registers, setup at SS (`eco/tile/paths.tcl`) | | +10.1 |
+| Flat timing of the row, setup at SS and hold at FF | +3.8, +4.4 (run release-1.0c) | +6.3, +4.5 |
+| X link skew, flat, SS and FF | 20.9, 20.8 (run release-1.0c) | 19.4, 20.8 |
+
+The tile's X port arcs moved by up to 6.93 ps at SS and 3.73 ps at FF, and
+its X port latency by 1.0 ps at most (`make eco-row-compare`), so the row is
+judged on the patched tile's views. Cell area is 4,523.2 um2 against
+4,519.3 um2, and the tile's power at virus load 23.7 mW.
+
+Open in release 1.1:
+
+- Finding F1: under round-robin, with the X+ receiver returning credits 6
+  cycles after the flit, a barrier token that has not yet reserved can wait
+  without bound while the core's unicasts keep X+ VC 0 busy, so a core sees
+  a barrier whose flag does not rise. Static priority does not avoid it
+  (sweep in the integration notes, section Barriers under load). A barrier
+  that must finish in bounded time under such traffic uses unicast tokens.
+  The 1.1 bench's `+test=barrier_wait_late_credit` fails on it, and `make
+  known-misses` passes only while it does (1,025 cycles).
+- The X link skew, 20.8 ps at FF against 20 ps (pending rows `skew` and
+  `flat_timing`).
+- The tile's layout depends on the session: the clock tree stage's
+  `optimize_mirroring` orients one cell differently from one session to the
+  next, even on one host, and the two orientations lead to two layouts
+  (record of run release-1.1b, section Where the layout comes from). The fix,
+  mirroring in a session of its own, is left to a later release, and `make
+  eco-start` tells which layout a rebuild gave.
+- The changed-net ECO route stops on DRT-1231, so the tile's ECO routes
+  every signal net from its guides with the clock wires kept (pending row
+  `eco_route`, with the held-net route as the next try).
+- The flat timing's shift mode reads run-time copies of the clock gates'
+  Liberty (`tool:` row `flat_timing_clock_gates`, shown again by `make
+  clock-gate-case` in run release-1.1b).
+- Surviving mutants: tile 4, 18, 29, 106 and 109 (27 of 30 and 18 of 20),
+  which are release 1.0's 4, 18, 29, 105 and 108 at the same lines, since
+  the patch adds one control mutant ahead of them, and row 10 and 13. The
+  row's draw in run release-1.1b also left 22 and 92. Since commit 6e50520
+  the row bench's `+test=turns` catches both (a data flit held a cycle
+  behind a head on the other VC, and rule 2 of "Two VCs of one input"
+  behind a multicast write's reservation), 28 of 30 and 20 of 20 in a
+  sign-off run of `lock,design,bench,mutants` at that commit, which is not
+  part of run release-1.1b. The arguments for the others are below, under
+  release 1.0: row 10 is that release's row 10, and row 13 is a stuck term
+  of a Y output's `urgent_hit`, which is 0 for every input sequence, as for
+  the tile's 18.
+- Every open row of the review table (`doc/design_review.rst`).
+
+| Release 1.1 file | Where |
+|---|---|
+| Hand-off views, as for release 1.0 below | `build/views` after `make signoff` |
+| SHA-256 of each file, plain and date-free | `runs/release-1.1.sha256`, `runs/release-1.1.content.sha256` |
+| IR maps at 1.25 times virus power (1.188% VDD, 1.045% VSS) | `runs/pictures/ir-release-1.1-flat-VDD.png`, `-VSS.png` |
+| Run record | `runs/release-1.1b.rst` |
+
+Against release 1.0's date-free sums, the tile's views differ except its
+abstract and keep-out list, and the row's GDS, Liberty and scan chains
+differ while its abstract, netlist, SPEF and SDC are equal.
 
 ## Release 1.0
 
@@ -93,7 +159,8 @@ release-1.0c, which ran at commit eb3c897. The two commits differ only in
 documents: the run's record and checksums, the figures in this file, in
 `signoff/pending` and in the integration notes, the sign-off excerpts and the
 pictures. `make signoff` at either commit rebuilds every file below, the
-hand-off views in `build/views`.
+hand-off views in `build/views`. The figures in this section are release
+1.0's, from run release-1.0c unless a row names another run.
 
 | Item | Where |
 |---|---|
@@ -165,7 +232,8 @@ Open at release:
 | Line and branch coverage, tile | 90% | 100% and 98.6% | release-1.0c sign-off |
 | Line and branch coverage, row | 90% | 99.7% and 98.0% | release-1.0c sign-off |
 
-Open items with their figures are listed in `signoff/pending`. The main ones:
+The open items of release 1.0, as they stood at that release (those of
+release 1.1 are above, and `signoff/pending` holds the current figures):
 
 - X link clock skew: the link stages and the tiles' port registers are
   20.9 ps apart at SS and 20.8 ps at FF in the flat timing, on tile 6's xe
@@ -251,7 +319,7 @@ virtual environment under `build/`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: function checks, coverage and mutants of both levels, the tile through scan stitching, `signoff --early` at both levels, the floorplan check with its failing case, and the tile bench's known misses |
-| `make signoff` | release 1.0's layouts of both levels from a clean checkout, the ECO of release 1.1 on them, the sign-off command at each level on the patched tile and the row that holds it, and every own check with its failing case. The tile's stages run at 8 threads (`THREADS`), the row's at 12 (`ROW_THREADS`). The row's layout runs beside the tile's ECO, the tile's sign-off and the tile's views, and the own checks and the row's views beside the row's sign-off. Each step's log and result are in `build/signoff/logs`. `ECO_START=rebuild` lets the ECO go on from a layout that differs from release 1.0's |
+| `make signoff` | release 1.0's layouts of both levels from a clean checkout, the ECO of release 1.1 on them, the sign-off command at each level on the patched tile and the row that holds it, and every own check with its failing case (3 hours 49 minutes from an empty build folder on 15 cores in run release-1.1b, outside CI). The tile's stages run at 8 threads (`THREADS`), the row's at 12 (`ROW_THREADS`). The row's layout runs beside the tile's ECO, the tile's sign-off and the tile's views, and the own checks and the row's views beside the row's sign-off. Each step's log and result are in `build/signoff/logs`. `ECO_START=rebuild` lets the ECO go on from a layout that differs from release 1.0's |
 | `make eco-tile` | the functional ECO on the released tile: the start held to release 1.0's date-free sums (`make eco-start`), the patch by query, the route from the guides with the clock wires kept, the Vt stage, and the final database, views and GDS in `build/eco/rtr_tile` |
 | `make eco-row-compare` | the row with the patched tile's views and GDS (`make eco-row`), its abstract and database held to the released row's, and the X port latency and arcs that moved |
 | `make tile-final`, `make row-final` | a level through clock tree, routing and GDS; the tile with its ECO (repair on the routed database, detailed route again from the guides) and its SLVT setup swaps, the row with its route-fix stage and its Vt stage (clock balance by buffer flavour, slew and setup to SLVT, hold to RVT, no wire changed). `make row-eco`, the row's ECO with changed-net routing, stands outside `row-final` (see the open items) |
@@ -281,8 +349,9 @@ result.
 | `doc/` | the specification (`spec.rst`), ports and registers (`interface.rst`), integration notes, the models and the review table |
 | `rtl/` | the RTL, one module per file |
 | `tb/`, `tests/cases/` | the two benches, the case tables that `model/rtr_ref.py` generates, and the planted faults of the own checks |
+| `eco/` | release 1.1's ECO: the RTL and bench patches, the patch and route scripts of the tile and its worst-path script |
 | `model/` | the Python reference model and the Murphi models |
 | `flow/` | constraints by mode and the flow stages of each level, and the make rules of the own checks |
-| `scripts/` | the own checks, `make signoff` and the picture script |
+| `scripts/` | the own checks, `make signoff`, the picture scripts and the tree-stage probe (`mirroring_probe.sh`) |
 | `signoff/` | sign-off configurations, the locked limits, the bump feed points and the pending list |
 | `runs/` | the table of runs, a record of each run that decided something, and the sign-off figures |
