@@ -2,9 +2,11 @@
 #
 #   $PYTHON_EXE scripts/eco_picture.py RELEASED.def PATCHED.def PNG [TITLE]
 #
-# A cell is added when its name is not in the released DEF, swapped when only
-# its threshold voltage changed, resized when its master changed otherwise, and
-# moved when its master is the same and its place or orientation is not.
+# The cells are counted as the sign-off command's [frozen] check counts them. A
+# cell is added when its name is not in the released DEF, resized when its
+# master changed, and moved when its place or orientation changed, so a resized
+# cell that legalisation shifted counts as both. Resized cells are coloured
+# apart when only their threshold voltage changed, and moved ones are framed.
 import glob
 import os
 import re
@@ -21,10 +23,10 @@ PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S
 
 CLASSES = [
     ("added", "added", "#d62728"),
-    ("resized", "resized", "#ff7f0e"),
-    ("swapped", "threshold voltage swapped", "#1f77b4"),
-    ("moved", "moved", "#2ca02c"),
+    ("resized", "resized to another cell", "#ff7f0e"),
+    ("swapped", "resized to another threshold voltage", "#1f77b4"),
 ]
+MOVED_COLOUR = "#2ca02c"
 
 
 def macro_sizes():
@@ -74,19 +76,22 @@ def main():
     _, _, patched = read_def(patched_path)
 
     kinds = {}
+    moved = set()
     for name, (master, x, y, orient) in patched.items():
         if PHYSICAL.match(master):
             continue
         before = released.get(name)
         if before is None:
             kinds[name] = "added"
-        elif before[0] != master:
+            continue
+        if before[0] != master:
             same_base = VT.sub("", before[0]) == VT.sub("", master)
             kinds[name] = "swapped" if same_base else "resized"
-        elif before[1:] != (x, y, orient):
-            kinds[name] = "moved"
+        if before[1:] != (x, y, orient):
+            moved.add(name)
     removed = [name for name, cell in released.items() if name not in patched and not PHYSICAL.match(cell[0])]
     counts = Counter(kinds.values())
+    resized = counts["resized"] + counts["swapped"]
 
     import klayout.db as db
     import klayout.lay as lay
@@ -96,6 +101,7 @@ def main():
     outline = canvas.layer("#ffffff", "#000000", 2, 1)
     plain = canvas.layer("#dddddd")
     layers = {key: canvas.layer(colour) for key, _, colour in CLASSES}
+    frame = canvas.layer(MOVED_COLOUR, MOVED_COLOUR, 3, 1)
     ink = canvas.layer("#000000")
 
     # Changed cells drawn at least 1 um across, so that one site shows
@@ -114,6 +120,14 @@ def main():
             half_x, half_y = max(width * um, um) / 2, max(height * um, um) / 2
             canvas.box(layers[key], cx - half_x, cy - half_y, cx + half_x, cy + half_y)
 
+    # Moved cells framed 0.5 um outside their mark
+    for name in moved:
+        master, x, y, _ = patched[name]
+        width, height = sizes.get(master, (0.054, 0.27))
+        cx, cy = x + width * um / 2, y + height * um / 2
+        half_x, half_y = max(width * um, um) / 2 + um / 2, max(height * um, um) / 2 + um / 2
+        canvas.box(frame, cx - half_x, cy - half_y, cx + half_x, cy + half_y)
+
     x = die[2] + 6 * um
     y = die[3] - 3 * um
     canvas.text(ink, title, x, y, 3.0 * um)
@@ -128,13 +142,18 @@ def main():
         canvas.box(layers[key], x, y, x + 3 * um, y + 2.4 * um)
         canvas.text(ink, f"{label} ({counts.get(key, 0)})", x + 4.5 * um, y + 0.2 * um, 2.0 * um)
         y -= 3.6 * um
+    canvas.box(frame, x, y, x + 3 * um, y + 2.4 * um)
+    canvas.text(ink, f"moved ({len(moved)})", x + 4.5 * um, y + 0.2 * um, 2.0 * um)
+    y -= 3.6 * um
+    canvas.text(ink, f"resized: {resized}", x, y, 2.0 * um)
+    y -= 3.6 * um
     canvas.text(ink, f"removed: {len(removed)}", x, y, 2.0 * um)
     y -= 3.6 * um
     canvas.box(plain, x, y, x + 3 * um, y + 2.4 * um)
     canvas.text(ink, "unchanged", x + 4.5 * um, y + 0.2 * um, 2.0 * um)
     canvas.save(lay, png, 1400, 2 * um)
-    print(f"{png}: " + ", ".join(f"{label} {counts.get(key, 0)}" for key, label, _ in CLASSES)
-          + f", removed {len(removed)}")
+    print(f"{png}: added {counts['added']}, removed {len(removed)}, resized {resized}"
+          f" ({counts['swapped']} of them threshold voltage only), moved {len(moved)}")
 
 
 if __name__ == "__main__":

@@ -1,24 +1,32 @@
-# Worst setup and hold slack through the points that the patch touches, on a tile and its SPEF
+# Worst setup and hold slack through the points that the patch touches, on a tile and its SPEF at one corner
 
-source flow/tile/open.tcl
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(TILE_SPEF)
+# One corner per session (PATHS_CORNER is SS or FF), as the sign-off command times the tile. The port budgets
+# count from the register nearest the mean clock arrival, and with both corners loaded the SDC would pick one
+# register for both means.
+set corner $::env(PATHS_CORNER)
+set platform $::env(FLOW_HOME)/platforms/asap7
+source $platform/liberty_suppressions.tcl
+foreach vt {LVT SLVT} {
+    foreach library [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_${corner}_nldm_*.lib*] {
+        read_liberty $library
+    }
 }
+read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_${corner}_nldm_*.lib]
+read_db $::env(TILE_INPUT)
 
-# report_checks in JSON, since find_timing_paths takes no corner. The command goes in as a list, since
-# with_output_to_variable does not evaluate its body in this procedure's frame.
-package require json
-proc worst {kind corner args} {
-    set command [list report_checks -path_delay $kind -corner $corner -group_path_count 1 -format json {*}$args]
-    with_output_to_variable text $command
-    if {![string match "\{*" [string trim $text]]} { return "none" }
+# The SPEF goes in ahead of the SDC, so that the mean clock arrival is measured on the extracted wires.
+set clock_tree_built 1
+read_spef $::env(TILE_SPEF)
+read_sdc flow/tile/func.sdc
+
+proc worst {kind args} {
     set best ""
-    foreach path [dict get [json::json2dict $text] checks] {
-        if {$best eq "" || [dict get $path slack] < [dict get $best slack]} { set best $path }
+    foreach path [find_timing_paths -path_delay $kind -group_path_count 1 {*}$args] {
+        if {$best eq "" || [$path slack] < [$best slack]} { set best $path }
     }
     if {$best eq ""} { return "none" }
-    return [format "%.1f ps  %s -> %s" [expr {[dict get $best slack] * 1e12}] \
-        [dict get $best startpoint] [dict get $best endpoint]]
+    return [format "%.1f ps  %s -> %s" [expr {[$best slack] * 1e12}] \
+        [get_full_name [get_property $best startpoint]] [get_full_name [get_property $best endpoint]]]
 }
 
 set groups [list \
@@ -35,9 +43,9 @@ if {[llength [get_cells -quiet {alloc.x_vc_open*}]]} {
     lappend groups "into the mask registers" [list -to [get_pins {alloc.x_vc_open*/D}]]
 }
 set file [open $::env(PATHS_OUTPUT) w]
-puts $file "# group | setup at SS | hold at FF (written by eco/tile/paths.tcl)"
+puts $file "# group | setup at $corner | hold at $corner (written by eco/tile/paths.tcl)"
 foreach {name options} $groups {
-    puts $file "$name | [worst max slow {*}$options] | [worst min fast {*}$options]"
+    puts $file "$name | [worst max {*}$options] | [worst min {*}$options]"
 }
 close $file
 puts [read [open $::env(PATHS_OUTPUT)]]
