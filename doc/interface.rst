@@ -512,14 +512,27 @@ good. Under static priority the token holds the reservation in the same way,
 and higher-priority heads for the local output then wait for the core's
 writes as well.
 
-The wait before the reservation is not bounded. A multicast, token or write,
-asks for the local output only in a cycle in which both that output and its X
-VC are free. If the X VC frees only in cycles in which the local output is
-busy, for instance with two-flit writes in every other cycle, no reservation
-is made and another head can take the VC each time it frees (Design review,
-section ECO 1 round, finding F1). Static priority does not change this,
-because the token still asks only when both are free. A barrier that must
-finish in bounded time under such traffic uses unicast tokens.
+A multicast, token or write, that waits for the local output claims its X VC
+(Design specification, section Claims). From the cycle after the claim, that
+VC counts as taken for every other head, the other VC of the claimant's own
+input included, and under static priority for every head from an input that
+does not rank above the claimant. One claim is given on each X VC at a time,
+in the X output's own order. A claim holds no output and ends when the
+multicast's head leaves, when its input is emptied, or at reset. Under
+round-robin, after a claimant leaves, its VC takes no new claim and no other
+multicast while a unicast head for that VC waits, until some head is granted
+the VC, so a unicast is passed by at most one multicast in turn. A multicast
+therefore waits a bounded time under round-robin, given in the specification
+in terms of the X credit loop, the claims ahead of it and the local output's
+round-robin. Under static priority it waits as long as higher-ranked inputs
+keep the local output busy. The token's mask described above reaches other
+heads one cycle after the reservation, so in that cycle a head that no claim
+keeps off the VC can still take it, and the reservation then ends.
+
+Release 1.1 had no claims. There a multicast asked for the local output only
+in a cycle in which both that output and its X VC were free, and could wait
+without bound when the VC freed only while the local output was busy (Design
+review, section ECO 1 round, finding F1).
 
 Two VCs of one input
 ~~~~~~~~~~~~~~~~~~~~
@@ -527,7 +540,8 @@ Two VCs of one input
 An input sends at most one flit per cycle through the crossbar, and a
 multicast flit that leaves on two outputs counts once. A head for a link
 output can move when its VC there is unowned, holds ``VC_DEPTH`` credits and
-is not held for a multicast barrier token (see Arbitration).
+is neither held for a multicast barrier token nor claimed by another
+multicast (see Arbitration).
 A head for the local output can move when that output is neither busy nor
 reserved for another head. A write packet also needs room in the core's
 buffer, and a multicast also needs its X VC as above. A head that holds the

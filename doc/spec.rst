@@ -416,6 +416,97 @@ comes first, so a multicast is legal only in its own row. In another row its
 span would pass the cores of the wrong row, and its last tile would need the
 local output and a Y output together, which the crossbar does not offer.
 
+Claims
+~~~~~~
+
+A multicast asks for the local output only in a cycle in which its X VC is
+also free. If that VC frees only while the local output is busy, for instance
+with two-flit writes in every other cycle, another head takes it each time
+and the multicast waits without bound (Design review, section ECO 1 round,
+finding F1). From release 1.2 a waiting multicast therefore claims its X VC.
+
+* A multicast head at the front of its input VC that wants the local output
+  and X VC v claims v when no other claim holds it. Claims on v are given in
+  the X output's own order, least recently granted first or by ``PRIO``.
+* From the cycle after the claim loads, v counts as taken for every other
+  head, unicast or multicast, on every input, the other VC of the claimant's
+  own input included. Under static priority it counts as taken only for heads
+  from inputs that do not rank above the claimant. Data flits of a packet that
+  already owns v move as before.
+* A claim ends when the claimant's head leaves, when its input is emptied
+  because the partner's ready falls, and at reset. It never moves to another
+  VC, and an input VC holds at most one claim.
+* Under round-robin each X VC has a unicast turn. Once a claimant of v has
+  left, v takes no new claim, and no other multicast may take it, while a
+  unicast head for v waits in a front register. The turn ends when a head is
+  granted v. Unicasts on the output's other VC do not end it.
+
+Once v's owner has gone and its credits are back, v therefore stays free for
+the claimant, which asks for the local output in every cycle in which that
+output is free and wins it within the output's round-robin. The claimant never
+holds the local output while it waits for v or its credits, and the
+reservation rule above is unchanged, so the argument against two opposing
+multicasts still holds. A claim holds no output. The credits of v can wait on
+a claimant at the next tile, which waits for its own local output, but no
+local output waits on the network while the cores complete writes without
+waiting on their own injection ("Ports and registers", section Semaphores).
+A ring of claims, one per tile, closes no cycle for the same reason, and the X
+dateline breaks the ring of VCs as it does for unicasts. The cost is that v
+idles while its claimant waits for the local output.
+
+The unicast turn bounds what claims take from unicasts. Without it, two inputs
+that keep a multicast for v waiting can claim v in turn, each while v refills
+after the other, and a unicast for v never finds it free (Design review,
+section Review of the plan for ECO 2, finding G2). With the turn, a unicast for
+v is passed by at most one multicast between two heads that v serves from the
+output's own arbitration.
+
+Under round-robin the wait of a multicast, from the cycle in which its head
+reaches the front of its input VC until its head is granted, is at most
+W cycles::
+
+   W = (2K + 2) L + (K + 1) (A + T)
+
+where
+
+* L is the credit loop of v, the cycles from a head's grant on v until v is
+  free with ``VC_DEPTH`` credits again. It is ``VC_DEPTH`` + 7 = 9 on a folded
+  X link whose receiver frees each slot at once, and a receiver that holds a
+  packet d cycles longer adds d.
+* K is the number of claims on v given ahead of this multicast's, at most 7,
+  one for each other input VC that the X output serves. Each one costs a
+  loop for its own packet and a loop for the unicast turn after it.
+* A = 8 ``VC_DEPTH`` + 2 = 18 is the local output's round-robin, with a packet
+  of ``VC_DEPTH`` flits from each of the eight other input VCs, plus the cycle
+  of the reservation and a turn of the X output for its other VC.
+* T is zero for a multicast write. For a barrier token it is the time that
+  the core takes to complete its outstanding writes, at most four.
+
+The first term also allows for the packet that owns v when the multicast
+arrives and for a head that takes v in the cycle in which the claim loads.
+For example, three multicasts for X+ VC 0 that arrive together while a
+unicast owns the VC and the core streams unicasts on it leave after about 9,
+27 and 45 cycles, against bounds of 36, 72 and 108 with A = 18.
+
+In the row, L at a tile also holds the wait of the packet that v's credits
+wait for at the next tile, which under row-wide multicasts is itself a
+claimant. The bound of a multicast's whole span is then the sum of W over its
+tiles, each with L = ``VC_DEPTH`` + 7 plus the next tile's W, and the last
+tile's wait is A + T. Under static priority a claimant waits as long as
+higher-ranked inputs keep the local output busy, which is the nature of that
+policy, and only the heads from inputs that rank below it are kept off v.
+
+Each claim and each head's open bit is a register loaded from registered
+state: the front registers, the buffer reads and the selects of the flits
+that cross the crossbar (the previous cycle's grants), ``PRIO``,
+``CTRL.arb``, the barrier token's mask and the claim and turn registers. Each
+request term of the allocator loop reads its own open bit, so no request gains
+a gate. The token's mask (see Ejection) therefore reaches the other heads one
+cycle later than in release 1.1. In the cycle after a token reserves the local
+output, a head that no claim keeps off v can still take it, and the
+reservation then ends as for any multicast. The token's own claim, which loads
+in that cycle, then keeps v for it.
+
 Ejection
 --------
 
