@@ -5,10 +5,14 @@ export TMPDIR := /tmp
 
 THREADS ?= 8
 
-# Release 1.1: the patched tile and the sign-off runs of both levels that the own checks read
-RELEASE_TILE ?= build/eco/rtr_tile
-RELEASE_SIGNOFF_TILE ?= build/signoff/rtr_tile_eco
-RELEASE_SIGNOFF_ROW ?= build/signoff/rtr_row_eco
+# The release that the own checks read: its tile, its row and the sign-off runs of both levels.
+# RELEASE=1.1 names release 1.1's.
+RELEASE ?= 1.2
+RELEASE_ECO := $(if $(filter 1.1,$(RELEASE)),eco,eco2)
+RELEASE_TILE ?= build/$(RELEASE_ECO)/rtr_tile
+RELEASE_ROW ?= build/$(RELEASE_ECO)/rtr_row
+RELEASE_SIGNOFF_TILE ?= build/signoff/rtr_tile_$(RELEASE_ECO)
+RELEASE_SIGNOFF_ROW ?= build/signoff/rtr_row_$(RELEASE_ECO)
 
 .PHONY: all ci bench model signoff clean
 
@@ -24,6 +28,7 @@ all: tile-place row-place
 -include flow/docs.mk
 -include flow/eco.mk
 -include flow/eco_bench.mk
+-include flow/eco2.mk
 
 # function checks
 bench:

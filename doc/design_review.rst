@@ -569,3 +569,117 @@ column says. F1 stays open.
      - low
      - Section Arbitration states it.
      - Not covered by a test.
+
+ECO 2 round
+-----------
+
+Release 1.2 fixes F1 by a functional ECO on the release 1.1 tile. Its plan
+had one review round, findings G1 to G3, which were folded into the plan
+before the specification was written. The specification's section Claims and
+the interface's section Arbitration were then read by a reviewer who had no
+part in them and did not read the RTL, against the cases of G1 to G3 and new
+ones. Findings H1 to H9 came from that reading. The allocator model's claim
+rule was not ready within that round, so the reviewer did not read it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Static priority with ``PRIO`` at reset, the barrier_wait tile. A
+       token on ``yp`` that never wins the local output would keep ``loc``'s
+       unicasts, the highest-ranked input, off X+ VC 0 with its claim, where
+       release 1.1 let them take it each time it freed.
+     - high
+     - Under static priority a claim keeps its X VC only from heads of
+       inputs that do not rank above the claimant.
+     - COVER_G1
+   * - G2
+     - Round-robin, YX multicasts for X+ VC 0 back to back on ``yp`` and
+       ``ym`` and ``loc`` unicasts for X+ VC 0. Each multicast claims the VC
+       while it refills after the other, so the unicasts never find it free.
+     - high
+     - A turn per X VC: after a claimant leaves, the VC takes no new claim
+       while a head that needs only the X output waits for it, until a head
+       is granted the VC.
+     - COVER_G2
+   * - G3
+     - The plan's wait bound left out the loop of each claimant ahead and
+       the unicast turn after it, and in the row the waits add up along the
+       span.
+     - medium
+     - The specification's W counts a loop for each claim ahead and its turn,
+       and the row's property is stated per core.
+     - COVER_G3
+   * - H1
+     - The turn as first written kept every multicast off the VC while a
+       unicast waited, the claimant included, whose claim kept the unicast
+       off in turn, so neither moved.
+     - high
+     - The turn stops only new claims and multicasts that hold no claim. A
+       claim given before the turn began keeps the VC. The RTL was built so,
+       and the text now says it.
+     - COVER_H1
+   * - H2
+     - The text did not say whether a claim or a turn holds back another
+       multicast's reservation. Read so, a token could reserve the local
+       output and then be held back for good.
+     - medium
+     - A reservation is held back by no claim and no turn, as the RTL builds
+       it.
+     - COVER_H2
+   * - H3
+     - A multicast that passes the tile before its span needs only the X
+       output, makes no claim and was not a unicast, so no turn protected it.
+     - high
+     - The turn is kept for every head that needs only the X output, as the
+       RTL does (it counts every head that does not eject at the tile).
+     - COVER_H3
+   * - H4
+     - Under static priority a low-ranked claimant that never wins the local
+       output kept a higher-ranked multicast from claiming, and F1 returned
+       for that multicast.
+     - high
+     - Under static priority the claim goes again in every cycle to the
+       highest-ranked waiting multicast. This changed the RTL.
+     - COVER_H4
+   * - H5
+     - The text did not say what open bit a head that arrives in an empty VC
+       sees in its first allocator cycle.
+     - high
+     - Each input VC has its own open bit for each X VC, loaded in every
+       cycle, so a new head sees every claim at once. During a turn a new head
+       waits one cycle.
+     - COVER_H5
+   * - H6
+     - The claim and the token's mask were not tied to cycles at the pins,
+       and the interface kept release 1.1's sentences on the token's mask.
+     - medium
+     - "Ports and registers" (section Arbitration) gives the cycles at the
+       pins in a table, and the release 1.1 sentences are gone.
+     - COVER_H6
+   * - H7
+     - W left out tokens ahead at the local output that wait for the core's
+       writes, the claimant's own other VC and the core's write time.
+     - medium
+     - A counts nine VCs, a reservation cycle each and C + 3 for each token
+       ahead, and T is C + 3, with C the core's write time.
+     - COVER_H7
+   * - H8
+     - The row's bound compounded to over 13,000 cycles and could not fail a
+       run, and W was not stated in what a bench sees.
+     - medium
+     - W is stated at the pins with K counted from the multicast heads seen
+       leaving, and the row's property counts the packets that a core
+       receives between a multicast's writes at two cores of its span.
+     - COVER_H8
+   * - H9
+     - The specification cited G2 while the review table had no ECO 2 round.
+     - low
+     - This section.
+     - Reading this table.

@@ -434,8 +434,8 @@ output's reservation (see Arbitration) until the counter is back at 4. No other
 packet is granted the local output meanwhile, so packets from every input for
 the own core wait behind the token. A unicast token goes once the core has
 returned the credits of the outstanding writes. A multicast token goes in the
-same way, because no other head can take its X VC while it holds the
-reservation (see Arbitration).
+same way once no other head can take its X VC, which its claim and its mask
+ensure (see Arbitration).
 
 .. list-table:: Requests that meet on one semaphore in one cycle
    :header-rows: 1
@@ -488,15 +488,15 @@ output the order is free, but both are delivered whole and neither
 interleaves with the other within a VC.
 
 A multicast barrier token that holds the reservation also waits for earlier
-writes to complete (see Semaphores). From the cycle after it reserves the
-local output until it leaves, its X VC counts as taken for every other head,
-unicast or multicast, on every input, the other VC of the token's own input
-included. Only the reservation can take that VC, and data flits of packets
-that already hold a VC move as before. The reservation therefore lasts until
-the token goes, unless the token's input is emptied because its partner's
-ready falls. In the cycle in which the token makes the reservation, its X
-output can still grant that VC to another head, and the reservation then ends
-as for any multicast.
+writes to complete (see Semaphores). It normally holds the claim on its X VC
+(below) from the cycle after its first allocator cycle, and from the second
+cycle after it reserves the local output its mask also keeps every other head
+off that VC, unicast or multicast, on every input and of any rank, the other
+VC of the token's own input included. Data flits of packets that already hold
+a VC move as before. The reservation therefore lasts until the token goes,
+unless the token's input is emptied because its partner's ready falls. A head
+that neither the claim nor the mask keeps off the VC yet can still take it,
+and the reservation then ends as for any multicast.
 
 The wait of a token that holds the reservation is bounded by the core. No
 other packet is granted the local output meanwhile, so no write is added and
@@ -517,17 +517,39 @@ A multicast, token or write, that waits for the local output claims its X VC
 VC counts as taken for every other head, the other VC of the claimant's own
 input included, and under static priority for every head from an input that
 does not rank above the claimant. One claim is given on each X VC at a time,
-in the X output's own order. A claim holds no output and ends when the
-multicast's head leaves, when its input is emptied, or at reset. Under
-round-robin, after a claimant leaves, its VC takes no new claim and no other
-multicast while a unicast head for that VC waits, until some head is granted
-the VC, so a unicast is passed by at most one multicast in turn. A multicast
-therefore waits a bounded time under round-robin, given in the specification
-in terms of the X credit loop, the claims ahead of it and the local output's
-round-robin. Under static priority it waits as long as higher-ranked inputs
-keep the local output busy. The token's mask described above reaches other
-heads one cycle after the reservation, so in that cycle a head that no claim
-keeps off the VC can still take it, and the reservation then ends.
+in the X output's own order under round-robin. Under static priority the
+claim goes in every cycle to the highest-ranked multicast that waits for the
+VC. A claim holds no output, never holds back a reservation, and ends when
+the multicast's head leaves, when its input is emptied, or at reset. Under
+round-robin, after a claimant leaves, its VC takes no new claim and no
+multicast without one while a head that needs only the X output (a unicast,
+or a multicast before its span) waits for that VC, until some head is granted
+the VC. Such a head is therefore passed by at most one claimant in turn.
+
+.. list-table:: Cycles of a claim at the pins, for a multicast head driven on ``P_in`` in cycle c into an empty VC
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - first allocator cycle of the head
+     - c + 2
+   * - first cycle in which the claim keeps other heads off the X VC
+     - c + 3
+   * - first cycle in which a token's mask keeps other heads off the X VC,
+       for a token that reserves the local output in cycle r
+     - r + 2
+   * - head granted in cycle g leaves on ``P_out``
+     - g + 2
+   * - first cycle in which the claim and the mask no longer keep other
+       heads off the VC, and the VC's turn begins
+     - g + 2
+
+A multicast therefore waits a bounded time under round-robin. The
+specification gives the bound at the pins, in terms of the receiver's credit
+delay, the multicast heads seen leaving on the VC ahead of it and the core's
+write time C, the cycles from a write on ``loc_wr_valid`` to its credit on
+``loc_wr_credit``. Under static priority a multicast waits as long as
+higher-ranked inputs keep the local output busy.
 
 Release 1.1 had no claims. There a multicast asked for the local output only
 in a cycle in which both that output and its X VC were free, and could wait

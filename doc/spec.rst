@@ -424,11 +424,20 @@ also free. If that VC frees only while the local output is busy, for instance
 with two-flit writes in every other cycle, another head takes it each time
 and the multicast waits without bound (Design review, section ECO 1 round,
 finding F1). From release 1.2 a waiting multicast therefore claims its X VC.
+Below, a multicast is one that ejects at this tile, and a head that needs only
+the X output is a unicast or a multicast that passes this tile before its
+span.
 
 * A multicast head at the front of its input VC that wants the local output
   and X VC v claims v when no other claim holds it. Claims on v are given in
-  the X output's own order, least recently granted first or by ``PRIO``.
-* From the cycle after the claim loads, v counts as taken for every other
+  the X output's own order, least recently granted first under round-robin.
+  Every grant of the X output, a reservation's included, makes the granted
+  input VC the most recent.
+* Under static priority the claim on v is given again in every cycle, to the
+  highest-ranked multicast that waits for v, the two VCs of one input least
+  recently granted first. A claimant that never wins the local output
+  therefore cannot keep v from a multicast that ranks above it.
+* From the cycle after the claim is given, v counts as taken for every other
   head, unicast or multicast, on every input, the other VC of the claimant's
   own input included. Under static priority it counts as taken only for heads
   from inputs that do not rank above the claimant. Data flits of a packet that
@@ -436,10 +445,16 @@ finding F1). From release 1.2 a waiting multicast therefore claims its X VC.
 * A claim ends when the claimant's head leaves, when its input is emptied
   because the partner's ready falls, and at reset. It never moves to another
   VC, and an input VC holds at most one claim.
-* Under round-robin each X VC has a unicast turn. Once a claimant of v has
-  left, v takes no new claim, and no other multicast may take it, while a
-  unicast head for v waits in a front register. The turn ends when a head is
-  granted v. Unicasts on the output's other VC do not end it.
+* Under round-robin each X VC has a turn for heads that need only the X
+  output. When a claimant's head leaves, the turn of v begins. While it lasts
+  and such a head waits for v, v takes no new claim and no multicast that
+  holds no claim. The turn ends when a head is granted v, and heads on the
+  output's other VC do not end it. A claim that was given before the turn
+  began keeps v. A claim that ends because its input is emptied begins no
+  turn, and under static priority there are no turns.
+* A reservation, once made, is held back by no claim and no turn. It ends, as
+  before, when v is owned or short of credits, and the X output grants it
+  ahead of its own arbitration.
 
 Once v's owner has gone and its credits are back, v therefore stays free for
 the claimant, which asks for the local output in every cycle in which that
@@ -454,58 +469,77 @@ A ring of claims, one per tile, closes no cycle for the same reason, and the X
 dateline breaks the ring of VCs as it does for unicasts. The cost is that v
 idles while its claimant waits for the local output.
 
-The unicast turn bounds what claims take from unicasts. Without it, two inputs
+The turn bounds what claims take from the other heads. Without it, two inputs
 that keep a multicast for v waiting can claim v in turn, each while v refills
 after the other, and a unicast for v never finds it free (Design review,
-section Review of the plan for ECO 2, finding G2). With the turn, a unicast for
-v is passed by at most one multicast between two heads that v serves from the
-output's own arbitration.
+section ECO 2 round, finding G2). With the turn, a head that needs only the X
+output is passed by at most one claimant between two heads that v serves from
+the output's own arbitration.
 
-Under round-robin the wait of a multicast, from the cycle in which its head
-reaches the front of its input VC until its head is granted, is at most
-W cycles::
+Each input VC has an open bit for each X VC, a register that its head's
+request reads. The bit is loaded in every cycle from registered state: the
+front registers, the buffer reads and the selects of the flits that cross the
+crossbar (the previous cycle's grants), ``PRIO``, ``CTRL.arb``, the barrier
+token's mask and the claim and turn registers. So no request of the
+allocator loop gains a gate, and a head that arrives in an empty VC sees every
+claim in its first allocator cycle. During a turn a head of any kind that
+arrives in an empty VC is held for its first cycle. The token's mask
+(release 1.1) reaches the other heads through the open bits one cycle after
+the reservation register loads, but a token that reserves already holds the
+claim on its VC in that cycle unless another multicast holds it.
+"Ports and registers" (section Arbitration) gives the cycles at the pins.
+
+Under round-robin the wait of a multicast, from its first allocator cycle at
+the front of its input VC until its head is granted, is at most W cycles::
 
    W = (2K + 2) L + (K + 1) (A + T)
 
 where
 
-* L is the credit loop of v, the cycles from a head's grant on v until v is
-  free with ``VC_DEPTH`` credits again. It is ``VC_DEPTH`` + 7 = 9 on a folded
-  X link whose receiver frees each slot at once, and a receiver that holds a
-  packet d cycles longer adds d.
+* L is the credit loop of v, from a head's grant on v until v is free with
+  ``VC_DEPTH`` credits again. It is ``VC_DEPTH`` + 7 = 9 on a folded X link
+  whose receiver frees each slot at once. A receiver whose credit for a flit
+  comes d cycles after that flit leaves on ``P_out`` gives L = d + 4.
 * K is the number of claims on v given ahead of this multicast's, at most 7,
-  one for each other input VC that the X output serves. Each one costs a
-  loop for its own packet and a loop for the unicast turn after it.
-* A = 8 ``VC_DEPTH`` + 2 = 18 is the local output's round-robin, with a packet
-  of ``VC_DEPTH`` flits from each of the eight other input VCs, plus the cycle
-  of the reservation and a turn of the X output for its other VC.
-* T is zero for a multicast write. For a barrier token it is the time that
-  the core takes to complete its outstanding writes, at most four.
+  one for each other input VC that the X output serves. Each one costs a loop
+  for its own packet and a loop for the turn after it.
+* A is the wait at the local output, with the other nine input VCs that feed
+  it ahead of the multicast, each with a packet of ``VC_DEPTH`` flits and a
+  cycle for its reservation, plus two cycles for the multicast's own
+  reservation and a turn of the X output for its other VC. A barrier token
+  ahead also waits for the core's writes, up to C + 3 cycles, where C is the
+  core's write time, the cycles from a write on ``loc_wr_valid`` to its
+  credit on ``loc_wr_credit``. So A = 9 (``VC_DEPTH`` + 1) + 2 + n (C + 3) =
+  29 + n (C + 3) at depth 2, with n the tokens among the packets ahead.
+* T is the multicast's own wait for the core, C + 3 cycles for a token, which
+  waits for the outstanding writes, and for a multicast write, which waits
+  for room in the core's write buffer.
 
 The first term also allows for the packet that owns v when the multicast
 arrives and for a head that takes v in the cycle in which the claim loads.
 For example, three multicasts for X+ VC 0 that arrive together while a
 unicast owns the VC and the core streams unicasts on it leave after about 9,
-27 and 45 cycles, against bounds of 36, 72 and 108 with A = 18.
+27 and 45 cycles. With the local output idle (A = 29, n = 0) and a core that
+completes each write in one cycle (T = 4), the bounds are 51, 102 and 153.
 
-In the row, L at a tile also holds the wait of the packet that v's credits
-wait for at the next tile, which under row-wide multicasts is itself a
-claimant. The bound of a multicast's whole span is then the sum of W over its
-tiles, each with L = ``VC_DEPTH`` + 7 plus the next tile's W, and the last
-tile's wait is A + T. Under static priority a claimant waits as long as
-higher-ranked inputs keep the local output busy, which is the nature of that
-policy, and only the heads from inputs that rank below it are kept off v.
+At the pins the wait runs from the cycle in which the head is driven on
+``P_in``, or the cycle after the previous packet on that input VC left if that
+is later, to the cycle in which the head leaves on ``P_out``, and it is at
+most W + 4. K is then the number of multicast heads seen leaving on v in that
+window.
 
-Each claim and each head's open bit is a register loaded from registered
-state: the front registers, the buffer reads and the selects of the flits
-that cross the crossbar (the previous cycle's grants), ``PRIO``,
-``CTRL.arb``, the barrier token's mask and the claim and turn registers. Each
-request term of the allocator loop reads its own open bit, so no request gains
-a gate. The token's mask (see Ejection) therefore reaches the other heads one
-cycle later than in release 1.1. In the cycle after a token reserves the local
-output, a head that no claim keeps off v can still take it, and the
-reservation then ends as for any multicast. The token's own claim, which loads
-in that cycle, then keeps v for it.
+In the row, v's credits can wait on a claimant at the next tile of the span,
+so L there includes that claimant's wait, and the waits add up along the
+span. A row bench sees only the cores' ports, so the row's property is stated
+per core and does not compound. Between a multicast's write at one core of
+its span and its write at the next, that next core receives at most
+10 (K + 1) + 3 other packets, where K counts the claims given ahead of it at
+that tile: each round of the local output passes at most nine input VCs, each
+claimant ahead writes there once, and at most three packets are written
+while the multicast crosses the link. Under static priority a claimant waits
+as long as higher-ranked inputs keep the local output busy, which is the
+nature of that policy, and only the heads from inputs that rank below it are
+kept off v.
 
 Ejection
 --------

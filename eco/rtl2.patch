@@ -73,7 +73,7 @@
        assign link_credit = |(route.target & vc_credit);
  
        assign link_head_req[i][v] = head && !to_local && link_free;
-@@ -427,6 +445,107 @@
+@@ -427,6 +445,111 @@
      end
    end
  
@@ -81,9 +81,10 @@
 +  // A multicast head that wants the local output and X VC x claims x when no claim holds it, in
 +  // the X output's own order. From the next cycle x counts as taken for every other head that
 +  // does not rank above the claimant, the other VC of its own input included, so x stays free
-+  // for it once x's owner has gone and its credits are back. A claim holds no output, and it ends
-+  // when the claimant's head leaves or its input is emptied. Under round-robin x then takes no
-+  // new claim and no other multicast while a unicast head for x waits, until some head is
++  // for it once x's owner has gone and its credits are back. A claim holds no output and never
++  // holds back a reservation, and it ends when the claimant's head leaves or its input is
++  // emptied. Under round-robin, once a claimant has left, x takes no new claim and no multicast
++  // without one while a head that needs only the X output waits for x, until some head is
 +  // granted x. Everything here reads registers: the pops, the flits that cross the crossbar and
 +  // the selects show the last cycle's grants.
 +  logic [X_TARGETS-1:0][STREAMS-1:0]                claim;
@@ -136,8 +137,11 @@
 +    assign unicast_turn_next[x] = !arb_static && (claim_left || (unicast_turn[x] && !head_taken));
 +    assign claim_blocked[x] = unicast_turn_next[x] && |unicast_waiting[x];
 +
++    // Under static priority the claim goes again in every cycle to the highest-ranked waiting
++    // multicast, or a claimant that never wins the local output would keep the VC from one that
++    // ranks above it.
 +    always_comb begin
-+      if (claim_hold) begin
++      if (claim_hold && !arb_static) begin
 +        claim_next[x] = claim[x] & claim_wanted[x];
 +      end else if (claim_blocked[x]) begin
 +        claim_next[x] = '0;

@@ -171,37 +171,42 @@ eco-row-compare: eco-row-defs row-views
 		exit $${PIPESTATUS[0]}
 
 # The comparison must fail on a copy of the abstract with one pin moved and on a copy of the row's DEF
-# with one component moved, and report an X port arc moved by 2 ps in a copy of the slow view
+# with one component moved, and report an X port arc moved by 2 ps in a copy of the slow view. COMPARE_ROW
+# names the row ECO's folder, with its views and its row's DEF.
+.PHONY: row-compare-fails eco-row-compare-fails
 eco-row-compare-fails: eco-row-defs
-	@mkdir -p $(ECO_ROW)/cases
-	sed -E '0,/^ +RECT /s/^( +RECT +)([0-9.]+) /\1\2001 /' $(ECO_ROW_VIEWS)/rtr_tile.lef > $(ECO_ROW)/cases/rtr_tile_moved.lef
-	sed -E '0,/\+ (PLACED|FIXED) \( [0-9]+ /s/\+ (PLACED|FIXED) \( ([0-9]+) /+ \1 ( \20 /' $(ECO_ROW_COMPARE)/eco_row.def \
-		> $(ECO_ROW)/cases/eco_row_moved.def
-	python3 tests/cases/lib_shift_arc.py $(ECO_ROW_VIEWS)/rtr_tile_SS.lib xe_out_head 2.0 $(ECO_ROW)/cases/rtr_tile_SS_late.lib
-	@if $(ECO_COMPARE) --lef $(ECO_ROW_VIEWS)/rtr_tile.lef $(ECO_ROW)/cases/rtr_tile_moved.lef \
-		--lib $(ECO_ROW_VIEWS)/rtr_tile_SS.lib $(ECO_ROW_VIEWS)/rtr_tile_SS.lib > $(ECO_ROW)/cases/compare_lef.log 2>&1; then \
-		cat $(ECO_ROW)/cases/compare_lef.log; echo "the comparison passed an abstract that differs"; exit 1; \
-	elif grep -q "^FAIL the patched abstract differs" $(ECO_ROW)/cases/compare_lef.log; then \
-		grep "^FAIL" $(ECO_ROW)/cases/compare_lef.log; echo "the comparison failed as it should"; \
+	@$(MAKE) --no-print-directory row-compare-fails COMPARE_ROW=$(ECO_ROW)
+
+row-compare-fails:
+	@mkdir -p $(COMPARE_ROW)/cases
+	sed -E '0,/^ +RECT /s/^( +RECT +)([0-9.]+) /\1\2001 /' $(COMPARE_ROW)/views/rtr_tile.lef > $(COMPARE_ROW)/cases/rtr_tile_moved.lef
+	sed -E '0,/\+ (PLACED|FIXED) \( [0-9]+ /s/\+ (PLACED|FIXED) \( ([0-9]+) /+ \1 ( \20 /' $(COMPARE_ROW)/compare/eco_row.def \
+		> $(COMPARE_ROW)/cases/eco_row_moved.def
+	python3 tests/cases/lib_shift_arc.py $(COMPARE_ROW)/views/rtr_tile_SS.lib xe_out_head 2.0 $(COMPARE_ROW)/cases/rtr_tile_SS_late.lib
+	@if $(ECO_COMPARE) --lef $(COMPARE_ROW)/views/rtr_tile.lef $(COMPARE_ROW)/cases/rtr_tile_moved.lef \
+		--lib $(COMPARE_ROW)/views/rtr_tile_SS.lib $(COMPARE_ROW)/views/rtr_tile_SS.lib > $(COMPARE_ROW)/cases/compare_lef.log 2>&1; then \
+		cat $(COMPARE_ROW)/cases/compare_lef.log; echo "the comparison passed an abstract that differs"; exit 1; \
+	elif grep -q "^FAIL the patched abstract differs" $(COMPARE_ROW)/cases/compare_lef.log; then \
+		grep "^FAIL" $(COMPARE_ROW)/cases/compare_lef.log; echo "the comparison failed as it should"; \
 	else \
-		cat $(ECO_ROW)/cases/compare_lef.log; echo "the comparison failed for another reason"; exit 1; \
+		cat $(COMPARE_ROW)/cases/compare_lef.log; echo "the comparison failed for another reason"; exit 1; \
 	fi
-	@if $(ECO_COMPARE) --lef $(ECO_ROW_VIEWS)/rtr_tile.lef $(ECO_ROW_VIEWS)/rtr_tile.lef \
-		--lib $(ECO_ROW_VIEWS)/rtr_tile_SS.lib $(ECO_ROW_VIEWS)/rtr_tile_SS.lib \
-		--def $(ECO_ROW_COMPARE)/eco_row.def $(ECO_ROW)/cases/eco_row_moved.def > $(ECO_ROW)/cases/compare_def.log 2>&1; then \
-		cat $(ECO_ROW)/cases/compare_def.log; echo "the comparison passed a row database that differs"; exit 1; \
-	elif grep -q "^FAIL the database differs" $(ECO_ROW)/cases/compare_def.log \
-		&& ! grep -q "^FAIL the patched abstract" $(ECO_ROW)/cases/compare_def.log; then \
-		grep "^database\|^FAIL" $(ECO_ROW)/cases/compare_def.log; echo "the comparison failed as it should"; \
+	@if $(ECO_COMPARE) --lef $(COMPARE_ROW)/views/rtr_tile.lef $(COMPARE_ROW)/views/rtr_tile.lef \
+		--lib $(COMPARE_ROW)/views/rtr_tile_SS.lib $(COMPARE_ROW)/views/rtr_tile_SS.lib \
+		--def $(COMPARE_ROW)/compare/eco_row.def $(COMPARE_ROW)/cases/eco_row_moved.def > $(COMPARE_ROW)/cases/compare_def.log 2>&1; then \
+		cat $(COMPARE_ROW)/cases/compare_def.log; echo "the comparison passed a row database that differs"; exit 1; \
+	elif grep -q "^FAIL the database differs" $(COMPARE_ROW)/cases/compare_def.log \
+		&& ! grep -q "^FAIL the patched abstract" $(COMPARE_ROW)/cases/compare_def.log; then \
+		grep "^database\|^FAIL" $(COMPARE_ROW)/cases/compare_def.log; echo "the comparison failed as it should"; \
 	else \
-		cat $(ECO_ROW)/cases/compare_def.log; echo "the comparison failed for another reason"; exit 1; \
+		cat $(COMPARE_ROW)/cases/compare_def.log; echo "the comparison failed for another reason"; exit 1; \
 	fi
-	@$(ECO_COMPARE) --lef $(ECO_ROW_VIEWS)/rtr_tile.lef $(ECO_ROW_VIEWS)/rtr_tile.lef \
-		--lib $(ECO_ROW_VIEWS)/rtr_tile_SS.lib $(ECO_ROW)/cases/rtr_tile_SS_late.lib > $(ECO_ROW)/cases/compare_arc.log 2>&1; \
-	if grep -q "largest change 2.00 ps (xe_out_head" $(ECO_ROW)/cases/compare_arc.log && grep -q "^BEYOND" $(ECO_ROW)/cases/compare_arc.log; then \
-		grep "^BEYOND" $(ECO_ROW)/cases/compare_arc.log; echo "the comparison reported the late arc as it should"; \
+	@$(ECO_COMPARE) --lef $(COMPARE_ROW)/views/rtr_tile.lef $(COMPARE_ROW)/views/rtr_tile.lef \
+		--lib $(COMPARE_ROW)/views/rtr_tile_SS.lib $(COMPARE_ROW)/cases/rtr_tile_SS_late.lib > $(COMPARE_ROW)/cases/compare_arc.log 2>&1; \
+	if grep -q "largest change 2.00 ps (xe_out_head" $(COMPARE_ROW)/cases/compare_arc.log && grep -q "^BEYOND" $(COMPARE_ROW)/cases/compare_arc.log; then \
+		grep "^BEYOND" $(COMPARE_ROW)/cases/compare_arc.log; echo "the comparison reported the late arc as it should"; \
 	else \
-		cat $(ECO_ROW)/cases/compare_arc.log; echo "the comparison did not report the late arc"; exit 1; \
+		cat $(COMPARE_ROW)/cases/compare_arc.log; echo "the comparison did not report the late arc"; exit 1; \
 	fi
 
 # The row's GDS with the patched tile merged in, from the released row's DEF, and the released

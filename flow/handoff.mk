@@ -7,17 +7,17 @@ VIEWS_BUILD ?= build/views
 VIEW_THREADS ?= 2
 
 # Inputs
-# Release 1.1 hands off the patched tile, and the released row with that
+# A release hands off its patched tile, and the released row with that
 # tile's GDS merged in. VIEW_TILE_BUILD=build/rtr_tile and
 # VIEW_ROW_GDS=build/rtr_row/final.gds give release 1.0's views.
-VIEW_TILE_BUILD ?= build/eco/rtr_tile
+VIEW_TILE_BUILD ?= $(RELEASE_TILE)
 VIEW_TILE_DB ?= $(VIEW_TILE_BUILD)/final.odb
 VIEW_TILE_GDS ?= $(VIEW_TILE_BUILD)/final.gds
 VIEW_TILE_NETLIST ?= $(VIEW_TILE_BUILD)/final.v
 VIEW_TILE_SPEF ?= $(VIEW_TILE_BUILD)/spef/rtr_tile.spef
 VIEW_TILE_STITCH ?= $(VIEW_TILE_BUILD)/scan_chains.txt
 VIEW_ROW_DB ?= $(ROW_BUILD)/final.odb
-VIEW_ROW_GDS ?= build/eco/rtr_row/final.gds
+VIEW_ROW_GDS ?= $(RELEASE_ROW)/final.gds
 VIEW_ROW_NETLIST ?= $(ROW_BUILD)/final.v
 VIEW_ROW_SPEF ?= $(ROW_BUILD)/spef/rtr_row.spef
 VIEW_ROW_STITCH ?= $(ROW_BUILD)/scan_chains.txt

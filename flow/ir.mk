@@ -10,7 +10,7 @@ IR_ROW_ODB ?= build/rtr_row/final.odb
 IR_BUMPS ?= build/rtr_row/bumps.toml
 
 # The tile's abstract as the row was built and signed off with it
-IR_TILE_LEF ?= build/eco/rtr_row/views/rtr_tile.lef
+IR_TILE_LEF ?= $(RELEASE_ROW)/views/rtr_tile.lef
 
 # Sign-off runs on those databases: each level's IR figures (report.json) and
 # its power per instance at virus load (power/instances.tsv: instance, cell,

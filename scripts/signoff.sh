@@ -1,6 +1,7 @@
 #!/bin/bash
-# Release 1.1: release 1.0's layouts, the ECO on them, the sign-off command at each level, then the project's
-# own checks on the patched tile and the row that holds it.
+# Release 1.2: release 1.0's layouts, the release 1.1 ECO on them, the release 1.2 ECO on that, the sign-off
+# command at each level, then the project's own checks on the patched tile and the row that holds it.
+# RELEASE=1.1 builds and signs release 1.1 instead.
 # Every step runs, and the summary at the end lists each step's result in the order below.
 # The row's layout runs beside the tile's sign-off and the tile's own checks, and the row's
 # sign-off beside the own checks that do not read it. No two lanes build the same file.
@@ -14,6 +15,18 @@ mkdir -p "$logs"
 threads=${THREADS:-8}
 row_threads=${ROW_THREADS:-12}
 order=()
+export RELEASE=${RELEASE:-1.2}
+if [ "$RELEASE" = 1.1 ]; then
+    tile_config=rtr_tile_eco
+    row_config=rtr_row_eco
+    row_compare=eco-row-compare
+    eco_steps=(eco_tile)
+else
+    tile_config=rtr_tile_eco2
+    row_config=rtr_row_eco2
+    row_compare=eco2-row-compare
+    eco_steps=(eco_tile eco2_tile)
+fi
 
 # run NAME COMMAND...: one step, its log in $logs/NAME.log and its result in $logs/NAME.result
 run() {
@@ -53,9 +66,9 @@ lane_timing=(flat-timing flat-timing-period-fails flat-timing-load-fails flat-ti
     clock-gate-case flat-timing-shift-gate-fails flat-timing-shift-period-fails)
 lane_power=(ir-flat ir-flat-fails ir-hot-spots-fails virus-check virus-check-fails strap-fails known-misses)
 lane_layout=(scan-sim-row scan-sim-fails fourstate-row fourstate-fails row-layout-check slvt-fails layers-fails
-    row-keepout-fails row-stack-fails tile-check-fails scan-in-fanout scan-in-fanout-fails eco-row-compare-fails)
+    row-keepout-fails row-stack-fails tile-check-fails scan-in-fanout scan-in-fanout-fails ${row_compare}-fails)
 lane_views=(views views-lef-fails views-sums views-sums-fails)
-order=(tile_layout eco_tile row_layout eco_row signoff_tile "${tile_checks[@]}" "${tile_views[@]}" signoff_row
+order=(tile_layout "${eco_steps[@]}" row_layout eco_row signoff_tile "${tile_checks[@]}" "${tile_views[@]}" signoff_row
     "${lane_timing[@]}" "${lane_power[@]}" "${lane_layout[@]}" "${lane_views[@]}")
 
 # Release 1.0's tile; then the row's layout, which reads only the released tile, beside the tile's
@@ -67,16 +80,19 @@ run tile_layout make tile-final TILE_THREADS=$threads
 ( run row_layout make row-final row-bumps ROW_THREADS=$row_threads ) &
 row_pid=$!
 run eco_tile make eco-tile TILE_THREADS=$threads
-( run signoff_tile signoff_level rtr_tile_eco 3; lane "${tile_checks[@]}" ) &
+if [ "$RELEASE" != 1.1 ]; then
+    run eco2_tile make eco2-tile TILE_THREADS=$threads
+fi
+( run signoff_tile signoff_level $tile_config 3; lane "${tile_checks[@]}" ) &
 tile_pid=$!
 lane "${tile_views[@]}" &
 views_pid=$!
 wait $row_pid
-run eco_row make eco-row-compare ROW_THREADS=$row_threads
+run eco_row make $row_compare ROW_THREADS=$row_threads
 wait $tile_pid
 
 # The IR and virus checks read the row's sign-off run; the other lanes read only the layout.
-( run signoff_row signoff_level rtr_row_eco "$row_threads"; lane "${lane_power[@]}" ) &
+( run signoff_row signoff_level $row_config "$row_threads"; lane "${lane_power[@]}" ) &
 lane "${lane_timing[@]}" &
 lane "${lane_layout[@]}" &
 wait $views_pid

@@ -42,6 +42,11 @@ if {[llength [get_cells -quiet {alloc.x_vc_open*}]]} {
     lappend groups "from the mask registers" [list -from [get_pins {alloc.x_vc_open*/CLK}]]
     lappend groups "into the mask registers" [list -to [get_pins {alloc.x_vc_open*/D}]]
 }
+if {[llength [get_cells -quiet {alloc.head_open*}]]} {
+    lappend groups "from the open registers" [list -from [get_pins {alloc.head_open*/CLK}]]
+    lappend groups "into the open registers" [list -to [get_pins {alloc.head_open*/D}]]
+    lappend groups "into the claim and turn registers" [list -to [get_pins {alloc.claim*/D alloc.unicast_turn*/D}]]
+}
 set file [open $::env(PATHS_OUTPUT) w]
 puts $file "# group | setup at $corner | hold at $corner (written by eco/tile/paths.tcl)"
 foreach {name options} $groups {

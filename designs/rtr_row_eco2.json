@@ -1,0 +1,78 @@
+{
+  "top": "rtr_row",
+  "files": [
+    "build/eco2/src/rtl/rtr_pkg.sv",
+    "build/eco2/src/rtl/rtr_clock_gate.sv",
+    "build/eco2/src/rtl/rtr_route.sv",
+    "build/eco2/src/rtl/rtr_input_unit.sv",
+    "build/eco2/src/rtl/rtr_alloc.sv",
+    "build/eco2/src/rtl/rtr_crossbar.sv",
+    "build/eco2/src/rtl/rtr_output_unit.sv",
+    "build/eco2/src/rtl/rtr_eject.sv",
+    "build/eco2/src/rtl/rtr_regs.sv",
+    "build/eco2/src/rtl/rtr_tile.sv",
+    "build/eco2/src/rtl/rtr_xlink_stage.sv",
+    "build/eco2/src/rtl/rtr_station.sv",
+    "build/eco2/src/rtl/rtr_ahb_slave.sv",
+    "build/eco2/src/rtl/rtr_row.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rtr_row_tb",
+    "files": [
+      "build/eco2/src/tb/rtr_row_tb_pkg.sv",
+      "build/eco2/src/tb/rtr_row_scoreboard.sv",
+      "build/eco2/src/tb/rtr_row_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=route_xy +seed=1",
+      "+test=route_yx +seed=2",
+      "+test=multicast +seed=3",
+      "+test=arbitration +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=regs +seed=6",
+      "+test=reset_block +seed=7",
+      "+test=reset_partner +seed=8",
+      "+test=xvc +seed=9",
+      "+test=workload +seed=10",
+      "+test=cut +seed=11",
+      "+test=turns +seed=12"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rtr_ref.py",
+  "macros": [
+    "rtr_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/row/config.mk",
+    "sdc": [
+      "flow/row/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_xvc_packet_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

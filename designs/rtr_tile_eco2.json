@@ -1,0 +1,76 @@
+{
+  "top": "rtr_tile",
+  "files": [
+    "build/eco2/src/rtl/rtr_pkg.sv",
+    "build/eco2/src/rtl/rtr_clock_gate.sv",
+    "build/eco2/src/rtl/rtr_route.sv",
+    "build/eco2/src/rtl/rtr_input_unit.sv",
+    "build/eco2/src/rtl/rtr_alloc.sv",
+    "build/eco2/src/rtl/rtr_crossbar.sv",
+    "build/eco2/src/rtl/rtr_output_unit.sv",
+    "build/eco2/src/rtl/rtr_eject.sv",
+    "build/eco2/src/rtl/rtr_regs.sv",
+    "build/eco2/src/rtl/rtr_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rtr_tile_tb",
+    "files": [
+      "build/eco2/src/tb/rtr_tile_tables.sv",
+      "build/eco2/src/tb/rtr_tile_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/tile_route.hex",
+      "tests/cases/tile_sem.hex",
+      "tests/cases/tile_sem_meet.hex",
+      "tests/cases/tile_pos.hex"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=route_xy",
+      "+test=route_yx",
+      "+test=multicast",
+      "+test=semaphores,barrier_wait,barrier_wait_yp,barrier_wait_ym",
+      "+test=arbitration,round_robin_bound",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=malformed,open_head,open_head_vc1,open_head_held",
+      "+test=reset_partner",
+      "+test=reset_tile",
+      "+test=throughput,local_link",
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rtr_ref.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tile/config.mk",
+    "sdc": [
+      "flow/tile/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_eject_flits_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
