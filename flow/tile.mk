@@ -79,9 +79,11 @@ tile-place: tile-repair
 	$(call tile_stage,7_placed,$(TILE_COMMON) flow/tile/detail_place.tcl $(TILE_BUILD)/6_repair.odb,\
 		$(call tile_openroad,flow/tile/detail_place.tcl,$(TILE_BUILD)/6_repair.odb,7_placed))
 
+# Tree and repair, then the mirroring in a session of its own
 tile-cts: tile-place
-	$(call tile_stage,8_cts,$(TILE_COMMON) flow/tile/cts.tcl $(TILE_BUILD)/7_placed.odb,\
-		$(call tile_openroad,flow/tile/cts.tcl,$(TILE_BUILD)/7_placed.odb,8_cts))
+	$(call tile_stage,8_cts,$(TILE_COMMON) flow/tile/cts.tcl flow/tile/mirror.tcl $(TILE_BUILD)/7_placed.odb,\
+		$(call tile_openroad,flow/tile/cts.tcl,$(TILE_BUILD)/7_placed.odb,8_cts_unmirrored) && \
+		$(call tile_openroad,flow/tile/mirror.tcl,$(TILE_BUILD)/8_cts_unmirrored.odb,8_cts))
 
 tile-global-route: tile-cts
 	@mkdir -p $(TILE_BUILD)/reports

@@ -25,13 +25,7 @@ repair_design -verbose
 repair_timing -setup -verbose
 repair_hold
 detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
 
-estimate_parasitics -placement
-report_clock_skew -setup -digits 1
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+# Mirroring follows in a new session (mirror.tcl). Run here, after the repair,
+# optimize_mirroring orients a cell differently from one session to the next.
 write_db $::env(TILE_OUTPUT)
