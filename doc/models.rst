@@ -4,36 +4,66 @@ Protocol models
 Two Murphi models check the rules of "Ports and registers" where requests
 meet. ``model/credit.m`` covers the credit and VC protocol of the links, with
 ready levels and resets, at the level of messages. ``model/alloc.m`` covers the
-allocator pipeline of one tile cycle by cycle, with multicast and, for release
-1.1, multicast barrier tokens that wait for the core's writes. ``make model``
-runs both with Rumur (``model/run.sh``), outside CI, on two threads. A failed
+allocator pipeline of one tile cycle by cycle, with multicast, the multicast
+barrier tokens of release 1.1 that wait for the core's writes, and the claims
+of X VCs of release 1.2. ``make model`` runs them with Rumur
+(``model/run.sh``), outside CI, one run at a time on two threads. A failed
 property, a cover that is never reached or a run longer than five minutes
-fails it. Rumur is the Debian package ``rumur``.
+fails it. So does a changed copy that must fail but stops on another
+property, on none, or at the time limit. Rumur is the Debian package
+``rumur``.
 
 .. list-table:: Results of ``make model``
    :header-rows: 1
 
-   * - Model
+   * - Run
      - States
      - Time
      - Result
    * - ``credit.m``
      - 1,299,268
-     - 63 s
+     - 60 s
      - no error
-   * - ``alloc.m``
+   * - ``alloc.m``, release 1.1: rule 5 with the barrier token's mask, every
+       start state
      - 1,224,198
-     - 132 s
-     - no error, rule 5 with the barrier token's mask at ``VC_DEPTH`` = 2
+     - 137 s
+     - no error
+   * - ``alloc.m``, release 1.2: rule 6 with claims, one tile
+     - 444,934
+     - 76 s
+     - no error
+   * - rule 6, two tiles
+     - 39,331
+     - 4 s
+     - no error
+   * - rule 6, barrier case
+     - 1,239,222
+     - 175 s
+     - no error
+   * - rule 5 with the counting of release 1.2, barrier case
+     - 260,487
+     - 6 s
+     - multicast wait fails, as it must (finding F1)
+   * - rule 6 with a claimant that holds its local output, two tiles
+     - 210,112
+     - 34 s
+     - lock-up fails, as it must
+   * - rule 6 without the unicast turn, one tile
+     - 62,476
+     - 1 s
+     - no unicast starved fails, as it must (finding G2)
 
-These figures come from ``make model`` on two threads with Rumur
-2025.02.02. The times include the liveness pass and were taken while other
-jobs loaded the machine. Of the allocator's states about 274,000 belong to the
-one-tile and two-tile cases and the rest to the barrier case. The figures of
-release 1.0 (``credit.m`` 109 s, ``alloc.m`` 246,240 states in 34 s) came
-from the same commands on one thread. Before that, ``make model``
-checked rule 4 at ``VC_DEPTH`` = 3 (1,557,953 states, 188 s on two threads,
-no error), and ``credit.m`` took 84 s on two threads.
+These figures come from ``make model`` with Rumur 2025.02.02 while other
+jobs loaded the machine, and the whole run took ten minutes. The times include
+the liveness pass, which runs on one thread and takes most of the time of a
+run that passes. A run that must fail stops at its first error, and the states
+that it has seen by then vary from one run to the next. In the release 1.1 run
+about 274,000 states belong to the one-tile and two-tile cases and the rest to
+the barrier case. The figures of release 1.0 (``credit.m`` 109 s, ``alloc.m``
+246,240 states in 34 s) came from the same commands on one thread. Before
+that, ``make model`` checked rule 4 at ``VC_DEPTH`` = 3 (1,557,953 states,
+188 s on two threads, no error), and ``credit.m`` took 84 s on two threads.
 
 Each kind of check was seen to fail once on a changed copy of its model,
 either a variant that the sections below describe or a change of one line:
@@ -48,7 +78,7 @@ that pass a unicast failed, and with the bounds off the liveness property
 failed, when a multicast could reserve the local output while its X VC lacked
 credits and held it until the VC was ready (233,462 and 220,208 states).
 The checks of the barrier case failed on the variants in section Barrier
-tokens below.
+tokens below, and those of the claims on the changed copies in section Claims.
 
 Credit and VC protocol
 ----------------------
@@ -252,6 +282,32 @@ sends no unicast for X+ VC 1 and the second input none for the local output
 (``WRITE_SLOTS`` 2, ``ALL_KINDS`` false). That keeps the case to about
 950,000 states.
 
+Rule 6 is the allocator of release 1.2: rule 5 with the claims of
+"Leerfish-RTR design specification" (section Claims) as ``rtr_alloc`` builds
+them. A multicast head that wants the local output and X+ VC 0 claims the VC
+when no claim holds it, in the X output's own order. Each input VC has an open
+bit for each X VC, a register that its head reads in place of the VC's free
+flag. The claim closes the bit for every other input VC, the token's mask for
+every head, and under round-robin the unicast turn for every multicast but the
+claimant. A claim ends when its head leaves, and under round-robin that starts
+the turn of its VC. While the turn lasts and a unicast head for the VC waits,
+the VC takes no new claim and is closed to every multicast but a claimant
+whose claim came first. The turn ends when a head is granted the VC, and a
+grant on X+ VC 1 does not end it. Under static priority a claim closes the VC
+only for inputs that do not rank above the claimant, it goes again in every
+cycle to the highest waiting multicast, and there is no turn. Claims, open
+bits and the turn are loaded from the registers of the cycle, so each acts one
+cycle after the state that it reads. A reservation of the local output lives
+while X+ VC 0 is free with full credits, whatever the open bits say.
+
+``make model`` runs rule 6 on each start state alone, because the three
+together would come close to five minutes. In its barrier case the multicast
+writes of the second input have one flit (``MULTICAST_DATA`` false), which
+halves the case. The core's writes still come from Y+ VC 1, so the local
+output is still busy for two cycles at a time. Under rule 6 a receiver returns
+an X credit from the second cycle after its flit on, and a VC buffer that a
+tail has left takes its next head from the next cycle on (section Decisions).
+
 .. list-table:: Properties of ``alloc.m``
    :header-rows: 1
 
@@ -272,7 +328,17 @@ sends no unicast for X+ VC 1 and the second input none for the local output
        which the head's input offers its other VC are not counted
    * - No unicast starved
      - under round-robin a unicast head that could move also counts every
-       head granted its X VC, reservations included; more than two fails
+       head granted its X VC, reservations included; more than two fails;
+       with the counting of release 1.2 (``WHOLE_WAIT``) it counts every head
+       of another stream granted its X VC over its whole wait, also while the
+       VC is claimed or refilling, and more than 2U + 2 fails, U being the
+       other streams that send unicasts for that VC (two in the one-tile
+       case, four in the barrier case)
+   * - Multicast wait
+     - with the counting of release 1.2, under round-robin, a multicast head
+       counts every head of another stream granted its X VC over its whole
+       wait; more than 2K + 1 fails, K being the other streams that send
+       multicasts for that VC (three in the one-tile and barrier cases)
    * - Both copies of a multicast in the same cycle
      - a multicast flit is taken for both outputs in one cycle, or for neither
    * - No interleaving within a VC
@@ -284,13 +350,13 @@ sends no unicast for X+ VC 1 and the second input none for the local output
        always has a credit of its write buffer
    * - Reservation held
      - while the local output is reserved it serves only the reserving head;
-       while a barrier token holds the reservation no other head is granted
-       its X VC
+       under rule 5, while a barrier token holds the reservation no other head
+       is granted its X VC
    * - Token bound
-     - under round-robin a token that holds the reservation, or whose input
-       offers it to the local output, counts every other head granted X+
-       VC 0, heads of its own input included; more than the VCs of the other
-       inputs (one) fails
+     - under round-robin, without the counting of release 1.2, a token that
+       holds the reservation, or whose input offers it to the local output,
+       counts every other head granted X+ VC 0, heads of its own input
+       included; more than the VCs of the other inputs (one) fails
    * - Token leaves
      - a token that holds the reservation with every write credit back is
        granted within two cycles: one for a data flit that its yielding X
@@ -306,7 +372,15 @@ sends no unicast for X+ VC 1 and the second input none for the local output
        multicast heads; a token waits for writes while a unicast for X+ VC 0
        waits on the other VC of Y+, and while a multicast write waits for
        X+ VC 0; a token with its writes complete waits while its X output
-       yields
+       yields; under rule 6, two multicasts wait while one holds the claim of
+       their free VC; a claim keeps a unicast off its free VC; the unicast
+       turn keeps a multicast off its free VC; the turn of X+ VC 0 holds for
+       a unicast while another owns X+ VC 1; each tile holds a claim while
+       each X input holds a packet; a token holds the claim while it waits
+       for the core's writes; a token's claim keeps off a unicast on the
+       other VC of its input; a multicast write holds the claim while a token
+       waits; under static priority a head of a higher input owns the X VC
+       that a lower input claims
 
 Switch cycles that a multicast head takes from the other X VC are not counted
 against the round-robin bound. The model lets credits return at once, so a VC
@@ -318,7 +392,7 @@ What it found
 ``RESERVATION`` in the model selects the multicast rule. Rules 0 to 4 were
 checked at ``VC_DEPTH`` = 3, each with the pointer order, and rule 4 also with
 the least-recently-granted order. Those runs were not repeated at depth 2.
-Rule 5 was added later and checked at depth 2.
+Rules 5 and 6 were added later and checked at depth 2.
 
 .. list-table:: Multicast rules checked
    :header-rows: 1
@@ -355,6 +429,16 @@ Rule 5 was added later and checked at depth 2.
      - round-robin bound fails (trace below); without the bounds no other
        error, lock-up not established
      - same runs, where Y+ is not used
+   * - 6: rule 5 with claims and a unicast turn per X VC, one VC per input
+     - all properties hold
+     - all properties hold
+   * - 6 without the unicast turn
+     - no unicast starved fails (section Claims)
+     - not checked
+   * - 6 with a claimant that asks for the local output before its X VC is
+       ready and keeps the reservation while it holds its claim
+     - not checked
+     - lock-up (section Claims)
 
 The traces, in short:
 
@@ -495,6 +579,91 @@ like any other, and the bounds above hold for it. A token can still lose its
 X VC once to each VC of another input, in the cycle in which it makes the
 reservation or while its input offers it to the local output.
 
+Claims
+~~~~~~
+
+Rule 6 passes every check on the three start states of ``make model`` (table
+at the top). The barrier case with two-flit multicast writes
+(``MULTICAST_DATA`` true) was run once by hand, with no error (2,285,646
+states, 346 s while other jobs loaded the machine). Three changed copies of
+rule 5 and rule 6 must fail, and ``make model`` runs each of them and checks
+the property that fails.
+
+.. list-table:: Changed copies that must fail
+   :header-rows: 1
+
+   * - Copy
+     - Start state
+     - Fails
+   * - rule 5 with the counting of release 1.2 (``RESERVATION`` 5)
+     - barrier case
+     - multicast wait (finding F1)
+   * - a claimant asks for the local output before its X VC is ready and
+       keeps its reservation while it holds the claim
+       (``CLAIM_HOLDS_LOCAL`` true)
+     - two tiles
+     - lock-up
+   * - no unicast turn (``UNICAST_TURN`` false)
+     - one tile
+     - no unicast starved (finding G2)
+
+The traces, in short:
+
+* Rule 5, finding F1. Y+ VC 1 sends a two-flit write, whose head takes the
+  local output while its data flit is still on the way. A token then reaches
+  the front of Y+ VC 0. The second input sends unicast heads for X+ VC 0 one
+  after the other, and each takes the VC as soon as it is free with full
+  credits again. The token asks for the local output only in a cycle in which
+  that output and its VC are both free, so it never asks, and the fourth
+  unicast fails the count.
+* A claimant that holds its local output. Each tile's core port sends a
+  two-flit multicast, whose copy fills the other tile's X input with a packet
+  for the local output. Each tile's next multicast claims X+ VC 0 while the
+  credits are still out and reserves its local output. The packets in the X
+  inputs wait for those local outputs, so no credit comes back, and neither
+  tile moves again.
+* No unicast turn, finding G2. Y+ holds a unicast head for X+ VC 0 while
+  multicasts keep arriving on X- and Y-. Each time the VC refills, the
+  multicast of the other input already holds the claim, so the two take the VC
+  in turn, and the third multicast fails the count.
+
+With the claims and the turn, under round-robin, a waiting multicast loses its
+X VC at most three times in both cases: once in the cycle in which its head
+reaches the front, to the claim given ahead of its own, and to the unicast of
+that claim's turn. A waiting unicast loses its X VC at most twice in the
+one-tile case and four times in the barrier case, which has a second stream of
+unicasts for the VC (once and three times with the hold of the specification,
+below). In the two-tile case two opposing multicasts do not deadlock through
+the two local outputs, and neither do two claims, one per tile, whose credits
+each wait on the other tile's local output.
+
+The model found one place where rule 6 as built and the specification
+disagree. The specification holds a head that reaches an empty VC during a
+turn for its first cycle. ``rtr_alloc`` holds it only when a unicast head for
+the VC already waited in the cycle before, so a head that arrives together
+with the first unicast of the turn is not held. In the barrier case under
+round-robin, a multicast write leaves X+ VC 0 while no unicast waits, which
+starts the turn. In one cycle a token then reaches the front of Y+ VC 0 and a
+unicast head for X+ VC 0 the front of the second input. The token's open bit
+was loaded in the cycle before, when no unicast waited, so the token takes the
+VC at once, and its head ends the turn. The next token claims the VC although
+the unicast waits, and goes too. The X output then serves a unicast of Y+ VC 1
+from its own arbitration, which ranks it first, and a third token claims the
+VC before the unicast of the second input gets it. That unicast is passed four
+times. Counted as the specification counts, it is still passed by at most one
+claimant between two heads of the X output's own arbitration, because the
+first token holds no claim. A copy that holds the new head as the
+specification does passes every check with the tighter count of 2U + 1
+(402,409 states in the one-tile case and 1,153,099 in the barrier case), and
+so does a copy whose turn ends only when a unicast head is granted the VC
+(426,671 and 1,204,935).
+
+In the barrier case the token's mask comes a cycle later than under rule 5, as
+the specification states. Checked as under rule 5, the reservation held fails
+at once: a unicast whose open bit no claim closes, because it has the turn or
+its input ranks above the token's, takes X+ VC 0 in the first cycle of the
+token's reservation, and the reservation ends.
+
 Decisions
 ~~~~~~~~~
 
@@ -538,6 +707,22 @@ Decisions
   multicast write of the second input passes the token once, and in the next
   cycle Y+ offers a write on its other VC for that VC's turn, so the token
   asks for nothing and a unicast of the second input takes X+ VC 0.
+* The counting of release 1.2 counts the grants to every other stream, the
+  other VC of the head's own input included, in every cycle of the wait. It
+  takes the place of the token bound and of the unicast limit of rule 5.
+  Under rule 6 the second part of the reservation held is not checked, and
+  the multicast wait bounds what a token loses instead.
+* Under rule 6 a receiver returns an X credit from the second cycle after its
+  flit on. The end of the turn reaches the open bits a cycle late, so with
+  credits back at once, a second unicast took the VC in the turn of the first
+  and the barrier case failed the multicast wait (433,992 states). The folded
+  link's loop of ``VC_DEPTH`` + 7 cycles rules that out in the design. Rules 0
+  to 5 keep credits that may come back at once.
+* Under rule 6 a VC buffer that a tail has left takes its next head from the
+  next cycle on. In the RTL the credit and the link register put at least
+  three cycles between the two, and a head that came at once would read the
+  open bit loaded for the packet before it. Without this rule the model also
+  passes, with about 30 % more states.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
@@ -573,6 +758,19 @@ What it leaves out
   measured by the testbenches.
 * More than three inputs on one tile. The model's bounds stand for the
   specification's five inputs.
+* For the claims of release 1.2: claims on X+ VC 1 and on the other X output,
+  since the model's multicasts use X+ VC 0 only; claims at a tile in the
+  middle of a span, since in the two-tile case the X inputs end their span;
+  multicasts that pass a tile before their span, for which the turn is kept as
+  for unicasts; rings of more than two tiles and the X dateline, which the
+  specification's argument for a ring of claims relies on; the end of a claim
+  when its input is emptied or at reset; ``CTRL.arb`` changed while a claim
+  holds, and ties in ``PRIO``. In ``make model`` the barrier case's multicast
+  writes have one flit.
+* The wait bound of "Leerfish-RTR design specification" (section Claims) in
+  cycles. The model counts the grants that pass a head, and its credits and
+  the core's writes come back after any number of cycles, so it bounds the
+  passes but not the time.
 
 Bench cases from the counterexamples
 ------------------------------------
@@ -644,3 +842,28 @@ that the specification requires.
        flit and a new head (``TOKEN_WAIT`` 1)
      - tile bench, barrier wait run
      - the token leaves after that head, with no other head granted its X VC
+   * - A token waits on ``yp`` VC 0 while a two-flit write from ``yp`` VC 1
+       holds the local output, and unicast heads for X+ VC 0 from another
+       input take the VC each time it frees, round-robin (rule 5 with the
+       counting of release 1.2, finding F1)
+     - tile bench, barrier wait run
+     - the token's claim keeps the unicasts off X+ VC 0 from the cycle after
+       it loads, and the token leaves once its writes are complete
+   * - Two adjacent tiles send multicasts toward each other while each X
+       input holds a packet for the local output and each tile's X VC lacks
+       credits (copy with a claimant that holds its local output)
+     - row bench, multicast run
+     - every packet is delivered
+   * - Multicasts for X+ VC 0 keep arriving on X- and Y- while a unicast head
+       for that VC waits on Y+, round-robin (copy without the unicast turn,
+       finding G2)
+     - tile bench
+     - the unicast is passed by at most one claimant before it is granted
+   * - A multicast write leaves X+ VC 0 while no unicast waits. In one cycle
+       a token then reaches the front of ``yp`` VC 0 and a unicast head for
+       X+ VC 0 the front of another input, and a second token and a unicast
+       on ``yp`` VC 1 follow, round-robin (rule 6 trace, section Claims)
+     - tile bench
+     - by the specification, the token is held for its first cycle and the
+       unicast takes X+ VC 0 before any multicast; rule 6 as built lets the
+       token take it first

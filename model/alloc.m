@@ -4,18 +4,19 @@
 -- the registers of the cycle, then the flits that the sources drive. The
 -- registered grant and the crossbar cycle carry no decision, so a granted
 -- flit is checked and handed on at its grant. Flits and credits on an X
--- link take any number of cycles, which covers the folded link's loop of
--- VC_DEPTH + 7 cycles and every slower receiver.
+-- link take any number of cycles (under rule 6 at least two), which covers
+-- the folded link's loop of VC_DEPTH + 7 cycles and every slower receiver.
 
--- The barrier start state is the release 1.1 allocator (rule 5 with the
--- token's mask) at its smallest: one tile, a multicast input (Y+) with two
--- VCs, barrier tokens for the local output and X+ VC 0 on VC 0 and unicasts
--- on VC 1, and one more input with unicasts and multicast writes. The core
--- completes each write after any number of cycles. make model runs it with
--- a write buffer of two entries, no unicast for X+ VC 1 on Y+ VC 1 and none
--- for the local output on the other input (WRITE_SLOTS, ALL_KINDS). It
--- leaves out the other three inputs, unicast tokens, tokens on X VC 1, a
--- second multicast input and ready levels.
+-- The barrier start state is the allocator of release 1.1 or 1.2 at its
+-- smallest: one tile, a multicast input (Y+) with two VCs, barrier tokens
+-- for the local output and X+ VC 0 on VC 0 and unicasts on VC 1, and one
+-- more input with unicasts and multicast writes. The core completes each
+-- write after any number of cycles. make model runs it with a write buffer
+-- of two entries, no unicast for X+ VC 1 on Y+ VC 1 and none for the local
+-- output on the other input (WRITE_SLOTS, ALL_KINDS), and under rule 6 with
+-- multicast writes of one flit (MULTICAST_DATA). It leaves out the other
+-- three inputs, unicast tokens, tokens on X VC 1, a second multicast input
+-- and ready levels.
 
 const
   DEPTH: 2;
@@ -34,6 +35,10 @@ const
   WRITE_SLOTS: 2;
   ALL_KINDS: false;
 
+  -- Multicast writes of the barrier case with a data flit, or of one flit
+  -- to fit rule 6 in make model
+  MULTICAST_DATA: false;
+
   -- X VC of a waiting barrier token masked for every other head (release 1.1)
   TOKEN_MASK: true;
 
@@ -51,14 +56,27 @@ const
   --    the X output alternates reservations with its own heads
   -- 5: rule 4 as the RTL builds it: a separable allocator over input VCs,
   --    a registered reservation, and a turn after every reservation
-  RESERVATION: 5;
+  -- 6: rule 5 with X VC claims and a unicast turn per X VC (release 1.2)
+  RESERVATION: 6;
+
+  -- Variants of rule 6 that must fail
+  UNICAST_TURN: true;
+  CLAIM_HOLDS_LOCAL: false;
+
+  -- Counting of release 1.2: a waiting head counts every other head granted
+  -- its X VC, also in cycles in which it could not move itself (a claimed or
+  -- refilling VC)
+  WHOLE_WAIT: true;
+
+  -- Start states: 0 every setup, 1 one tile, 2 two tiles, 3 barrier
+  ONLY_SETUP: 0;
 
   -- Round-robin order
   -- 0: from the input after the last one granted
   -- 1: the input granted least recently first
   LEAST_RECENT: 1;
 
-  -- Turn of the X output under rule 4 and round-robin (rule 5 takes 1)
+  -- Turn of the X output under rule 4 and round-robin (rules 5 and 6 take 1)
   -- 0: its own heads go next after a reservation that passed one over
   -- 1: its own heads go next after every reservation
   YIELD: 0;
@@ -79,6 +97,8 @@ type
   Code: 0..6;
   Credits: 0..WRITE_SLOTS;
   Candidates: array [Stream] of boolean;
+  Claims: array [Vc] of Choice;
+  Opens: array [Stream] of array [Vc] of boolean;
 
   -- A buffer holds one packet at a time, because a sender starts a packet
   -- only when the whole buffer is free. The sender's credit counter is
@@ -94,6 +114,8 @@ type
     passed: 0..FAIRNESS;
     lost: Skips;
     behind: boolean;
+    waited: 0..4;
+    freed: boolean;
   end;
 
   -- Flits of one packet between the X output of one tile and the X input
@@ -112,6 +134,7 @@ type
     xOwner: array [Vc] of Stream;
     xCredit: array [Vc] of Count;
     inFlight: array [Vc] of Count;
+    young: array [Vc] of boolean;
     pointer: array [Port] of Stream;
     age: array [Port] of array [Stream] of Rank;
     vcPointer: array [Vc] of Stream;
@@ -122,6 +145,9 @@ type
     lane: Lane;
     writeCredits: Credits;
     tokenWait: 0..TOKEN_WAIT;
+    claim: Claims;
+    unicastTurn: array [Vc] of boolean;
+    open: Opens;
   end;
 
 var
@@ -204,6 +230,21 @@ end;
 function fedByLink(t: Tile; i: Stream): boolean;
 begin
   return setup = TWO_TILES & i = 0;
+end;
+
+-- other streams that send multicasts, and unicasts, for one X VC
+function multicastRivals(): 0..1;
+begin
+  return setup = TWO_TILES ? 0 : 1;
+end;
+
+function unicastRivals(): 0..1;
+begin
+  switch setup
+  case ONE_TILE: return UNICAST_VCS - 1;
+  case TWO_TILES: return 0;
+  else return 1;
+  endswitch;
 end;
 
 function other(t: Tile): Tile;
@@ -306,6 +347,11 @@ begin
   endif;
   if needsX(kind) & !xReady(t, vcOf(kind)) then
     return false;
+  endif;
+  if RESERVATION = 6 & needsX(kind) then
+    if !tile[t].open[i][vcOf(kind)] then
+      return false;
+    endif;
   endif;
   if kind != TOKEN & needsLocal(kind) & !writeRoom(t) then
     return false;
@@ -492,7 +538,106 @@ begin
   return false;
 end;
 
--- Rule 5, the RTL's allocator. Each input offers one VC: an urgent flit
+-- unicast head for X VC v
+function unicastFor(t: Tile; i: Stream; v: Vc): boolean;
+begin
+  if unicastToX(t, i) then
+    return vcOf(kindAt(t, i)) = v;
+  endif;
+  return false;
+end;
+
+-- multicast head that claims X VC v
+function claimsFor(t: Tile; i: Stream; v: Vc): boolean;
+begin
+  if headAt(t, i) then
+    return isMulticast(kindAt(t, i)) & v = 0;
+  endif;
+  return false;
+end;
+
+-- X VC v free with full credits for the head of stream i
+function openFor(t: Tile; i: Stream; v: Vc; masked: boolean): boolean;
+begin
+  if RESERVATION = 6 then
+    return xReady(t, v) & tile[t].open[i][v];
+  endif;
+  return xReady(t, v) & !(v = 0 & masked);
+end;
+
+-- Claims and open bits of the next cycle. Like the RTL, they read only the
+-- registers of this cycle: the claim of the last cycle, the fronts, the
+-- order of the X arbiter, the token's mask and the unicast turn, whose
+-- register already holds the turn of this cycle.
+procedure nextClaims(t: Tile; masked: boolean;
+                     var claimNext: Claims; var openNext: Opens);
+var
+  wanted: Candidates;
+  blocked: boolean;
+  claimed: boolean;
+  claimant: Choice;
+begin
+  alias s: tile[t] do
+    for v: Vc do
+      blocked := s.unicastTurn[v] & exists i: Stream do unicastFor(t, i, v) end;
+      for i: Stream do
+        wanted[i] := claimsFor(t, i, v);
+      end;
+
+      -- Under static priority the claim goes again in every cycle to the
+      -- highest waiting multicast.
+      claimant := NONE;
+      if s.claim[v] != NONE & policy = ROUND_ROBIN then
+        if wanted[s.claim[v]] then
+          claimant := s.claim[v];
+        endif;
+      endif;
+      if claimant = NONE & !blocked then
+        claimant := pick(t, XPORT, wanted);
+      endif;
+      claimNext[v] := claimant;
+
+      -- Under static priority a claim keeps off only the heads of inputs
+      -- that do not rank above the claimant's, its own included.
+      for i: Stream do
+        claimed := claimant != NONE & claimant != i;
+        if claimed & policy = STATIC_PRIORITY then
+          claimed := rank[inputOf(i)] <= rank[inputOf(claimant)];
+        endif;
+        openNext[i][v] := !(v = 0 & masked) & !claimed
+                          & !(blocked & claimant != i & !unicastFor(t, i, v));
+      end;
+    end;
+  end;
+end;
+
+-- A claim ends when its head leaves, and the unicast turn starts then. A
+-- head granted the VC ends the turn. The RTL sees both one cycle later, by
+-- the pop and the crossbar's select, so the turn register here holds the
+-- turn of the next cycle.
+procedure updateClaims(t: Tile; claimNext: Claims; openNext: Opens;
+                       localGrant: Choice; xGrant: Choice);
+var
+  left: boolean;
+  taken: boolean;
+begin
+  alias s: tile[t] do
+    for v: Vc do
+      left := claimNext[v] != NONE
+              & (localGrant = claimNext[v] | xGrant = claimNext[v]);
+      taken := false;
+      if xGrant != NONE then
+        taken := headAt(t, xGrant) & vcOf(kindAt(t, xGrant)) = v;
+      endif;
+      s.unicastTurn[v] := UNICAST_TURN & policy = ROUND_ROBIN
+                          & (left | s.unicastTurn[v] & !taken);
+      s.claim[v] := left ? NONE : claimNext[v];
+    end;
+    s.open := openNext;
+  end;
+end;
+
+-- Rules 5 and 6, the RTL's allocator. Each input offers one VC: an urgent flit
 -- first, else the VC that a shared output ranks higher, else the VC whose
 -- turn it is. The local and X arbiters then pick among the offers. A
 -- multicast head that both pick moves at once. One that only the local
@@ -500,7 +645,8 @@ end;
 -- reservation is registered and lives while X+ VC 0 stays ready, and the X
 -- output serves it ahead of its own heads except on its turn. A barrier
 -- token also waits for the core's writes, and while it holds the
--- reservation no other head sees X+ VC 0 free.
+-- reservation no other head sees X+ VC 0 free. Under rule 6 each head sees
+-- its X VC through an open bit of its own, which the claims close.
 procedure allocateRtl(t: Tile; var localGrant: Choice; var xGrant: Choice;
                       var reservationGrant: boolean; var picked: Candidates;
                       var reserveBy: Choice);
@@ -510,19 +656,22 @@ var
   localBody: Candidates;
   multicastBody: Candidates;
   localHead: Candidates;
+  linkReady: Candidates;
   reservedReq: Candidates;
   urgent: Candidates;
   offer: Candidates;
-  claim: Candidates;
+  asking: Candidates;
   localRequest: Candidates;
   xRequest: Candidates;
-  headFree: array [Vc] of boolean;
+  claimNext: Claims;
+  openNext: Opens;
   localWin: Choice;
   xWin: Choice;
   behind: Choice;
   low: Choice;
   high: Stream;
   live: boolean;
+  kept: boolean;
   masked: boolean;
   anyUrgent: boolean;
   heldBack: boolean;
@@ -541,10 +690,15 @@ begin
 
   alias s: tile[t] do
     live := s.reserved & xReady(t, 0);
+    kept := live;
+    if CLAIM_HOLDS_LOCAL & s.reserved then
+      -- the variant's claimant keeps the local output while it waits
+      kept := live | s.claim[0] = s.reserver;
+    endif;
     masked := TOKEN_MASK & tokenReserves(t);
-    for v: Vc do
-      headFree[v] := xReady(t, v) & !(v = 0 & masked);
-    end;
+    if RESERVATION = 6 then
+      nextClaims(t, masked, claimNext, openNext);
+    endif;
 
     -- requests of every input VC
     for i: Stream do
@@ -553,14 +707,21 @@ begin
       localBody[i] := false;
       multicastBody[i] := false;
       localHead[i] := false;
+      linkReady[i] := false;
       if front(t, i) then
         kind := kindAt(t, i);
         if headAt(t, i) then
-          linkHead[i] := (kind = TO_X0 | kind = TO_X1) & headFree[vcOf(kind)];
+          linkReady[i] := openFor(t, i, vcOf(kind), masked);
+          linkHead[i] := (kind = TO_X0 | kind = TO_X1) & linkReady[i];
           localHead[i] := (kind = TO_LOCAL & writeRoom(t)
-                           | kind = MULTICAST & headFree[0] & writeRoom(t)
-                           | kind = TOKEN & headFree[0])
+                           | kind = MULTICAST & writeRoom(t)
+                           | kind = TOKEN)
                           & !s.localOwned & !s.reserved;
+          -- The variant that must fail lets a claimant ask for the local
+          -- output before its X VC is ready.
+          if isMulticast(kind) & !linkReady[i] then
+            localHead[i] := localHead[i] & CLAIM_HOLDS_LOCAL & s.claim[0] = i;
+          endif;
         else
           linkBody[i] := kind = TO_X0 | kind = TO_X1;
           localBody[i] := kind = TO_LOCAL;
@@ -607,13 +768,13 @@ begin
       endif;
     endif;
 
-    -- A token claims X+ VC 0 while it holds the reservation or its input
-    -- offers its head to the local output.
+    -- The token bound counts while the token holds the reservation or its
+    -- input offers its head to the local output.
     for i: Stream do
-      claim[i] := false;
+      asking[i] := false;
       if headAt(t, i) then
         if kindAt(t, i) = TOKEN then
-          claim[i] := picked[i] & localHead[i] | s.reserved & s.reserver = i;
+          asking[i] := picked[i] & localHead[i] | s.reserved & s.reserver = i;
         endif;
       endif;
     end;
@@ -628,7 +789,8 @@ begin
       else
         multicast := front(t, i) & isMulticast(kindAt(t, i));
         xRequest[i] := picked[i]
-                       & (linkHead[i] | linkBody[i] | multicast & localHead[i]
+                       & (linkHead[i] | linkBody[i]
+                          | multicast & localHead[i] & linkReady[i]
                           | multicast & reservedReq[i] & !heldBack);
       endif;
     end;
@@ -662,7 +824,9 @@ begin
     if s.reserved & localGrant != NONE then
       assert localGrant = s.reserver "the local output serves another packet while it is reserved";
     endif;
-    if tokenReserves(t) & xGrant != NONE then
+    -- Under rule 6 the mask reaches the other heads a cycle later, through
+    -- their open bits, and the whole wait of the token is counted instead.
+    if tokenReserves(t) & xGrant != NONE & RESERVATION = 5 then
       if xGrant != s.reserver & headAt(t, xGrant) then
         assert vcOf(kindAt(t, xGrant)) != 0 "a head takes the X VC that a waiting barrier token has reserved";
       endif;
@@ -676,10 +840,10 @@ begin
 
     -- Round-robin bound of a token on X+ VC 0, heads of its own input
     -- included
-    if policy = ROUND_ROBIN & CHECK_BOUNDS & xGrant != NONE then
+    if policy = ROUND_ROBIN & CHECK_BOUNDS & !WHOLE_WAIT & xGrant != NONE then
       if headAt(t, xGrant) & vcOf(kindAt(t, xGrant)) = 0 then
         for i: Stream do
-          if claim[i] & i != xGrant then
+          if asking[i] & i != xGrant then
             alias b: s.buffer[i] do
               assert b.lost < otherStreams(i) "a waiting barrier token loses its X VC too often";
               b.lost := b.lost + 1;
@@ -690,7 +854,7 @@ begin
     endif;
 
     -- reservation register
-    if live then
+    if kept then
       if reservationGrant then
         release(t);
       endif;
@@ -717,6 +881,10 @@ begin
       elsif localGrant = high | xGrant = high then
         s.turn := false;
       endif;
+    endif;
+
+    if RESERVATION = 6 then
+      updateClaims(t, claimNext, openNext, localGrant, xGrant);
     endif;
   end;
 end;
@@ -908,6 +1076,9 @@ begin
 
   case 5:
     allocateRtl(t, localGrant, xGrant, reservationGrant, picked, reserveBy);
+
+  case 6:
+    allocateRtl(t, localGrant, xGrant, reservationGrant, picked, reserveBy);
   endswitch;
 end;
 
@@ -925,6 +1096,8 @@ begin
   b.passed := 0;
   b.lost := 0;
   b.behind := false;
+  b.waited := 0;
+  b.freed := false;
 end;
 
 procedure clearLane(var lane: Lane);
@@ -949,6 +1122,7 @@ begin
       b.passed := 0;
       b.lost := 0;
       b.behind := false;
+      b.waited := 0;
     else
       assert b.busy & !b.tailIn "body flit without an open packet";
       assert b.waiting + b.granted < DEPTH "VC buffer overflow";
@@ -1004,6 +1178,7 @@ begin
       tile[t].xCredit[v] := tile[t].xCredit[v] - 1;
       if setup != TWO_TILES then
         tile[t].inFlight[v] := tile[t].inFlight[v] + 1;
+        tile[t].young[v] := RESERVATION = 6;
       else
         alias lane: tile[t].lane do
           if lane.count = 0 then
@@ -1042,8 +1217,10 @@ begin
     b.passed := 0;
     b.lost := 0;
     b.behind := false;
+    b.waited := 0;
     if tail then
       clearBuffer(b);
+      b.freed := RESERVATION = 6;
     endif;
   end;
 
@@ -1063,6 +1240,16 @@ end;
 -- Under rules 4 and 5 the bound counts only the X output's own grants. A
 -- unicast also counts every head granted its X VC, against a limit of its
 -- own.
+--
+-- With WHOLE_WAIT a head instead counts every head of another stream
+-- granted its X VC, also while it cannot move. A multicast may lose the VC
+-- to each claim given ahead of its own, to the unicast of that claim's turn
+-- and once in the cycle in which it reaches the front (2K + 1 with K other
+-- streams of multicasts for the VC). A unicast may lose it to each other
+-- stream of unicasts for the VC and to one claim before each and before its
+-- own turn, and to one more multicast whose open bit was set before the
+-- unicast arrived and whose grant ends the turn (2U + 2 with U other streams
+-- of unicasts).
 procedure countSkips(t: Tile; localGrant: Choice; xGrant: Choice;
                      reservationGrant: boolean; picked: Candidates; could: Candidates;
                      reserveBy: Choice; lapse: boolean);
@@ -1077,6 +1264,25 @@ begin
     if twin != NONE then
       aside := picked[twin];
     endif;
+
+    -- whole wait of a head, from every other stream
+    if WHOLE_WAIT & xGrant != NONE & xGrant != i then
+      if headAt(t, i) & headAt(t, xGrant) then
+        if needsX(kindAt(t, i)) & vcOf(kindAt(t, xGrant)) = vcOf(kindAt(t, i)) then
+          alias b: tile[t].buffer[i] do
+            if isMulticast(kindAt(t, i)) then
+              assert b.waited < 2 * multicastRivals() + 1
+                "a waiting multicast loses its X VC too often";
+            else
+              assert b.waited < 2 * unicastRivals() + 2
+                "a unicast waiting for its X VC is passed over too often in all";
+            endif;
+            b.waited := b.waited + 1;
+          end;
+        endif;
+      endif;
+    endif;
+
     alias b: tile[t].buffer[i] do
       if b.behind & (reservationGrant | lapse) then
         if reservationGrant then
@@ -1110,7 +1316,7 @@ begin
                 "round-robin passes over a packet waiting for its X VC too often";
               b.skipped[XPORT] := b.skipped[XPORT] + 1;
             endif;
-            if !isMulticast(kind) then
+            if !isMulticast(kind) & !WHOLE_WAIT then
               assert b.passed < FAIRNESS
                 "a unicast waiting for its X VC is passed over too often in all";
               b.passed := b.passed + 1;
@@ -1151,6 +1357,7 @@ procedure mirrorInputs();
 var
   b: Buffer;
   a: Rank;
+  opened: boolean;
 begin
   alias s: tile[0] do
     if setup = ONE_TILE & policy = ROUND_ROBIN & LEAST_RECENT = 1 & RESERVATION != 3 then
@@ -1176,6 +1383,14 @@ begin
         if s.reserved then
           s.reserver := mirror(s.reserver);
         endif;
+        for v: Vc do
+          if s.claim[v] != NONE then
+            s.claim[v] := mirror(s.claim[v]);
+          endif;
+          opened := s.open[0][v];
+          s.open[0][v] := s.open[1][v];
+          s.open[1][v] := opened;
+        end;
       endif;
     endif;
   end;
@@ -1196,6 +1411,7 @@ begin
       undefine s.xOwner[v];
       s.xCredit[v] := DEPTH;
       s.inFlight[v] := 0;
+      s.young[v] := false;
       s.vcPointer[v] := 0;
     end;
     for p: Port do
@@ -1211,6 +1427,13 @@ begin
     clearLane(s.lane);
     s.writeCredits := WRITE_SLOTS;
     s.tokenWait := 0;
+    for v: Vc do
+      s.claim[v] := NONE;
+      s.unicastTurn[v] := false;
+      for i: Stream do
+        s.open[i][v] := true;
+      end;
+    end;
   end;
 end;
 
@@ -1222,13 +1445,18 @@ ruleset which: Setup; arbitration: Policy; order: 0..2 do
   startstate "tiles empty"
   begin
     granted := false;
-    setup := which;
+    switch ONLY_SETUP
+    case 1: setup := ONE_TILE;
+    case 2: setup := TWO_TILES;
+    case 3: setup := BARRIER;
+    else setup := which;
+    endswitch;
     policy := arbitration;
     if arbitration = ROUND_ROBIN then
       for i: Input do
         rank[i] := 0;
       end;
-    elsif which = ONE_TILE then
+    elsif setup = ONE_TILE then
       rank[2] := order;
       rank[0] := order = 2 ? 1 : 2;
       rank[1] := order = 0 ? 1 : 0;
@@ -1258,18 +1486,21 @@ var
   lapse: boolean;
 begin
   for t: Tile do
+    for v: Vc do
+      tile[t].young[v] := false;
+    end;
     lapse := tile[t].reserved & !xReady(t, 0);
     for i: Stream do
       could[i] := headAt(t, i);
       if could[i] then
-        could[i] := RESERVATION = 5 ? eligibleRtl(t, i) : eligible(t, i);
+        could[i] := RESERVATION >= 5 ? eligibleRtl(t, i) : eligible(t, i);
       endif;
     end;
     allocate(t, localGrant, xGrant, reservationGrant, picked, reserveBy);
     if policy = ROUND_ROBIN & CHECK_BOUNDS then
       countSkips(t, localGrant, xGrant, reservationGrant, picked, could, reserveBy, lapse);
     endif;
-    if policy = ROUND_ROBIN | RESERVATION = 5 then
+    if policy = ROUND_ROBIN | RESERVATION >= 5 then
       if localGrant != NONE then
         serve(t, LOCAL, localGrant);
       endif;
@@ -1293,6 +1524,19 @@ end;
 
 -- Clock edge: sources
 
+-- Under rule 6 a buffer that a tail left in this cycle takes its next head
+-- in a later cycle, as in the RTL, where the credit and the link register
+-- put at least two cycles between them. Otherwise a new head would use the
+-- open bit of the packet before it.
+procedure settleSources();
+begin
+  for t: Tile do
+    for i: Stream do
+      tile[t].buffer[i].freed := false;
+    end;
+  end;
+end;
+
 -- A source code says what a source drives in the cycle: 0 nothing, odd a
 -- flit, even a flit with its tail. For a unicast head it also gives the
 -- kind: 1 and 2 TO_LOCAL, 3 and 4 TO_X0, 5 and 6 TO_X1.
@@ -1315,7 +1559,7 @@ begin
       return false;
     endif;
     if !b.busy then
-      return unicast | code <= 2;
+      return !b.freed & (unicast | code <= 2);
     endif;
     if code > 2 | b.tailIn | b.waiting = DEPTH then
       return false;
@@ -1371,6 +1615,7 @@ ruleset first: 0..2; second: 0..2; third: Code; thirdVc: 0..UNICAST_VCS-1 do
     drive(sourceTile(0), sourceInput(0), first, false);
     drive(sourceTile(1), sourceInput(1), second, false);
     drive(0, 2 + thirdVc, third, true);
+    settleSources();
     mirrorInputs();
     granted := false;
   end;
@@ -1385,7 +1630,7 @@ begin
   if code <= 6 then
     return canSend(0, i, code, true);
   endif;
-  return !tile[0].buffer[i].busy;
+  return !tile[0].buffer[i].busy & !tile[0].buffer[i].freed;
 end;
 
 procedure driveBarrier(i: Stream; code: 0..8);
@@ -1399,12 +1644,13 @@ end;
 
 ruleset token: boolean; second: Code; third: 0..8 do
   rule "clock edge: sources of the barrier case"
-    granted & setup = BARRIER & RESERVATION = 5
-    & (!token | second = 0 & !tile[0].buffer[0].busy)
+    granted & setup = BARRIER & RESERVATION >= 5
+    & (!token | second = 0 & !tile[0].buffer[0].busy & !tile[0].buffer[0].freed)
     & (ALL_KINDS | tile[0].buffer[1].busy | second < 5)
     & (ALL_KINDS | tile[0].buffer[2].busy | third = 0 | third > 2)
     & canSendBarrier(1, second)
     & canSendBarrier(2, third)
+    & (MULTICAST_DATA | third != 7)
   ==>
   begin
     if token then
@@ -1412,6 +1658,7 @@ ruleset token: boolean; second: Code; third: 0..8 do
     endif;
     driveBarrier(1, second);
     driveBarrier(2, third);
+    settleSources();
     granted := false;
   end;
 end;
@@ -1426,9 +1673,13 @@ end;
 
 -- X links
 
+-- Under rule 6 a credit comes back no earlier than in the second cycle after
+-- its flit. The open bits and the unicast turn act a cycle late, and the
+-- folded X link's loop of VC_DEPTH + 7 cycles hides that in the RTL.
 ruleset v: Vc do
   rule "receiver after the X output returns a credit"
-    !granted & setup != TWO_TILES & tile[0].inFlight[v] > 0
+    !granted & setup != TWO_TILES
+    & tile[0].inFlight[v] > (tile[0].young[v] ? 1 : 0)
   ==>
   begin
     tile[0].inFlight[v] := tile[0].inFlight[v] - 1;
@@ -1479,27 +1730,100 @@ liveness "every waiting head can be granted"
     end
   end;
 
+-- A cover of a setup or rule that the run leaves out holds at once.
+function checks(which: Setup): boolean;
+begin
+  switch ONLY_SETUP
+  case 1: return which = ONE_TILE;
+  case 2: return which = TWO_TILES;
+  case 3: return which = BARRIER;
+  else return true;
+  endswitch;
+end;
+
+function claimsIn(which: Setup): boolean;
+begin
+  return RESERVATION = 6 & checks(which);
+end;
+
+function claimant(t: Tile): Choice;
+begin
+  return tile[t].claim[0];
+end;
+
 cover "two multicasts and a unicast head wait together"
-  setup = ONE_TILE & headAt(0, 0) & headAt(0, 1) & headAt(0, 2);
+  !checks(ONE_TILE)
+  | setup = ONE_TILE & headAt(0, 0) & headAt(0, 1) & headAt(0, 2);
 
 cover "a multicast body flit waits while a unicast holds the other X VC"
-  setup = ONE_TILE & tile[0].xOwned[0] & tile[0].xOwned[1]
-  & exists i: Stream do
-      front(0, i) & tile[0].buffer[i].granted > 0 & kindAt(0, i) = MULTICAST
-      & tile[0].xOwner[0] = i
-    end;
+  !checks(ONE_TILE)
+  | setup = ONE_TILE & tile[0].xOwned[0] & tile[0].xOwned[1]
+    & exists i: Stream do
+        front(0, i) & tile[0].buffer[i].granted > 0 & kindAt(0, i) = MULTICAST
+        & tile[0].xOwner[0] = i
+      end;
 
 cover "each tile's X input holds a packet for its local output"
-  setup = TWO_TILES & tile[0].buffer[0].busy & tile[1].buffer[0].busy
-  & headAt(0, 1) & headAt(1, 1);
+  !checks(TWO_TILES)
+  | setup = TWO_TILES & tile[0].buffer[0].busy & tile[1].buffer[0].busy
+    & headAt(0, 1) & headAt(1, 1);
 
 cover "a token waits for writes while a unicast for its X VC waits on its input's other VC"
-  setup = BARRIER & tokenReserves(0) & !writeIdle(0) & xReady(0, 0)
-  & headAt(0, 1) & kindAt(0, 1) = TO_X0;
+  !checks(BARRIER)
+  | setup = BARRIER & tokenReserves(0) & !writeIdle(0) & xReady(0, 0)
+    & headAt(0, 1) & kindAt(0, 1) = TO_X0;
 
 cover "a token waits for writes while a multicast write waits for its X VC"
-  setup = BARRIER & tokenReserves(0) & !writeIdle(0) & xReady(0, 0)
-  & headAt(0, 2) & kindAt(0, 2) = MULTICAST;
+  !checks(BARRIER)
+  | setup = BARRIER & tokenReserves(0) & !writeIdle(0) & xReady(0, 0)
+    & headAt(0, 2) & kindAt(0, 2) = MULTICAST;
 
 cover "a token with its writes complete waits while its X output yields"
-  setup = BARRIER & tokenReserves(0) & writeIdle(0) & xReady(0, 0) & tile[0].yielding;
+  !checks(BARRIER)
+  | setup = BARRIER & tokenReserves(0) & writeIdle(0) & xReady(0, 0)
+    & tile[0].yielding;
+
+-- Claims of rule 6
+
+cover "two multicasts wait while one holds the claim of their free X VC"
+  !claimsIn(ONE_TILE)
+  | setup = ONE_TILE & claimant(0) != NONE & headAt(0, 0) & headAt(0, 1)
+    & xReady(0, 0);
+
+cover "a claim keeps a unicast off its free X VC"
+  !claimsIn(ONE_TILE)
+  | setup = ONE_TILE & claimant(0) != NONE & unicastFor(0, 2, 0)
+    & !tile[0].open[2][0] & xReady(0, 0);
+
+cover "the unicast turn keeps a multicast off its free X VC"
+  !claimsIn(ONE_TILE)
+  | setup = ONE_TILE & claimant(0) = NONE & tile[0].unicastTurn[0]
+    & unicastFor(0, 2, 0) & headAt(0, 0) & !tile[0].open[0][0] & xReady(0, 0);
+
+cover "the turn of X+ VC 0 holds for a unicast while another owns X+ VC 1"
+  !claimsIn(BARRIER)
+  | setup = BARRIER & tile[0].unicastTurn[0] & tile[0].xOwned[1]
+    & unicastFor(0, 1, 0);
+
+cover "each tile holds a claim while each X input holds a packet"
+  !claimsIn(TWO_TILES)
+  | setup = TWO_TILES & claimant(0) != NONE & claimant(1) != NONE
+    & tile[0].buffer[0].busy & tile[1].buffer[0].busy;
+
+cover "a token holds the claim while it waits for the core's writes"
+  !claimsIn(BARRIER)
+  | setup = BARRIER & claimant(0) = 0 & !writeIdle(0) & xReady(0, 0);
+
+cover "a token's claim keeps off a unicast on the other VC of its input"
+  !claimsIn(BARRIER)
+  | setup = BARRIER & claimant(0) = 0 & unicastFor(0, 1, 0)
+    & !tile[0].open[1][0] & xReady(0, 0);
+
+cover "a multicast write holds the claim while a token waits"
+  !claimsIn(BARRIER)
+  | setup = BARRIER & claimant(0) = 2 & headAt(0, 0) & kindAt(0, 0) = TOKEN;
+
+cover "a head of a higher input owns the X VC that a lower input claims"
+  !claimsIn(BARRIER)
+  | setup = BARRIER & policy = STATIC_PRIORITY & claimant(0) = 0
+    & tile[0].xOwned[0] & tile[0].xOwner[0] = 2 & rank[1] > rank[0];
