@@ -482,8 +482,12 @@ front registers, the buffer reads and the selects of the flits that cross the
 crossbar (the previous cycle's grants), ``PRIO``, ``CTRL.arb``, the barrier
 token's mask and the claim and turn registers. So no request of the
 allocator loop gains a gate, and a head that arrives in an empty VC sees every
-claim in its first allocator cycle. During a turn a head of any kind that
-arrives in an empty VC is held for its first cycle. The token's mask
+claim in its first allocator cycle. Once a head that needs only the X output
+has waited for v in a turn, a head of any kind that arrives in an empty VC is
+held for its first cycle. A multicast that arrives in the cycle in which the
+first such head does is not held, and if it takes v its head ends the turn.
+Such a head can therefore be passed by one multicast that holds no claim
+before the claimants. The token's mask
 (release 1.1) reaches the other heads through the open bits one cycle after
 the reservation register loads, but a token that reserves already holds the
 claim on its VC in that cycle unless another multicast holds it.

@@ -83,11 +83,11 @@ eco2-patch: eco2-start eco2-cones
 		TILE_SPEF=$(ECO_TILE)/spef/rtr_tile.spef TILE_CHAINS=$(ECO_TILE)/scan_chains.txt ECO_CONES=$(ECO2_TILE)/cones.tcl \
 		$(call eco2_openroad,eco/tile/patch2.tcl,$(ECO2_START_DB),$(ECO2_TILE)/1_patch.odb))
 
-# Every signal net is routed again from its guides, with the clock wires kept, as in
-# release 1.1. ECO2_ROUTE=held routes only the patch's nets and those with wires over
-# its cells, with every other net held as special wires in a scratch database from
-# the DEF, and splices their wiring into the patched database.
-ECO2_ROUTE ?= guides
+# Only the patch's nets and those with wires over its cells are routed, with every
+# other net held as special wires in a scratch database from the DEF, and their
+# wiring is spliced into the patched DEF, from which the database is read again.
+# ECO2_ROUTE=guides routes every signal net again from its guides, as in release 1.1.
+ECO2_ROUTE ?= held
 ECO2_ROUTE_DIR = $(ECO2_TILE)/route
 ECO2_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -99,10 +99,10 @@ ECO2_HELD_ROUTE = mkdir -p $(ECO2_ROUTE_DIR) && \
 		TILE_ROUTED_NETS=$(ECO2_ROUTE_DIR)/nets.txt openroad -python -no_splash -exit eco/tile/hold_nets.py && \
 	TILE_DEF_OUTPUT=$(ECO2_ROUTE_DIR)/routed.def \
 		$(call eco2_openroad,eco/tile/route_held.tcl,$(ECO2_ROUTE_DIR)/scratch.odb,$(ECO2_ROUTE_DIR)/routed.odb) && \
-	python3 eco/tile/splice_nets.py --routed $(ECO2_ROUTE_DIR)/routed.def --nets $(ECO2_ROUTE_DIR)/nets.txt \
-		--output $(ECO2_ROUTE_DIR)/nets.def && \
-	TILE_NETS_DEF=$(ECO2_ROUTE_DIR)/nets.def TILE_NETS=$(ECO2_ROUTE_DIR)/nets.txt \
-		$(call eco2_openroad,eco/tile/splice.tcl,$(ECO2_TILE)/1_patch.odb,$(ECO2_TILE)/2_route.odb)
+	python3 eco/tile/splice_nets.py --patched $(ECO2_ROUTE_DIR)/patched.def --routed $(ECO2_ROUTE_DIR)/routed.def \
+		--nets $(ECO2_ROUTE_DIR)/nets.txt --output $(ECO2_ROUTE_DIR)/spliced.def && \
+	TILE_LEFS='$(ECO2_LEFS)' TILE_SPLICED_DEF=$(ECO2_ROUTE_DIR)/spliced.def TILE_NETS=$(ECO2_ROUTE_DIR)/nets.txt \
+		TILE_OUTPUT=$(ECO2_TILE)/2_route.odb openroad -no_init -no_splash -exit eco/tile/splice.tcl
 ECO2_GUIDE_ROUTE = $(call eco2_openroad,eco/tile/route.tcl,$(ECO2_TILE)/1_patch.odb,$(ECO2_TILE)/2_route.odb)
 
 eco2-route: eco2-patch
