@@ -49,7 +49,7 @@
       "+test=regs +seed=6",
       "+test=reset_block +seed=7",
       "+test=reset_partner +seed=8",
-      "+test=xvc +seed=9",
+      "+test=xvc,claim_span +seed=9 +no_per_core_count",
       "+test=workload +seed=10",
       "+test=cut +seed=11",
       "+test=turns +seed=12"

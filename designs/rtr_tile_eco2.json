@@ -44,14 +44,14 @@
       "+test=route_xy",
       "+test=route_yx",
       "+test=multicast",
-      "+test=semaphores,barrier_wait,barrier_wait_yp,barrier_wait_ym",
+      "+test=semaphores,barrier_wait,barrier_wait_yp,barrier_wait_ym,barrier_wait_late_credit",
       "+test=arbitration,round_robin_bound",
       "+test=backpressure",
-      "+test=registers",
-      "+test=malformed,open_head,open_head_vc1,open_head_held",
+      "+test=registers,claim_static,claim_end",
+      "+test=malformed,open_head,open_head_vc1,open_head_held,claim_turn",
       "+test=reset_partner",
       "+test=reset_tile",
-      "+test=throughput,local_link",
+      "+test=throughput,local_link,claim_sweep,claim_groups +sweep_seeds=2",
       "+test=workload"
     ]
   },

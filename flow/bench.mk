@@ -76,6 +76,6 @@ endef
 
 # Findings D1 and D2 of the design review's depth-2 round are still in the frozen RTL, so both tests must fail, and
 # so must the release 1.1 bench's tests of them (eco-known-misses)
-known-misses: $(BENCH_BUILD)/rtr_tile/obj/bench eco-known-misses
+known-misses: $(BENCH_BUILD)/rtr_tile/obj/bench eco-known-misses eco2-known-misses
 	$(call known_miss,open_head,X+ VC 0 still owned)
 	$(call known_miss,barrier_wait,token waited)

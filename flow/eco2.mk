@@ -210,3 +210,34 @@ eco2-row: eco2-row-views row-final
 .PHONY: eco2-row-compare-fails
 eco2-row-compare-fails: eco2-row-defs
 	@$(MAKE) --no-print-directory row-compare-fails COMPARE_ROW=$(ECO2_ROW)
+
+# Release 1.2 row bench. The row's bound per core of a span, as the first 1.2 specification
+# stated it, does not hold under sustained row-wide multicasts, in release 1.1 as in 1.2,
+# because the ring's bandwidth splits at each tile upstream. +test=claim_span keeps that count
+# and must fail on it alone, in both passes.
+ECO2_BENCH_BUILD ?= build/eco2/bench
+ECO2_ROW_DESIGN = designs/rtr_row_eco2.json
+ECO2_ROW_BENCH = $(ECO2_BENCH_BUILD)/rtr_row/obj/bench
+
+.PHONY: eco2-known-misses
+eco2-known-misses: eco2-src
+	@mkdir -p $(ECO2_BENCH_BUILD)/rtr_row
+	@files=$$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' \
+		$(ECO2_ROW_DESIGN)); \
+	hash=$$(cat $$files | sha256sum | cut -c1-64); \
+	if [ ! -x $(ECO2_ROW_BENCH) ] || [ "$$hash" != "$$(cat $(ECO2_BENCH_BUILD)/rtr_row/.sha256 2>/dev/null)" ]; then \
+		$(ECO_VERILATOR) -Ibuild/eco2/src/tb -Ibuild/eco2/src/rtl --top-module rtr_row_tb \
+			--Mdir $(ECO2_BENCH_BUILD)/rtr_row/obj -o bench $(BENCH_CELLS) $$files \
+			> $(ECO2_BENCH_BUILD)/rtr_row/build.log 2>&1 || { tail -n 20 $(ECO2_BENCH_BUILD)/rtr_row/build.log; exit 1; }; \
+		echo "$$hash" > $(ECO2_BENCH_BUILD)/rtr_row/.sha256; \
+	fi
+	@log=$(ECO2_BENCH_BUILD)/rtr_row/claim_span.log; \
+	$(ECO2_ROW_BENCH) +test=claim_span +seed=9 > $$log 2>&1; \
+	if grep -q "^BENCH PASS" $$log; then \
+		echo "row bench passed +test=claim_span, so the count now holds"; exit 1; \
+	elif [ "$$(grep -c '^BENCH FAIL cycle [0-9]*: claim_span, pass [01]: at [0-9]* hops the next core took more than 10 (K + 1) + 3' $$log)" = 2 ] \
+		&& [ "$$(grep -c '^BENCH FAIL cycle' $$log)" = 2 ]; then \
+		grep "^BENCH FAIL cycle" $$log; echo "row bench: +test=claim_span failed on the per-core count as it should"; \
+	else \
+		tail -n 20 $$log; echo "row bench failed +test=claim_span for another reason"; exit 1; \
+	fi

@@ -1,0 +1,270 @@
+--- a/tb/rtr_row_scoreboard.sv
++++ b/tb/rtr_row_scoreboard.sv
+@@ -39,6 +39,7 @@
+     int start_edge = -1;
+     int sent_edge = -1;
+     int first_write_edge = -1;
++    int write_edge [TILES];
+     int y_head_edge = -1;
+     int y_tail_edge = -1;
+     bit zero_tail;
+@@ -312,6 +313,7 @@
+       pk.fill = $urandom();
+       pk.sem = $urandom_range(15);
+       pk.inc = $urandom_range(1, 9);
++      for (int t = 0; t < TILES; t++) pk.write_edge[t] = -1;
+       return pk;
+     endfunction
+ 
+@@ -768,6 +770,7 @@
+             fail($sformatf("tile %0d: %s started without write credits for a whole packet", t, describe(pk)));
+           end
+           if (k == 1 && pk.first_write_edge < 0) pk.first_write_edge = e;
++          if (k == 1 && pk.write_edge[t] < 0) pk.write_edge[t] = e;
+           core_current[t] = (k < pk.out_flits - 1) ? id : -1;
+           core_next_k[t] = k + 1;
+           pk.writes_left--;
+--- a/tb/rtr_row_tb.sv
++++ b/tb/rtr_row_tb.sv
+@@ -1822,13 +1822,188 @@
+     final_checks();
+   endtask
+ 
+-  // Power-on reset, then the selected test
++  // Row-wide multicasts toward X+ (finding G3)
++  function automatic int span_out_vc(int x0, int step);
++    return (x0 + step + 1 >= 8) ? 1 : 0;
++  endfunction
++
++  // Packets written at the next core of the span, and the claims ahead there, while one multicast travels a hop
++  function automatic void span_hop(int id, int step, int ids[$], output int written, output int ahead);
++    packet pk;
++    packet other;
++    int x0;
++    int x;
++    int tile;
++    int other_step;
++    int from;
++    int to;
++    pk = sb.packets[id];
++    x0 = logical_of(pk.party / 3);
++    x = (x0 + step) & 7;
++    tile = physical_of(x);
++    from = pk.write_edge[physical_of((x - 1) & 7)];
++    to = pk.write_edge[tile];
++    written = 0;
++    ahead = 0;
++    foreach (ids[i]) begin
++      other = sb.packets[ids[i]];
++      if (ids[i] == id || other.write_edge[tile] <= from || other.write_edge[tile] >= to) continue;
++      written++;
++      if (!other.mcast) continue;
++      other_step = (x - logical_of(other.party / 3)) & 7;
++      if (step < 7 && other_step < 7
++          && span_out_vc(logical_of(other.party / 3), other_step) == span_out_vc(x0, step)) ahead++;
++    end
++  endfunction
++
++  task automatic run_claim_span();
++    int multicasts[$];
++    int every[$];
++    int passes[$];
++    int length;
++    int stop_at;
++    int written;
++    int ahead;
++    int bound;
++    int hops;
++    int over;
++    int first_over;
++    int worst;
++    int worst_bound;
++    int longest;
++    int last_write;
++    bit per_core;
++    packet pk;
++    sb.my_y = logical_of(row_id);
++    set_ctrl_all(XY, 0, 0);
++    sb.partners(0, 0, 100, 0);
++    if (!$value$plusargs("span_cycles=%d", length)) length = 2500;
++    per_core = !$test$plusargs("no_per_core_count");
++
++    // Multicasts alone, then on loc VC 1 beside unicasts to the next tile on loc VC 0
++    passes = '{0, 1};
++    foreach (passes[pass]) begin
++      multicasts.delete();
++      every.delete();
++      stop_at = cycle + length;
++      while (cycle < stop_at) begin
++        for (int t = 0; t < tile_count; t++) begin
++          if (sb.send_queue[3 * t + LOC].size() < 2) begin
++            pk = sb.new_packet(3 * t + LOC, KIND_WRITE, 1, 0, logical_of(t), sb.my_y, 7, DEPTH);
++            if (pass == 1) pk.core_vc = 1;
++            multicasts.push_back(sb.submit(pk));
++            every.push_back(multicasts[$]);
++            if (pass == 1) begin
++              pk = sb.new_packet(3 * t + LOC, KIND_WRITE, 0, 0, logical_of(t) + 1, sb.my_y, 0, DEPTH);
++              pk.core_vc = 0;
++              every.push_back(sb.submit(pk));
++            end
++          end
++        end
++        tick(1);
++      end
++      drain(20000);
++
++      // At most 10 (K + 1) + 3 other packets at each next core of the span
++      hops = 0;
++      over = 0;
++      first_over = -1;
++      worst = 0;
++      worst_bound = 13;
++      longest = 0;
++      foreach (multicasts[i]) begin
++        pk = sb.packets[multicasts[i]];
++        last_write = pk.write_edge[physical_of((logical_of(pk.party / 3) + 7) & 7)];
++        if (last_write - pk.start_edge > longest) longest = last_write - pk.start_edge;
++        for (int step = 1; step < 8; step++) begin
++          span_hop(multicasts[i], step, every, written, ahead);
++          bound = 10 * ((ahead > 7 ? 7 : ahead) + 1) + 3;
++          hops++;
++          if (written * worst_bound > worst * bound) begin
++            worst = written;
++            worst_bound = bound;
++          end
++          if (written > bound) begin
++            if (over == 0) first_over = multicasts[i];
++            over++;
++          end
++          if (verbose && written > bound) begin
++            $display("claim_span: %s sent at edge %0d, step %0d: %0d packets written, %0d claims ahead",
++                     sb.describe(pk), pk.start_edge, step, written, ahead);
++          end
++        end
++      end
++      $display("claim_span, pass %0d: %0d of %0d hops of %0d multicasts within 10 (K + 1) + 3, worst %0d against %0d",
++               pass, hops - over, hops, multicasts.size(), worst, worst_bound);
++      $display("claim_span, pass %0d: longest time from the source's drive to the last write %0d cycles", pass,
++               longest);
++      // The per-core count does not hold under this load (the ring's bandwidth splits upstream), so
++      // +no_per_core_count leaves it to make known-misses and keeps the delivery checks.
++      if (over > 0 && per_core) begin
++        sb.fail({$sformatf("claim_span, pass %0d: at %0d hops the next core took more than 10 (K + 1) + 3 ", pass,
++                           over),
++                 $sformatf("other packets, the first on %s sent at edge %0d", sb.describe(sb.packets[first_over]),
++                           sb.packets[first_over].start_edge)});
++      end
++      if (multicasts.size() < 100) sb.fail($sformatf("bench: only %0d row-wide multicasts sent", multicasts.size()));
++    end
++    final_checks();
++  endtask
++
++  // Physical row of each test
++  function automatic int test_row(string name);
++    case (name)
++      "route_xy": return 1;
++      "route_yx": return 0;
++      "multicast": return 3;
++      "arbitration": return 6;
++      "backpressure": return 5;
++      "regs": return 2;
++      "reset_block": return 4;
++      "reset_partner": return 7;
++      "xvc": return 0;
++      "cut": return 2;
++      "turns": return 2;
++      "workload": return 2;
++      "claim_span": return 5;
++      default: return -1;
++    endcase
++  endfunction
++
++  task automatic run_test(string name);
++    case (name)
++      "route_xy": run_route(XY);
++      "route_yx": run_route(YX);
++      "multicast": run_multicast();
++      "arbitration": run_arbitration();
++      "backpressure": run_backpressure();
++      "regs": run_regs();
++      "reset_block": run_reset_block();
++      "reset_partner": run_reset_partner();
++      "xvc": run_xvc();
++      "cut": run_cut();
++      "turns": run_turns();
++      "claim_span": run_claim_span();
++      default: run_workload();
++    endcase
++  endtask
++
++  // Power-on reset, then the tests
+   initial begin
++    string tests[$];
++    int from;
+     if (!$value$plusargs("test=%s", test_name)) test_name = "route_xy";
+     void'($value$plusargs("seed=%d", seed));
+     verbose = $test$plusargs("verbose");
+     void'($value$plusargs("strap_fault=%s", strap_fault));
+     void'($urandom(seed));
++    from = 0;
++    for (int i = 0; i <= test_name.len(); i++) begin
++      if (i == test_name.len() || test_name[i] == ",") begin
++        tests.push_back(test_name.substr(from, i - 1));
++        from = i + 1;
++      end
++    end
+     sb.test_name = test_name;
+     for (int s = 0; s < party_count; s++) begin
+       party_reset[s] = 1'b0;
+@@ -1842,42 +2017,21 @@
+       drv_credit[s] = 2'b00;
+     end
+     for (int t = 0; t < tile_count; t++) drv_clear[t] = '0;
+-    case (test_name)
+-      "route_xy": row_id = 3'd1;
+-      "route_yx": row_id = 3'd0;
+-      "multicast": row_id = 3'd3;
+-      "arbitration": row_id = 3'd6;
+-      "backpressure": row_id = 3'd5;
+-      "regs": row_id = 3'd2;
+-      "reset_block": row_id = 3'd4;
+-      "reset_partner": row_id = 3'd7;
+-      "xvc": row_id = 3'd0;
+-      "cut": row_id = 3'd2;
+-      "turns": row_id = 3'd2;
+-      "workload": row_id = 3'd2;
+-      default: begin
+-        sb.fail($sformatf("unknown test %s", test_name));
++    foreach (tests[i]) begin
++      if (test_row(tests[i]) < 0) begin
++        sb.fail($sformatf("unknown test %s", tests[i]));
+         finish_run();
+       end
+-    endcase
++    end
++    row_id = 3'(test_row(tests[0]));
+     sb.my_y = logical_of(row_id);
+     // The ready levels may start high from a random power-up state, so we wait for reset to act first.
+     while (!powered_up || !all_rdy(1'b1)) tick(1);
+     tick(4);
+-    case (test_name)
+-      "route_xy": run_route(XY);
+-      "route_yx": run_route(YX);
+-      "multicast": run_multicast();
+-      "arbitration": run_arbitration();
+-      "backpressure": run_backpressure();
+-      "regs": run_regs();
+-      "reset_block": run_reset_block();
+-      "reset_partner": run_reset_partner();
+-      "xvc": run_xvc();
+-      "cut": run_cut();
+-      "turns": run_turns();
+-      default: run_workload();
+-    endcase
++    foreach (tests[i]) begin
++      if (i > 0) restrap(test_row(tests[i]));
++      run_test(tests[i]);
++    end
+     finish_run();
+   end
+ 
