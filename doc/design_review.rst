@@ -408,7 +408,7 @@ which the mask was a gate on the reservation registers over all eight link
 VCs and the cut event entered at the register's input, and ran its cases on
 a patched copy of the tile bench (Verilator). Findings F1 to F9 came from
 that reading. The patch that was built answers F2, F3, F5 and F6 as the fix
-column says. F1 stays open.
+column says. F1 stayed open in release 1.1 and is fixed in release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -495,20 +495,17 @@ column says. F1 stays open.
        delays of 3 to 10, 9 of 64 runs waited over 1,000 cycles, and a
        multicast write waits in the same way.
      - high
-     - Open in release 1.1, and stated as a limit of use in "Ports and
-       registers" (section Arbitration). A fix has to hold a waiting
-       multicast's X VC before it reserves, with an alternation of its own
-       at each X output. A form of that passed the reviewer's cases on a
-       copy of the RTL but was neither model-checked nor timed, and it needs
-       six flops and some tens of cells.
+     - Open in release 1.1, and stated there as a limit of use. Fixed in
+       release 1.2 by claims on the X VCs with a turn per X VC (section ECO 2
+       round and the design specification, section Claims).
      - Tile bench ``+test=barrier_wait_late_credit`` (seed 1, X+ credits 6
        cycles after the flit) fails on release 1.1 with the token waiting
        over 1,000 cycles, and ``make known-misses`` passes only while it
        does. Seeds 1 to 8 with credit delays of 3 to 10 (``+seed``,
        ``+credit_delay``) on the 1.1 bench of commit 551ef36 waited over
-       1,000 cycles in 9 of 64 runs, at delays 4, 6, 8 and 10. The
-       allocator model checks the token's wait only once it holds the
-       reservation.
+       1,000 cycles in 9 of 64 runs, at delays 4, 6, 8 and 10. On release
+       1.2 the test passes (14 cycles against a bound of 53), and the
+       allocator model's rule 5 fails on it (``make model``).
    * - F2
      - The first form put one gate on the ``vc_free`` paths and three on the
        reservation registers' paths at the start of the allocator loop,
@@ -598,7 +595,10 @@ rule was not ready within that round, so the reviewer did not read it.
      - high
      - Under static priority a claim keeps its X VC only from heads of
        inputs that do not rank above the claimant.
-     - COVER_G1
+     - Tile bench ``+test=claim_static``: ``PRIO`` at reset, the claimant
+       on ``xw`` at 0 and the rest at 7, and ``CTRL.arb`` switched while a
+       claim holds. ``loc``'s unicasts keep all of X+ VC 0 in each, as on
+       release 1.1. Allocator model rule 6 (``make model``).
    * - G2
      - Round-robin, YX multicasts for X+ VC 0 back to back on ``yp`` and
        ``ym`` and ``loc`` unicasts for X+ VC 0. Each multicast claims the VC
@@ -607,7 +607,11 @@ rule was not ready within that round, so the reviewer did not read it.
      - A turn per X VC: after a claimant leaves, the VC takes no new claim
        while a head that needs only the X output waits for it, until a head
        is granted the VC.
-     - COVER_G2
+     - Tile bench ``+test=claim_turn``, with and without unicasts on X+ VC
+       1: each waiting unicast is passed by at most one multicast. The
+       unicasts take 50% of the VC's heads against 33% on release 1.1.
+       ``make model`` fails without the turn on the unicast-starvation
+       property.
    * - G3
      - The plan's wait bound left out the loop of each claimant ahead and
        the unicast turn after it, and in the row the waits add up along the
@@ -615,7 +619,9 @@ rule was not ready within that round, so the reviewer did not read it.
      - medium
      - The specification's W counts a loop for each claim ahead and its turn,
        and the row's property is stated per core.
-     - COVER_G3
+     - Tile bench ``+test=claim_groups``, three and four multicasts for
+       one X VC at credit delays 4 to 10, each within W. The row's part is
+       H8.
    * - H1
      - The turn as first written kept every multicast off the VC while a
        unicast waited, the claimant included, whose claim kept the unicast
@@ -624,7 +630,8 @@ rule was not ready within that round, so the reviewer did not read it.
      - The turn stops only new claims and multicasts that hold no claim. A
        claim given before the turn began keeps the VC. The RTL was built so,
        and the text now says it.
-     - COVER_H1
+     - Tile bench ``+test=claim_turn`` and ``claim_groups``, in which every
+       claimant and unicast keeps moving, and ``make model`` (liveness).
    * - H2
      - The text did not say whether a claim or a turn holds back another
        multicast's reservation. Read so, a token could reserve the local
@@ -632,14 +639,16 @@ rule was not ready within that round, so the reviewer did not read it.
      - medium
      - A reservation is held back by no claim and no turn, as the RTL builds
        it.
-     - COVER_H2
+     - Covered only as far as the tile bench's barrier tests reserve with a
+       claim held elsewhere. Not covered by a test of its own.
    * - H3
      - A multicast that passes the tile before its span needs only the X
        output, makes no claim and was not a unicast, so no turn protected it.
      - high
      - The turn is kept for every head that needs only the X output, as the
        RTL does (it counts every head that does not eject at the tile).
-     - COVER_H3
+     - Tile bench ``+test=claim_turn``, whose waiting heads include
+       multicasts before their span, each passed by at most one claimant.
    * - H4
      - Under static priority a low-ranked claimant that never wins the local
        output kept a higher-ranked multicast from claiming, and F1 returned
@@ -647,7 +656,9 @@ rule was not ready within that round, so the reviewer did not read it.
      - high
      - Under static priority the claim goes again in every cycle to the
        highest-ranked waiting multicast. This changed the RTL.
-     - COVER_H4
+     - Tile bench ``+test=claim_static``, a multicast from the top-ranked
+       input aimed at the VC that a low-ranked token claims. It failed on the
+       RTL before this fix.
    * - H5
      - The text did not say what open bit a head that arrives in an empty VC
        sees in its first allocator cycle.
@@ -655,21 +666,26 @@ rule was not ready within that round, so the reviewer did not read it.
      - Each input VC has its own open bit for each X VC, loaded in every
        cycle, so a new head sees every claim at once. During a turn a new head
        waits one cycle.
-     - COVER_H5
+     - ``make model``, rule 6, which showed that the RTL holds a new head
+       only once a head that needs only the X output waited in the cycle
+       before. The specification now says so. No bench test of its own.
    * - H6
      - The claim and the token's mask were not tied to cycles at the pins,
        and the interface kept release 1.1's sentences on the token's mask.
      - medium
      - "Ports and registers" (section Arbitration) gives the cycles at the
        pins in a table, and the release 1.1 sentences are gone.
-     - COVER_H6
+     - Tile bench ``+test=claim_end``, which checks the first cycle of the
+       claim (c + 3), in part.
    * - H7
      - W left out tokens ahead at the local output that wait for the core's
        writes, the claimant's own other VC and the core's write time.
      - medium
      - A counts nine VCs, a reservation cycle each and C + 3 for each token
        ahead, and T is C + 3, with C the core's write time.
-     - COVER_H7
+     - Tile bench ``+test=claim_sweep`` (seeds 1 to 8, credit delays 4 to
+       10, round-robin and static, tokens and writes) and ``claim_groups``,
+       each wait within W.
    * - H8
      - The row's bound compounded to over 13,000 cycles and could not fail a
        run, and W was not stated in what a bench sees.
@@ -677,7 +693,11 @@ rule was not ready within that round, so the reviewer did not read it.
      - W is stated at the pins with K counted from the multicast heads seen
        leaving, and the row's property counts the packets that a core
        receives between a multicast's writes at two cores of its span.
-     - COVER_H8
+     - Row bench ``+test=claim_span``. The per-core count fails on release
+       1.2 and 1.1 alike (303 packets where 23 were allowed), so it stays as
+       a listed miss in ``make known-misses``. The sign-off run keeps its
+       delivery checks with ``+no_per_core_count``. No run can fail the
+       compounding bound, so H8 stays open for the row.
    * - H9
      - The specification cited G2 while the review table had no ECO 2 round.
      - low

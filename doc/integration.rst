@@ -435,25 +435,43 @@ packet carried a data word that the core did not mean for it.
 Barriers under load
 -------------------
 
-A multicast barrier token can wait without bound in release 1.1 before it
-reserves the local output (Design review, finding F1). The token asks for the
-local output only in a cycle in which that output and its X VC are both free.
-When the X VC frees only while writes hold the local output, another head,
-typically a unicast from the own core, takes the VC each time, and the token
-stays in its VC buffer. A core then sees a barrier whose flag never rises
-while its own unicasts keep leaving on X+ VC 0. In the tile bench
-(``+test=barrier_wait_late_credit``, two-flit writes to the core from three
+From release 1.2 a multicast barrier token, like a multicast write, claims
+its X VC while it waits for the local output, so its wait under round-robin is
+bounded (design specification, section Claims). The bound counts the X credit
+loop, the claims ahead of the token on the same VC and the local output's
+round-robin, and it grows with the core's write time C, the cycles from a
+write on ``loc_wr_valid`` to its credit on ``loc_wr_credit``. A core that
+completes writes quickly keeps barriers short. In the tile bench the token of
+``+test=barrier_wait_late_credit`` (two-flit writes to the core from three
 inputs, the core's unicasts to X+ VC 0, X+ credits back 6 cycles after the
-flit) the token waited over 1,000 cycles.
+flit) waited 14 cycles against a bound of 53. Over seeds 1 to 8 at X+ credit
+delays of 4, 6, 8 and 10 cycles (``+test=claim_sweep``), under round-robin and
+static priority, tokens and multicast writes all stayed within the bound, the
+longest 16 cycles against 61.
 
-Static priority does not avoid it. On the 1.1 bench of commit 26489fa, seeds 1
-to 8 at X+ credit delays of 4, 6, 8 and 10 cycles waited over 1,000 cycles in
-8 of 32 runs under round-robin, in 32 of 32 with static priority and ``PRIO``
-at reset, and in 12 of 32 with static priority and ``yp`` ranked above every
-other input (``+prio=3584``). A barrier that must finish in bounded time
-under such traffic uses unicast tokens, as the specification gives
-("Ports and registers", section Arbitration). Once a token has reserved, its
-wait is bounded by the core's outstanding writes, as described there.
+Under static priority a multicast waits as long as higher-ranked inputs keep
+the local output busy. Rank the inputs that carry barrier tokens above those
+that stream writes to the core if barriers must finish in bounded time.
+
+In release 1.1 the token asked for the local output only in a cycle in which
+that output and its X VC were both free, and could wait without bound when the
+VC freed only while writes held the local output (Design review, finding F1).
+On the 1.1 bench of commit 26489fa, seeds 1 to 8 at those credit delays waited
+over 1,000 cycles in 8 of 32 runs under round-robin and in 32 of 32 with
+static priority and ``PRIO`` at reset. A system that keeps release 1.1 uses
+unicast tokens for barriers that must finish in bounded time.
+
+Row-wide multicasts in one direction, sustained from every core, share the X
+ring unfairly in both releases. Each tile's X output alternates between the
+passing multicasts and its own core's, so the share left to a core falls
+steeply with each tile upstream, and a multicast from the core farthest
+upstream waits for most of the load. In the row bench, with every core
+sending row-wide multicast writes for 20,000 cycles (``+test=claim_span
++seed=9 +span_cycles=20000`` on the release 1.2 RTL), 2,262 multicasts were
+delivered whole, and the first one from physical tile 0 reached the last core
+of its span 20,305 cycles after it was driven. A barrier whose tokens travel
+under such load can take as long. Software that broadcasts from every core at
+once should stagger the sources or bound each core's rate.
 
 AHB-Lite map
 ------------

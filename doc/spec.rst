@@ -534,16 +534,22 @@ window.
 
 In the row, v's credits can wait on a claimant at the next tile of the span,
 so L there includes that claimant's wait, and the waits add up along the
-span. A row bench sees only the cores' ports, so the row's property is stated
-per core and does not compound. Between a multicast's write at one core of
-its span and its write at the next, that next core receives at most
-10 (K + 1) + 3 other packets, where K counts the claims given ahead of it at
-that tile: each round of the local output passes at most nine input VCs, each
-claimant ahead writes there once, and at most three packets are written
-while the multicast crosses the link. Under static priority a claimant waits
-as long as higher-ranked inputs keep the local output busy, which is the
-nature of that policy, and only the heads from inputs that rank below it are
-kept off v.
+span. The row's bound is the sum of W over the span's tiles, each with L =
+``VC_DEPTH`` + 7 plus the next tile's W, which grows so fast with the span
+that no run of the row bench can reach it. What the row bench checks under
+row-wide multicasts is that every multicast is delivered whole. Under
+sustained row-wide multicasts in one direction the ring is also unfair, in
+release 1.1 as in 1.2: each tile's X output shares its VCs between the
+passing multicasts and the core's own, so the share left to a core falls
+steeply with each tile upstream ("Integration notes", section Barriers under
+load). A per-core count of the packets
+that a core receives between a multicast's writes at two cores of its span,
+which the first text of this release stated, therefore does not hold (Design
+review, section ECO 2 round, finding H8).
+
+Under static priority a claimant waits as long as higher-ranked inputs keep
+the local output busy, which is the nature of that policy, and only the heads
+from inputs that rank below it are kept off v.
 
 Ejection
 --------

@@ -319,9 +319,10 @@ virtual environment under `build/`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: function checks, coverage and mutants of both levels, the tile through scan stitching, `signoff --early` at both levels, the floorplan check with its failing case, and the tile bench's known misses |
-| `make signoff` | release 1.0's layouts of both levels from a clean checkout, the ECO of release 1.1 on them, the sign-off command at each level on the patched tile and the row that holds it, and every own check with its failing case (3 hours 49 minutes from an empty build folder on 15 cores in run release-1.1b, outside CI). The tile's stages run at 8 threads (`THREADS`), the row's at 12 (`ROW_THREADS`). The row's layout runs beside the tile's ECO, the tile's sign-off and the tile's views, and the own checks and the row's views beside the row's sign-off. Each step's log and result are in `build/signoff/logs`. `ECO_START=rebuild` lets the ECO go on from a layout that differs from release 1.0's |
-| `make eco-tile` | the functional ECO on the released tile: the start held to release 1.0's date-free sums (`make eco-start`), the patch by query, the route from the guides with the clock wires kept, the Vt stage, and the final database, views and GDS in `build/eco/rtr_tile` |
-| `make eco-row-compare` | the row with the patched tile's views and GDS (`make eco-row`), its abstract and database held to the released row's, and the X port latency and arcs that moved |
+| `make signoff` | release 1.0's layouts of both levels from a clean checkout, the ECO of release 1.1 on them, the ECO of release 1.2 on that, the sign-off command at each level on the 1.2 tile and the row that holds it, and every own check with its failing case, outside CI (release 1.1's took 3 hours 49 minutes from an empty build folder on 15 cores in run release-1.1b; release 1.2 adds its ECO and has not yet run end to end). `RELEASE=1.1` builds and signs release 1.1 instead. The tile's stages run at 8 threads (`THREADS`), the row's at 12 (`ROW_THREADS`). The row's layout runs beside the tile's ECOs, the tile's sign-off and the tile's views, and the own checks and the row's views beside the row's sign-off. Each step's log and result are in `build/signoff/logs`. `ECO_START=rebuild` lets the ECOs go on from a layout that differs from the release they patch |
+| `make eco-tile` | release 1.1's ECO on the released tile: the start held to release 1.0's date-free sums (`make eco-start`), the patch by query, the route from the guides with the clock wires kept, the Vt stage, and the final database, views and GDS in `build/eco/rtr_tile` |
+| `make eco2-tile` | release 1.2's ECO on the release 1.1 tile: the start held to release 1.1's date-free sums (`make eco2-start`), the new registers' cones copied from the resynthesised netlist (`scripts/eco_cones.py`), spread and sized with the released cells fixed, the held-net route of the changed nets, the Vt stage, and the final database and GDS in `build/eco2/rtr_tile` |
+| `make eco-row-compare`, `make eco2-row-compare` | the row with release 1.1's or 1.2's tile views and GDS (`make eco-row`, `make eco2-row`), its abstract and database held to the released row's, and the X port latency and arcs that moved |
 | `make tile-final`, `make row-final` | a level through clock tree, routing and GDS; the tile with its ECO (repair on the routed database, detailed route again from the guides) and its SLVT setup swaps, the row with its route-fix stage and its Vt stage (clock balance by buffer flavour, slew and setup to SLVT, hold to RVT, no wire changed). `make row-eco`, the row's ECO with changed-net routing, stands outside `row-final` (see the open items) |
 | `make tile-check`, `make tile-layout-check`, `make row-layout-check` | floorplan and layout figures: utilization, SLVT share, keep-out, pin sides, layers, chains |
 | `make scan-sim-tile`, `make scan-sim-row` | scan shift through every chain of the final netlists (Icarus) |
@@ -332,10 +333,10 @@ virtual environment under `build/`.
 | `make views` | the hand-off views of both levels from their final databases, in `build/views/tile` and `build/views/row` (`make tile-views` and `make row-views-handoff` do one level): a copy of the GDS, a LEF abstract, Liberty at SS, TT and FF (check arcs with the 5% derates at two input slews, and at FF the earliest clock-to-output arrival), the scan-inserted netlist, SPEF at the max and min corners, the SDC of the func and shift modes and the scan chains, and for the tile its monitor keep-out. It ends by checking that every file is there and not empty, and that the abstracts hold their supply pins (M6 for the tile, open M9 for the row) and the tile's keep-out obstruction on M1 to M4 |
 | `make views-sums` | the SHA-256 of every hand-off file, in `build/views/SHA256SUMS` |
 | `make virus-check` | the length and toggle rates of each level's power-virus run, from the activity that sign-off recorded |
-| `make known-misses` | the tile bench's tests of review findings D1 and D2, which must each still fail on the frozen RTL with its own message, and the 1.1 bench's test of finding F1, which must fail on the 1.1 RTL |
+| `make known-misses` | the tile bench's tests of review findings D1 and D2, which must each still fail on the frozen RTL with its own message, the 1.1 bench's test of finding F1, which must fail on the 1.1 RTL, and the 1.2 row bench's per-core count under row-wide multicasts (`+test=claim_span`, finding H8), which must fail on the 1.2 RTL |
 | `make strap-fails` | the benches' assertions that `tile_index` and `row_id` change only in reset, each seen to fail on a pulsed strap |
 | `make clock-gate-case` | one clock gate with SE at 1 in sta, with the kit's view and with the run-time copy that flat timing reads |
-| `make model` | the Murphi models (outside CI) |
+| `make model` | the Murphi models (outside CI): the credit protocol, the allocator of release 1.1 and of release 1.2 (rule 6, with claims), and three variants that must each fail on their own property (release 1.1's rule on F1, a claim that holds the local output, no turn) |
 
 Each own check has a `*-fails` target that plants a fault and passes only if
 the check fails on it. Each flow stage keeps a hash of its inputs beside its
@@ -349,7 +350,7 @@ result.
 | `doc/` | the specification (`spec.rst`), ports and registers (`interface.rst`), integration notes, the models and the review table |
 | `rtl/` | the RTL, one module per file |
 | `tb/`, `tests/cases/` | the two benches, the case tables that `model/rtr_ref.py` generates, and the planted faults of the own checks |
-| `eco/` | release 1.1's ECO: the RTL and bench patches, the patch and route scripts of the tile and its worst-path script |
+| `eco/` | the ECOs: release 1.1's RTL and bench patches and release 1.2's (`rtl2.patch`, `tb2.patch`, `tb_row2.patch`), applied in that order to a copy, the patch and route scripts of the tile (`tile/patch.tcl` and `route.tcl` for 1.1, `tile/patch2.tcl`, `hold_nets.py`, `route_held.tcl`, `splice_nets.py` and `splice.tcl` for 1.2) and the worst-path script |
 | `model/` | the Python reference model and the Murphi models |
 | `flow/` | constraints by mode and the flow stages of each level, and the make rules of the own checks |
 | `scripts/` | the own checks, `make signoff`, the picture scripts and the tree-stage probe (`mirroring_probe.sh`) |
