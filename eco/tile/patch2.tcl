@@ -122,7 +122,7 @@ foreach leaf $cone_leaves {
     incr leaf_count
     if {[dict get $sink_count $net] > 1} {
         set buffer [odb::dbInst_create $block [master BUFx2_ASAP7_75t_L] eco2_leaf_$leaf_count]
-        set output [odb::dbNet_create $block eco2_leaf_$leaf_count]
+        set output [odb::dbNet_create $block eco2_tap_$leaf_count]
         connect [$buffer findITerm A] $qn
         connect [$buffer findITerm Y] $output
         $buffer setLocation {*}[$inst getLocation]
