@@ -51,7 +51,7 @@
       "+test=reset_partner +seed=8",
       "+test=xvc,claim_span +seed=9 +no_per_core_count",
       "+test=workload +seed=10",
-      "+test=cut +seed=11",
+      "+test=cut,claim_pass,reserve_hold +seed=11",
       "+test=turns +seed=12"
     ]
   },

@@ -26,7 +26,7 @@
            pk.writes_left--;
 --- a/tb/rtr_row_tb.sv
 +++ b/tb/rtr_row_tb.sv
-@@ -1822,13 +1822,188 @@
+@@ -1822,13 +1822,307 @@
      final_checks();
    endtask
  
@@ -159,6 +159,121 @@
 +    final_checks();
 +  endtask
 +
++  // Claims at logical X 2. The core's multicasts on loc VC 1 ask for X+ VC 0 while unicasts for that VC
++  // come from loc VC 0 and ym VC 0, and writes from yp VC 0 and ym VC 1 keep the slow core's output busy.
++  // Once a multicast is at the front of its empty VC, its claim keeps every later head off the VC. Only
++  // the head that ends a turn left by the previous multicast may still pass it.
++  task automatic run_claim_pass();
++    int multicasts[$];
++    int unicasts[$];
++    int tile;
++    int next_tile;
++    int s;
++    int length;
++    int stop_at;
++    int passed;
++    int worst;
++    packet pk;
++    packet other;
++    sb.my_y = logical_of(row_id);
++    set_ctrl_all(YX, 0, 0);
++    sb.partners(0, 0, 100, 0);
++    tile = physical_of(2);
++    next_tile = physical_of(3);
++    if (!$value$plusargs("claim_cycles=%d", length)) length = 3000;
++    s = 3 * tile + LOC;
++    sb.delay_min[s] = 14;
++    sb.delay_max[s] = 16;
++
++    stop_at = cycle + length;
++    while (cycle < stop_at) begin
++      if (sb.send_queue[s].size() < 2) begin
++        pk = sb.new_packet(s, KIND_WRITE, 0, 0, 3, sb.my_y, 0, DEPTH);
++        pk.core_vc = 0;
++        unicasts.push_back(sb.submit(pk));
++      end
++      if (multicasts.size() == 0 || sb.packets[multicasts[$]].write_edge[next_tile] >= 0) begin
++        pk = sb.new_packet(s, KIND_WRITE, 1, 0, 2, sb.my_y, 1, DEPTH);
++        pk.core_vc = 1;
++        pk.not_before = cycle + $urandom_range(0, 12);
++        multicasts.push_back(sb.submit(pk));
++      end
++      if (sb.send_queue[3 * tile + YM].size() < 2) begin
++        pk = y_arrival(tile, YM, 0, 1'b0);
++        pk.dest_x = 3;
++        unicasts.push_back(sb.submit(pk));
++        void'(sb.submit(y_arrival(tile, YM, 1, 1'b0)));
++      end
++      if (sb.send_queue[3 * tile + YP].size() < 2) void'(sb.submit(y_arrival(tile, YP, 0, 1'b0)));
++      @(posedge clk);
++    end
++    drain(4000);
++
++    // Heads on X+ VC 0 reach the next core in the order of their grants
++    worst = 0;
++    foreach (multicasts[i]) begin
++      pk = sb.packets[multicasts[i]];
++      passed = 0;
++      foreach (unicasts[j]) begin
++        other = sb.packets[unicasts[j]];
++        if (other.start_edge > pk.start_edge && other.write_edge[next_tile] < pk.write_edge[next_tile]) passed++;
++      end
++      if (passed > worst) worst = passed;
++      if (passed > 1) begin
++        sb.fail($sformatf("claim_pass: %0d later heads took X+ VC 0 of tile %0d ahead of %s sent at edge %0d",
++                          passed, tile, sb.describe(pk), pk.start_edge));
++      end
++    end
++    $display("claim_pass: %0d multicasts, at most %0d later heads ahead of one", multicasts.size(), worst);
++    if (multicasts.size() < 40) sb.fail($sformatf("bench: only %0d multicasts sent", multicasts.size()));
++    sb.delay_min[s] = 0;
++    sb.delay_max[s] = 0;
++    final_checks();
++  endtask
++
++  // At every tile a unicast token reserves the local output while the core holds an earlier write. A
++  // later write from the core must wait until that write completes and the token has gone.
++  task automatic run_reserve_hold();
++    int xs[$];
++    int later[TILES];
++    int release_edge;
++    packet pk;
++    sb.my_y = logical_of(row_id);
++    set_ctrl_all(YX, 0, 0);
++    sb.partners(0, 2, 100, 0);
++    for (int x = 0; x < tile_count; x++) xs.push_back(x);
++    for (int round = 0; round < 2; round++) begin
++      hold_writes(xs, 1'b1, 0);
++      for (int t = 0; t < tile_count; t++) void'(sb.submit(y_arrival(t, YM, round, 1'b0)));
++      tick(20);
++
++      // The token's input VC was the last one served, so the core's write ranks above it
++      for (int t = 0; t < tile_count; t++) begin
++        pk = y_arrival(t, YM, round, 1'b0);
++        pk.kind = KIND_TOKEN;
++        pk.flits = 1;
++        void'(sb.submit(pk));
++      end
++      tick(20);
++      for (int t = 0; t < tile_count; t++) begin
++        later[t] = sb.submit(sb.new_packet(3 * t + LOC, KIND_WRITE, 0, 0, logical_of(t), sb.my_y, 0, DEPTH));
++      end
++      tick(30);
++      @(posedge clk);
++      release_edge = cycle + 1;
++      hold_writes(xs, 1'b0, release_edge);
++      drain(2000);
++      for (int t = 0; t < tile_count; t++) begin
++        pk = sb.packets[later[t]];
++        if (pk.write_edge[t] <= release_edge) begin
++          sb.fail($sformatf("reserve_hold: tile %0d wrote %s at edge %0d, before the token ahead could go at edge %0d",
++                            t, sb.describe(pk), pk.write_edge[t], release_edge));
++        end
++      end
++    end
++    final_checks();
++  endtask
++
 +  // Physical row of each test
 +  function automatic int test_row(string name);
 +    case (name)
@@ -175,6 +290,8 @@
 +      "turns": return 2;
 +      "workload": return 2;
 +      "claim_span": return 5;
++      "claim_pass": return 4;
++      "reserve_hold": return 4;
 +      default: return -1;
 +    endcase
 +  endfunction
@@ -193,6 +310,8 @@
 +      "cut": run_cut();
 +      "turns": run_turns();
 +      "claim_span": run_claim_span();
++      "claim_pass": run_claim_pass();
++      "reserve_hold": run_reserve_hold();
 +      default: run_workload();
 +    endcase
 +  endtask
@@ -216,7 +335,7 @@
      sb.test_name = test_name;
      for (int s = 0; s < party_count; s++) begin
        party_reset[s] = 1'b0;
-@@ -1842,42 +2017,21 @@
+@@ -1842,42 +2136,21 @@
        drv_credit[s] = 2'b00;
      end
      for (int t = 0; t < tile_count; t++) drv_clear[t] = '0;
