@@ -97,18 +97,24 @@ ECO2_HELD_ROUTE = mkdir -p $(ECO2_ROUTE_DIR) && \
 	TILE_SCRATCH=$(ECO2_ROUTE_DIR)/scratch.odb TILE_DEF=$(ECO2_ROUTE_DIR)/patched.def TILE_LEFS='$(ECO2_LEFS)' \
 		TILE_NETS=$(ECO2_TILE)/patch_nets.txt TILE_CELLS=$(ECO2_TILE)/patch_cells.txt \
 		TILE_ROUTED_NETS=$(ECO2_ROUTE_DIR)/nets.txt openroad -python -no_splash -exit eco/tile/hold_nets.py && \
-	TILE_DEF_OUTPUT=$(ECO2_ROUTE_DIR)/routed.def \
-		$(call eco2_openroad,eco/tile/route_held.tcl,$(ECO2_ROUTE_DIR)/scratch.odb,$(ECO2_ROUTE_DIR)/routed.odb) && \
-	python3 eco/tile/splice_nets.py --patched $(ECO2_ROUTE_DIR)/patched.def --routed $(ECO2_ROUTE_DIR)/routed.def \
+	TILE_DEF_OUTPUT=$(ECO2_TILE)/2_routed.def \
+		$(call eco2_openroad,eco/tile/route_held.tcl,$(ECO2_ROUTE_DIR)/scratch.odb,$(ECO2_ROUTE_DIR)/routed.odb)
+ECO2_SPLICE = python3 eco/tile/splice_nets.py --patched $(ECO2_ROUTE_DIR)/patched.def --routed $(ECO2_TILE)/2_routed.def \
 		--nets $(ECO2_ROUTE_DIR)/nets.txt --output $(ECO2_ROUTE_DIR)/spliced.def && \
-	TILE_LEFS='$(ECO2_LEFS)' TILE_SPLICED_DEF=$(ECO2_ROUTE_DIR)/spliced.def TILE_NETS=$(ECO2_ROUTE_DIR)/nets.txt \
-		TILE_OUTPUT=$(ECO2_TILE)/2_route.odb openroad -no_init -no_splash -exit eco/tile/splice.tcl
+	TILE_SPLICED_DEF=$(ECO2_ROUTE_DIR)/spliced.def TILE_NETS=$(ECO2_ROUTE_DIR)/nets.txt \
+		$(call eco2_openroad,eco/tile/splice.tcl,$(ECO2_TILE)/1_patch.odb,$(ECO2_TILE)/2_route.odb)
 ECO2_GUIDE_ROUTE = $(call eco2_openroad,eco/tile/route.tcl,$(ECO2_TILE)/1_patch.odb,$(ECO2_TILE)/2_route.odb)
 
-eco2-route: eco2-patch
-	$(call eco2_stage,2_route.odb,$(TILE_COMMON) eco/tile/hold_nets.py eco/tile/route_held.tcl eco/tile/splice_nets.py \
-		eco/tile/splice.tcl eco/tile/route.tcl $(ECO2_TILE)/1_patch.odb $(ECO2_TILE)/patch_nets.txt $(ECO2_TILE)/patch_cells.txt,\
-		$(if $(filter held,$(ECO2_ROUTE)),$(ECO2_HELD_ROUTE),$(ECO2_GUIDE_ROUTE)))
+.PHONY: eco2-route-held
+
+eco2-route-held: eco2-patch
+	$(call eco2_stage,2_routed.def,$(TILE_COMMON) eco/tile/hold_nets.py eco/tile/route_held.tcl \
+		$(ECO2_TILE)/1_patch.odb $(ECO2_TILE)/patch_nets.txt $(ECO2_TILE)/patch_cells.txt,$(ECO2_HELD_ROUTE))
+
+eco2-route: $(if $(filter held,$(ECO2_ROUTE)),eco2-route-held,eco2-patch)
+	$(call eco2_stage,2_route.odb,$(TILE_COMMON) eco/tile/splice_nets.py eco/tile/splice.tcl eco/tile/route.tcl \
+		$(ECO2_TILE)/1_patch.odb $(if $(filter held,$(ECO2_ROUTE)),$(ECO2_TILE)/2_routed.def),\
+		$(if $(filter held,$(ECO2_ROUTE)),$(ECO2_SPLICE),$(ECO2_GUIDE_ROUTE)))
 
 # Setup recovery by same-footprint Vt swaps, the tile's own Vt stage
 eco2-vt: eco2-route

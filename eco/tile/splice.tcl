@@ -1,8 +1,11 @@
 # Patched database again from its DEF with the routed nets' wiring spliced in
+#
+# The block is replaced and the database's technology and libraries are kept,
+# since a technology read again from the LEF lacks the layer resistances that
+# the flow set, and extraction then leaves the wires' resistance out.
 
-foreach lef $::env(TILE_LEFS) {
-    read_lef $lef
-}
+read_db $::env(TILE_INPUT)
+odb::dbChip_destroy [[ord::get_db] getChip]
 read_def $::env(TILE_SPLICED_DEF)
 
 set block [ord::get_db_block]
