@@ -116,12 +116,12 @@ eco2-route: $(if $(filter held,$(ECO2_ROUTE)),eco2-route-held,eco2-patch)
 		$(ECO2_TILE)/1_patch.odb $(if $(filter held,$(ECO2_ROUTE)),$(ECO2_TILE)/2_routed.def),\
 		$(if $(filter held,$(ECO2_ROUTE)),$(ECO2_SPLICE),$(ECO2_GUIDE_ROUTE)))
 
-# Setup recovery by same-footprint Vt swaps, the tile's own Vt stage
+# Setup recovery by same-footprint Vt swaps
 eco2-vt: eco2-route
-	$(call eco2_stage,3_vt.odb,$(TILE_COMMON) flow/tile/extract.tcl flow/tile/vt_swap.tcl $(ECO2_TILE)/2_route.odb,\
+	$(call eco2_stage,3_vt.odb,$(TILE_COMMON) flow/tile/extract.tcl eco/tile/vt2.tcl $(ECO2_TILE)/2_route.odb,\
 		TILE_INPUT=$(ECO2_TILE)/2_route.odb TILE_OUTPUT=$(ECO2_TILE)/2_route.spef \
 		openroad -no_init -no_splash -exit flow/tile/extract.tcl && \
-		TILE_SPEF=$(ECO2_TILE)/2_route.spef $(call eco2_openroad,flow/tile/vt_swap.tcl,$(ECO2_TILE)/2_route.odb,$(ECO2_TILE)/3_vt.odb))
+		TILE_SPEF=$(ECO2_TILE)/2_route.spef $(call eco2_openroad,eco/tile/vt2.tcl,$(ECO2_TILE)/2_route.odb,$(ECO2_TILE)/3_vt.odb))
 
 # Final database, DEF, netlist, SPEF and X port latency, then the GDS
 eco2-final: eco2-vt
