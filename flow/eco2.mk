@@ -99,8 +99,10 @@ ECO2_HELD_ROUTE = mkdir -p $(ECO2_ROUTE_DIR) && \
 		TILE_ROUTED_NETS=$(ECO2_ROUTE_DIR)/nets.txt openroad -python -no_splash -exit eco/tile/hold_nets.py && \
 	TILE_DEF_OUTPUT=$(ECO2_TILE)/2_routed.def \
 		$(call eco2_openroad,eco/tile/route_held.tcl,$(ECO2_ROUTE_DIR)/scratch.odb,$(ECO2_ROUTE_DIR)/routed.odb)
-ECO2_SPLICE = python3 eco/tile/splice_nets.py --patched $(ECO2_ROUTE_DIR)/patched.def --routed $(ECO2_TILE)/2_routed.def \
-		--nets $(ECO2_ROUTE_DIR)/nets.txt --output $(ECO2_ROUTE_DIR)/spliced.def && \
+ECO2_SPLICE = TILE_INPUT=$(ECO2_TILE)/1_patch.odb TILE_PIN_ORDER=$(ECO2_ROUTE_DIR)/pins.txt \
+		openroad -no_init -no_splash -exit eco/tile/pin_order.tcl && \
+	python3 eco/tile/splice_nets.py --patched $(ECO2_ROUTE_DIR)/patched.def --routed $(ECO2_TILE)/2_routed.def \
+		--nets $(ECO2_ROUTE_DIR)/nets.txt --pin-order $(ECO2_ROUTE_DIR)/pins.txt --output $(ECO2_ROUTE_DIR)/spliced.def && \
 	TILE_SPLICED_DEF=$(ECO2_ROUTE_DIR)/spliced.def TILE_NETS=$(ECO2_ROUTE_DIR)/nets.txt \
 		$(call eco2_openroad,eco/tile/splice.tcl,$(ECO2_TILE)/1_patch.odb,$(ECO2_TILE)/2_route.odb)
 ECO2_GUIDE_ROUTE = $(call eco2_openroad,eco/tile/route.tcl,$(ECO2_TILE)/1_patch.odb,$(ECO2_TILE)/2_route.odb)
@@ -112,7 +114,7 @@ eco2-route-held: eco2-patch
 		$(ECO2_TILE)/1_patch.odb $(ECO2_TILE)/patch_nets.txt $(ECO2_TILE)/patch_cells.txt,$(ECO2_HELD_ROUTE))
 
 eco2-route: $(if $(filter held,$(ECO2_ROUTE)),eco2-route-held,eco2-patch)
-	$(call eco2_stage,2_route.odb,$(TILE_COMMON) eco/tile/splice_nets.py eco/tile/splice.tcl eco/tile/route.tcl \
+	$(call eco2_stage,2_route.odb,$(TILE_COMMON) eco/tile/pin_order.tcl eco/tile/splice_nets.py eco/tile/splice.tcl eco/tile/route.tcl \
 		$(ECO2_TILE)/1_patch.odb $(if $(filter held,$(ECO2_ROUTE)),$(ECO2_TILE)/2_routed.def),\
 		$(if $(filter held,$(ECO2_ROUTE)),$(ECO2_SPLICE),$(ECO2_GUIDE_ROUTE)))
 

@@ -5,8 +5,21 @@
 # the flow set, and extraction then leaves the wires' resistance out.
 
 read_db $::env(TILE_INPUT)
+
+# The cells' pin access points belong to the block, so they go with it. Kept,
+# they make the router's next reading of the database crash.
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        for {set index 0} {$index < 32} {incr index} { $master clearPinAccess $index }
+    }
+}
 odb::dbChip_destroy [[ord::get_db] getChip]
 read_def $::env(TILE_SPLICED_DEF)
+
+# Supply connections are rules of the block, so the floorplan's are set again.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
 
 set block [ord::get_db_block]
 set unrouted {}

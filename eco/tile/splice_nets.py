@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Patched DEF with the wiring of the nets routed in the scratch session spliced into its NETS section."""
+"""Patched DEF with the wiring of the nets routed in the scratch session spliced into its NETS section.
+
+The DEF writer puts the supply pins first, so the PINS section is put back in the database's port order,
+or the tile's abstract would list its pins in another order."""
 
 import argparse
 import re
@@ -33,8 +36,10 @@ def main():
     parser.add_argument("--patched", required=True, help="DEF of the patched database")
     parser.add_argument("--routed", required=True, help="DEF of the scratch session after routing")
     parser.add_argument("--nets", required=True, help="names of the routed nets, one a line")
+    parser.add_argument("--pin-order", required=True, help="the patched database's ports, one a line")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
+    order = [line.strip() for line in open(args.pin_order) if line.strip()]
 
     names = set(line.strip() for line in open(args.nets) if line.strip())
     routed = net_entries(args.routed)
@@ -45,8 +50,28 @@ def main():
     spliced = 0
     entry = []
     in_nets = False
+    in_pins = False
+    pins = {}
     with open(args.patched) as lines, open(args.output, "w") as out:
         for line in lines:
+            if in_pins:
+                if line.startswith("END PINS"):
+                    if sorted(pins) != sorted(order):
+                        sys.exit("splice_nets: the DEF's pins are not the database's ports")
+                    for name in order:
+                        out.write(pins[name])
+                    out.write(line)
+                    in_pins = False
+                    continue
+                entry.append(line)
+                if line.rstrip().endswith(";"):
+                    pins[re.match(r"\s*-\s+(\S+)", entry[0]).group(1)] = "".join(entry)
+                    entry = []
+                continue
+            if re.match(r"PINS \d+ ;", line):
+                in_pins = True
+                out.write(line)
+                continue
             if not in_nets:
                 in_nets = re.match(r"NETS \d+ ;", line) is not None
                 out.write(line)
