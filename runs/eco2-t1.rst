@@ -1,0 +1,164 @@
+Run eco2-t1: the release 1.2 ECO, step by step
+==============================================
+
+Release 1.2 fixes finding F1 with X VC claims, by a functional ECO on the
+release 1.1 tile. This run built it with ``make eco2-tile`` and ``make
+eco2-row-compare`` in a checkout of commit f8f0655 and the splice fixes after
+it (commit SPLICE_COMMIT), on the release 1.0 and 1.1 layouts that run
+release-1.1b had built in that checkout's build folder, and then ran the
+sign-off command at each level. It is not the closing ``make signoff`` of
+release 1.2: the steps ran one at a time, by hand, and the own checks other
+than ``known-misses`` and ``make model`` were not run on release 1.2. The
+machine was the same host class as run release-1.1b's, shared with other
+jobs, so the times below are not comparable with that run's.
+
+The start
+---------
+
+``make eco2-start`` held the release 1.1 tile that the ECO starts from to
+release 1.1's date-free sums (run release-1.1b): both the GDS
+(``3f76aa1a...``) and the netlist (``21ee838d...``) equal. The tile's tree
+stage, changed in this release to mirror in a session of its own, ran again in
+that checkout and gave a database byte-identical to the one before, so no
+later stage of release 1.0 or 1.1 ran again.
+
+Patch, placement and route
+--------------------------
+
+The RTL change (``eco/rtl2.patch``) adds 68 registers to the allocator: a
+claim register for each X VC and input VC that can claim it (32), a turn
+register for each X VC (4) and an open register for each input VC and X VC
+that its head can request (32). Their next-state cones read only registers,
+so ``scripts/eco_cones.py`` copies them from the resynthesised netlist, 766
+cells once the synthesis buffers are left out, and ``eco/tile/patch2.tcl``
+joins them to the registers of the same names. The 32 request pins that took
+release 1.1's mask each take their own open register. 168 buffers tap the
+registers that the cones read more than once, so each of those registers sees
+one more load.
+
+The first placement put each new cell at the mean of its pins. The cones then
+piled up over the allocator, whose area was already the densest, and the
+detailed route from the guides still had 7,066 violations after three passes
+(21,282 after the first, against 10,037 for release 1.1's patch). The global
+route showed no overflow, so the trouble was pin access in the pile, not
+wire demand. The patch now spreads the new cells with the global placer,
+every released cell fixed, at a target density of 0.4 and with a site of room
+on each side, and then sizes the cones for setup with every released cell and
+net kept as it is (8 cells resized, 17 buffers of design repair). The
+picture ``pictures/tile-eco-eco2-t1.png`` shows that placement after the
+route.
+
+The route is the held-net route. ``eco/tile/hold_nets.py`` makes every net
+that the patch did not change, and that has no wire on M1 to M3 over a new
+cell, a special net with its wires as special wires, in a scratch database
+read from the DEF. That held 28,268 nets and left 3,510 to route: the 1,322
+that the patch changed and 2,188 whose wires lay over the new cells. The
+router passed pin access without DRT-1231 and ended with 0 violations in
+739 s at 8 threads. Its wiring is spliced into the patched DEF, and the block
+is read again from it into the patched database, whose technology and
+libraries stay. Three faults of the first splice were found in this run and
+fixed: a technology read again from the LEF lacked the flow's layer
+resistances, so extraction left out the wires' resistance and the Vt stage
+timed the tile 12 ps too well; the supply connections of the block were lost
+(the sign-off's grid check found 282,078 supply pins on no net); and the
+cells' pin access points of the old block made the sign-off's routing check
+crash. The ports also keep their order, which the DEF writer changes.
+
+Vt stage
+--------
+
+The tile's own Vt stage gave its whole first round back, because it cost hold
+at FF (-4.4 ps), and left the tile at -18.8 ps. ``eco/tile/vt2.tcl`` gives back
+only the cells on the paths that then miss hold: 165 cells went to SLVT, 1 was
+given back, and setup went from -18.8 to +7.4 ps with hold at +3.7 ps. The
+worst paths before it were the new open registers' cones (-18.8 ps into
+``alloc.head_open[16]``) and allocator loop paths that the new loads and the
+rerouted nets had slowed (-11.0 ps into ``input_port[4].unit.count[0]``).
+
+Sign-off of the tile
+--------------------
+
+``signoff run signoff/rtr_tile_eco2.toml -j 3`` gave **SIGNOFF FAIL**: 23
+checks passed, and gatesim, equiv, rtl, routing, drc and record failed
+(excerpt in ``runs/signoff/rtr_tile_eco2-eco2-t1.txt``).
+
+.. list-table:: Tile figures
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run release-1.1b)
+     - Release 1.2 (this run)
+   * - Setup at SS, hold at FF
+     - +8.4 ps, +3.6 ps
+     - +7.4 ps, +3.7 ps
+   * - Cell area
+     - 4,523.2 um2
+     - 4,636.3 um2
+   * - Power at virus load
+     - 23.7 mW
+     - 24.0 mW
+   * - [frozen]: added, removed, resized, moved
+     - 27, 0, 187, 13 against release 1.0
+     - 1,019, 0, 81, 0 against release 1.1
+   * - Nets routed again
+     - 20,528
+     - 3,392
+
+The failures:
+
+* equiv and rtl: 6 of the 32 claim registers, ``alloc.claim[0]``, ``[4]``,
+  ``[5]``, ``[10]``, ``[14]`` and ``[15]``, the claims on both X+ VCs of
+  ``loc`` VC 0 and of both VCs of ``xw``, have next states that differ from
+  the resynthesised netlist and the RTL. The same 6 differ on the patch's own
+  database before any route, and with the patch's design and timing repair
+  left out, so the fault lies in the copy of the cones or the joins to the
+  registers. Both netlists' cones read the same 94 registers, and 20,000
+  random values of those registers gave the same next state of
+  ``alloc.claim[0]`` in both, so the difference lies in values that random
+  tests do not reach, or in a register that the check does not match by
+  name. It was not found in this run.
+* gatesim: ``+test=multicast`` fails on the final netlist from every start
+  ("unicasts among multicasts at xe: packet 362 from loc waited through 27
+  other grants"), which is the same fault seen in the bench.
+* routing and drc: 330 violations of the router's rules between rerouted and
+  held nets (corner spacing on M2, M3 and M4, end-of-line keep-out on M2),
+  and in the deck 39 of M2.S.6, 84 of M3.S.6 and 12 of M4.S.2. The router
+  ended with 0 violations in the scratch database, so it does not weigh
+  these rules against special wires.
+* record: the trial was not run with ``--record``.
+
+Passed, among others: lock, design, bench (15 runs), coverage, mutants (27
+of 30 and 18 of 20), [frozen] (the 68 new registers on clock leaves that
+clock no X port register), placement, grid, LVS, every timing check at the
+three corners in both modes, electrical, crossings, IR, power and the goals.
+
+Row
+---
+
+``make eco2-row-compare`` passed: the row's GDS and netlist equal release
+1.0's, the row's database equals the released row (2,190,072 DEF lines), and
+the 1.2 tile's abstract equals the released one once the ports keep their
+order. Against release 1.1's tile the X port latency moved by up to 1.8 ps at
+SS and 1.2 ps at FF, and the X port arcs by up to 15.9 ps at SS
+(``xw_out_data[35]``) and 8.8 ps at FF, more than the ECO's target of 1 ps.
+The row's sign-off ran beside the tile's, found no tile report for its power
+and IR checks and was stopped, so it gives no verdict.
+
+Benches, model and tree stage
+-----------------------------
+
+The function checks of both 1.2 configurations passed on the RTL (benches,
+coverage, mutants 27 of 30 and 18 of 20 at the tile, 26 of 30 and 19 of 20 at
+the row). ``make known-misses`` passed. ``make model`` passed its 1.2 runs and
+failed, as it must, on release 1.1's rule, on a claim that holds the local
+output and without the turn. The tree stage's probe gave one layout in five
+fresh sessions, and a clean rebuild of the tile gave release 1.0's sums. CI
+passed on a clean clone of commit 67c9b77 in 25 minutes 38 seconds on the
+loaded machine.
+
+Not run
+-------
+
+The closing ``make signoff`` of release 1.2, and on release 1.2 the flat
+timing, flat IR, the virus check, scan shift, four-state simulation, the
+layout checks, the hand-off views and their sums.

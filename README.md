@@ -33,30 +33,162 @@ rather than single routes.
 
 ## Status
 
-Release 1.1 is the tile with review findings D1 and D2 fixed by a functional
-ECO on the released layout, in the released row. Both levels pass the
-sign-off command in run release-1.1b, the closing `make signoff` of release
-1.1 (below), and every own check passes except the flat timing, which fails
-on the X link skew at FF alone.
+Release 1.2 fixes review finding F1, a multicast's unbounded wait before it
+reserves the local output, by a functional ECO on the release 1.1 tile. It is
+built and signed level by level in run eco2-t1 (below), and its closing
+`make signoff` from an empty build folder has not run yet, so release 1.2 is
+**not signed off**. Release 1.1 (run release-1.1b) stays the last release
+whose closing run passed both levels, with every own check passing except
+the flat timing's X link skew at FF.
 
-- Tile: **SIGNOFF PASS** (28 checks passed, the lock and [frozen] among
-  them). Setup +8.4 ps at SS, hold +3.6 ps at FF.
-- Row: **SIGNOFF PASS** (30 checks passed). Setup +12.6 ps at SS, hold
-  +7.3 ps at FF, DRC, LVS and routing clean.
-- Own checks: flat timing fails only on the X link skew, 20.8 ps at FF
-  against 20 ps (19.4 ps at SS, pending row `skew`). Flat IR, the virus
-  check, scan shift, four-state simulation, the layout checks, the ECO's
-  start and row comparisons, `known-misses`, `make views`, the sums and
-  every failing case pass.
+- Tile 1.2: **SIGNOFF FAIL** in run eco2-t1. Setup +7.4 ps at SS and hold
+  +3.7 ps at FF, and the lock, [frozen], LVS, the grid and every timing check
+  pass. `equiv` and `rtl` fail: 6 of the 32 claim registers (those of X+ for
+  `loc` VC 0 and both VCs of `xw`) have next states that differ from the
+  resynthesised netlist and the RTL, already on the patch's database, and
+  `gatesim` fails `+test=multicast` on the final netlist with the same fault.
+  `routing` and `drc` fail on 330 and 135 spacing violations between nets
+  that the held-net route rerouted and nets that it held. This layout of
+  release 1.2 is therefore not usable, and the patch's fault is not yet found
+  (record of run eco2-t1).
+- Row 1.2: the row's GDS and database equal the released row's and its
+  abstract is unchanged (`make eco2-row-compare`). Its sign-off in run eco2-t1
+  ran beside the tile's and read no tile report, so its power and IR checks
+  could not run, and it is not a verdict.
+- Function checks of both 1.2 configurations (`signoff run ... --only
+  lock,design,bench,coverage,mutants`): the benches and coverage pass at both
+  levels, and the mutants 27 of 30 and 18 of 20 at the tile, 26 of 30 and 19
+  of 20 at the row.
+- `make model` passes the release 1.2 allocator and fails as it must on its
+  three variants. `make known-misses` passes, with F1's test failing on
+  release 1.1 and passing on 1.2.
 
-The design is therefore **not signed off** by its own checks, because the X
-link skew is 0.8 ps over its budget at FF, and finding F1 stays open (below).
-Every figure in this section and the next comes from run release-1.1b unless
-it names another run: `make signoff ECO_START=rebuild` in a clean checkout
-of commit 551ef36 with an empty build folder, which took 3 hours 49 minutes
-on 15 cores (record in `runs/release-1.1b.rst`, sign-off excerpts in
-`runs/signoff/rtr_*_eco.txt`). The frozen RTL stays at commit 1f8c2f4, and
-the ECO's RTL and bench changes are the patches in `eco/`.
+Open: the closing run of release 1.2; the X link skew (20.8 ps at FF against
+20 ps in release 1.1, pending rows `skew` and `flat_timing`); the clock-gate
+arc in flat shift timing (`tool:` row `flat_timing_clock_gates`); the row's
+unfairness under sustained row-wide multicasts and its per-core count
+(finding H8, a listed miss in `make known-misses`); the surviving mutants
+listed below; and every open row of the review table (`doc/design_review.rst`).
+The frozen RTL stays at commit 1f8c2f4, and each release's RTL and bench
+changes are the patches in `eco/`.
+
+## Release 1.2
+
+Release 1.2 fixes finding F1 by a functional ECO on the release 1.1 tile. It
+has not yet had its closing `make signoff`. The figures in this section come
+from run eco2-t1 unless they name another run: the steps of `make signoff`
+for release 1.2 run one at a time by hand, in a checkout of commit 1d4d580
+on the release 1.0 and 1.1 layouts of run release-1.1b (record in
+`runs/eco2-t1.rst`). The tile's start was release 1.1's by its date-free sums.
+
+What changed:
+
+- F1 is fixed. A multicast, barrier token or write, that waits for the local
+  output claims its X VC. From the next cycle that VC counts as taken for
+  every other head that does not rank above it, so it stays free for the
+  multicast once its owner has gone and its credits are back. Each X VC has a
+  turn, so that claims cannot starve heads that need only the X output, and
+  under static priority the claim goes in every cycle to the highest-ranked
+  waiting multicast. Under round-robin a multicast's wait is bounded (design
+  specification, section Claims; "Ports and registers", section Arbitration).
+  Release 1.1's limit of use, unicast tokens for bounded barriers, is gone.
+- `+test=barrier_wait_late_credit` passes on release 1.2 (the token waits 14
+  cycles against a bound of 53) and still fails on release 1.1 (1,025
+  cycles), which `make known-misses` requires. Over seeds 1 to 8 at X+ credit
+  delays of 4, 6, 8 and 10, under round-robin and static priority, every
+  token and multicast write stayed within its bound (`+test=claim_sweep`,
+  longest 16 cycles against 61), and three and four multicasts for one X VC
+  too (`+test=claim_groups`).
+- Under the mixed load of `+test=claim_turn` the core's unicasts take 50% of
+  X+ VC 0's heads, against 33% on release 1.1, and no unicast is passed by
+  more than one multicast. Under static priority `loc`'s unicasts keep all of
+  the VC, as on release 1.1 (`+test=claim_static`).
+- The tile's tree stage mirrors cells in a session of its own
+  (`flow/tile/mirror.tcl`). Five fresh sessions from one placed database gave
+  one layout, byte-identical to release 1.0's, and a clean rebuild of the
+  tile gave release 1.0's GDS and netlist by their date-free sums, so
+  `ECO_START=rebuild` is no longer needed.
+- The ECO routes only the nets that the patch changed and those with wires
+  over its cells (3,510 of 31,796) with every other net held, where release
+  1.1 routed every signal net again. The router ended with 0 violations in
+  739 s, but the sign-off finds spacing violations between rerouted and held
+  nets, which the router does not weigh against held wires (pending rows
+  `eco_route`, `routing` and `drc`).
+
+![tile ECO of release 1.2](runs/pictures/tile-eco-eco2-t1.png)
+
+The cells that the release 1.2 ECO changed against the release 1.1 tile
+(`scripts/eco_picture.py`): 68 registers (32 claim, 4 turn and 32 open
+registers), their next-state cones of 766 cells copied from the
+resynthesised netlist, 168 buffers that tap the registers that the cones
+read more than once, and 17 cells of design repair, 1,019 in all. The Vt
+stage swapped 165 cells to SLVT, 81 of them release 1.1's. The cones lie
+over and around the allocator, where the global placer spread them with
+every released cell fixed.
+
+| Timing (ps) | Release 1.1 tile | Release 1.2 tile |
+|---|---|---|
+| Setup at SS, sign-off | +8.4 (run release-1.1b) | +7.4 (sign-off of run eco2-t1, whose verdict is FAIL on routing and equivalence) |
+| Hold at FF, sign-off | +3.6 (run release-1.1b) | +3.7 |
+| Allocator loop from `write_idle`, setup at SS and hold at FF (`eco/tile/paths.tcl`) | +14.0, +13.3 | +15.1, +10.7 |
+| From the reservation registers | +8.4, +10.1 | +10.0, +7.7 |
+| From release 1.1's mask registers | +10.1, +22.2 | +652.0, +11.1 |
+| From the open registers | | +31.9, +7.8 |
+| Into the open registers | | +10.1, +31.0 |
+| Into the claim and turn registers | | +168.4, +47.6 |
+
+The worst-path figures come from `eco/tile/paths.tcl` on each tile's final
+database and SPEF, which now times one corner a session as the sign-off
+command does, so its whole-tile figures equal the sign-off's (+8.4 and +3.6
+ps on release 1.1's tile, and +6.6 and +4.6 ps on release 1.0's, where it
+read +4.7 before). The picture's counts now follow [frozen] too, which counts
+release 1.1's 13 moved cells, all of them also resized.
+
+The allocator model (`make model`) has the release 1.2 rule as built (rule
+6), and proves no deadlock for two opposing multicasts and a ring of two
+claims, with bounded passes for multicasts and unicasts. Release 1.1's rule
+fails it on F1, a claim that holds the local output deadlocks, and without the
+turn a unicast starves, each on its own property (`doc/models.rst`).
+
+Open in release 1.2:
+
+- The patch's fault in 6 claim registers (pending rows `equiv`, `rtl` and
+  `gatesim`) and the held-net route's spacing violations, both of which must
+  be fixed before the layout can be signed.
+- Its closing `make signoff`. The own checks other than `known-misses` and
+  `make model` (flat timing, flat IR, the virus check, scan shift,
+  four-state, the layout checks, the views and their sums) have not run on
+  release 1.2.
+- Under sustained row-wide multicasts from every core in one direction the
+  ring is unfair, in release 1.1 as in 1.2: a multicast from the core
+  farthest upstream reached its last core 20,305 cycles after it was driven in
+  a 20,000-cycle run of the row bench (integration notes, section Barriers
+  under load). The per-core count that the first text of the release stated
+  fails there (303 packets where 23 were allowed) and stays as a listed miss
+  in `make known-misses` (finding H8). The row's own bound, the sum along the
+  span, holds but no run can fail it.
+- Review findings H2 and H5 have no test of their own, and the RTL holds a
+  new head during a turn only once a head that needs only the X output has
+  waited, which the specification now states (found by the model).
+- Surviving mutants of the 1.2 RTL: tile 4, 18, 106 and 109, which are
+  release 1.1's survivors at the same lines, and tile 22, the claim register
+  of X- VC 1 for `loc` VC 1 stuck at 0. With that register stuck the claim is
+  given again in every cycle, in the X output's order, instead of being held,
+  which changes which multicast goes first only when a multicast for that VC
+  arrives on an input VC that the output ranks above the claimant; no test
+  sets that up yet. Row 10 and 13, argued under release 1.0 and 1.1 below,
+  and row 18 and 21, a claim's mask and a turn's end at tile 4 alone:
+  `+test=claim_pass` catches both when they are made in every tile, not in
+  tile 4 alone. Row 92, the preference for a unicast behind a reservation at
+  tile 3's `ym` input, has no test and no argument yet.
+- The tile's X port timing moved more than the ECO's 1 ps target: against
+  release 1.1's tile, the X port latency by up to 1.8 ps at SS and 1.2 ps at
+  FF, and the X port arcs by up to 15.9 ps at SS (`xw_out_data[35]`) and
+  8.8 ps at FF. The abstract and the row's database equal the released ones
+  (`make eco2-row-compare`), so the row is judged on the new views by its
+  sign-off, and by the flat timing, which has not run on release 1.2.
+- The X link skew, the clock-gate tool row and every open row of the review
+  table, as in release 1.1.
 
 ## Release 1.1
 
