@@ -291,8 +291,21 @@ global_connect
 
 # Clocks and scan
 # Each new register joins the nearest clock leaf that clocks no X port
-# register, at most four to a leaf, and follows one of that leaf's
-# registers in its chain.
+# register and lies behind no clock gate, at most four to a leaf, and follows
+# one of that leaf's registers in its chain. A leaf of the buffers' slot gates
+# would clock the register only while its slot is written.
+proc gated {net} {
+    for {set step 0} {$step < 50} {incr step} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[regexp {^ICG} $master]} { return 1 }
+        if {![regexp {^(BUF|INV|CLK|HB)} $master]} { return 0 }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} { return 0 }
+    }
+    return 0
+}
 # registers with one chain follower, which a new register can follow
 proc follower {inst} {
     set followers {}
@@ -309,12 +322,12 @@ foreach inst [$block getInsts] {
     set clock [[$inst findITerm CLK] getNet]
     if {$clock eq "NULL"} continue
     set leaf [$clock getName]
-    if {![dict exists $leaves $leaf]} { dict set leaves $leaf [dict create net $clock flops {} x_port 0 added 0] }
+    if {![dict exists $leaves $leaf]} { dict set leaves $leaf [dict create net $clock flops {} barred [gated $clock] added 0] }
     if {[follower $inst] ne ""} {
         dict set leaves $leaf flops [concat [dict get $leaves $leaf flops] [list $inst]]
     }
     if {[dict exists $x_registers [string map {\\ {}} [$inst getName]]] || [dict exists $x_registers [$inst getName]]} {
-        dict set leaves $leaf x_port 1
+        dict set leaves $leaf barred 1
     }
 }
 
@@ -327,7 +340,7 @@ foreach name [lsort [dict keys $registers]] {
     set best ""
     set best_distance 1e12
     foreach leaf $leaf_names {
-        if {[dict get $leaves $leaf x_port] || [dict get $leaves $leaf added] >= 4} continue
+        if {[dict get $leaves $leaf barred] || [dict get $leaves $leaf added] >= 4} continue
         foreach register [dict get $leaves $leaf flops] {
             if {[dict exists $taken [$register getName]]} continue
             lassign [$register getLocation] rx ry
