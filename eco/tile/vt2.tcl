@@ -66,7 +66,7 @@ for {set round 0} {$round < 20} {incr round} {
     # Cells of this round on paths that now miss hold go back to LVT
     set given_back 0
     if {[sta::worst_slack_cmd min] < 0} {
-        set hold_paths [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
+        set hold_paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
         dict for {name cell} [path_cells $hold_paths] {
             if {![dict exists $changes $name]} continue
             lassign [dict get $changes $name] cell master
