@@ -78,8 +78,22 @@ rerouted nets had slowed (-11.0 ps into ``input_port[4].unit.count[0]``).
 Sign-off of the tile
 --------------------
 
-``signoff run signoff/rtr_tile_eco2.toml -j 3`` gave **SIGNOFF FAIL**: 23
-checks passed, and gatesim, equiv, rtl, routing, drc and record failed
+The first sign-off, at commit 1d4d580, failed equivalence and the RTL check on
+6 of the 32 claim registers (``alloc.claim[0]``, ``[4]``, ``[5]``, ``[10]``,
+``[14]`` and ``[15]``), and the netlist bench ``+test=multicast``. The same 6
+differed on the patch's own database, with its repairs left out, while
+their cones read the same 94 registers in both netlists and gave the same
+next state for 20,000 random values. The cause was the clock: those 6
+registers had joined the nearest leaf, which was a slot-gated leaf of an input
+buffer, so they were clocked only while that slot was written. The patch now
+takes only leaves behind no clock gate, and equivalence then passed on the
+patched database in 17 s. The Vt stage also looked for hold misses at FF
+alone and gave its whole round back on a miss at SS. It now looks at every
+corner: 138 cells went to SLVT, 1 was given back, and setup went from -18.2
+to +4.3 ps with hold at +3.7 ps. The route ran at 10 threads in this pass.
+
+``signoff run signoff/rtr_tile_eco2.toml -j 5`` at commit 8828e60 gave
+**SIGNOFF FAIL**: 26 checks passed, and routing, drc and record failed
 (excerpt in ``runs/signoff/rtr_tile_eco2-eco2-t1.txt``).
 
 .. list-table:: Tile figures
@@ -90,47 +104,37 @@ checks passed, and gatesim, equiv, rtl, routing, drc and record failed
      - Release 1.2 (this run)
    * - Setup at SS, hold at FF
      - +8.4 ps, +3.6 ps
-     - +7.4 ps, +3.7 ps
+     - +4.3 ps, +3.7 ps
    * - Cell area
      - 4,523.2 um2
-     - 4,636.3 um2
+     - 4,636.4 um2
    * - Power at virus load
      - 23.7 mW
      - 24.0 mW
    * - [frozen]: added, removed, resized, moved
      - 27, 0, 187, 13 against release 1.0
-     - 1,019, 0, 81, 0 against release 1.1
+     - 1,020, 0, 56, 0 against release 1.1
    * - Nets routed again
      - 20,528
-     - 3,392
+     - 3,401
 
 The failures:
 
-* equiv and rtl: 6 of the 32 claim registers, ``alloc.claim[0]``, ``[4]``,
-  ``[5]``, ``[10]``, ``[14]`` and ``[15]``, the claims on both X+ VCs of
-  ``loc`` VC 0 and of both VCs of ``xw``, have next states that differ from
-  the resynthesised netlist and the RTL. The same 6 differ on the patch's own
-  database before any route, and with the patch's design and timing repair
-  left out, so the fault lies in the copy of the cones or the joins to the
-  registers. Both netlists' cones read the same 94 registers, and 20,000
-  random values of those registers gave the same next state of
-  ``alloc.claim[0]`` in both, so the difference lies in values that random
-  tests do not reach, or in a register that the check does not match by
-  name. It was not found in this run.
-* gatesim: ``+test=multicast`` fails on the final netlist from every start
-  ("unicasts among multicasts at xe: packet 362 from loc waited through 27
-  other grants"), which is the same fault seen in the bench.
-* routing and drc: 330 violations of the router's rules between rerouted and
-  held nets (corner spacing on M2, M3 and M4, end-of-line keep-out on M2),
-  and in the deck 39 of M2.S.6, 84 of M3.S.6 and 12 of M4.S.2. The router
-  ended with 0 violations in the scratch database, so it does not weigh
-  these rules against special wires.
+* routing and drc: 362 violations of the router's rules (corner spacing 128
+  on M2, 185 on M3 and 10 on M4, end-of-line keep-out and spacing 38, metal
+  spacing 1) and in the deck 43 of M2.S.6, 101 of M3.S.6 and 8 of M4.S.2, all
+  between rerouted and held nets. The router ended with 0 violations in the
+  scratch database, so it does not weigh these rules against special wires.
+  A repair pass of the router on the spliced database, or release 1.1's route
+  from the guides, is the next try.
 * record: the trial was not run with ``--record``.
 
-Passed, among others: lock, design, bench (15 runs), coverage, mutants (27
-of 30 and 18 of 20), [frozen] (the 68 new registers on clock leaves that
-clock no X port register), placement, grid, LVS, every timing check at the
-three corners in both modes, electrical, crossings, IR, power and the goals.
+Passed, among others: lock, design, bench (15 runs), the bench on both
+netlists, coverage, mutants (27 of 30 and 18 of 20), equivalence, the RTL
+check, [frozen] (the 68 new registers on clock leaves that clock no X port
+register and lie behind no clock gate), placement, grid, LVS, every timing
+check at the three corners in both modes, electrical, crossings, IR, power and
+the goals.
 
 Row
 ---
@@ -138,7 +142,8 @@ Row
 ``make eco2-row-compare`` passed: the row's GDS and netlist equal release
 1.0's, the row's database equals the released row (2,190,072 DEF lines), and
 the 1.2 tile's abstract equals the released one once the ports keep their
-order. Against release 1.1's tile the X port latency moved by up to 1.8 ps at
+order. This was the tile of commit 1d4d580, before the clock leaf and Vt
+fixes, and was not run again. Against release 1.1's tile the X port latency moved by up to 1.8 ps at
 SS and 1.2 ps at FF, and the X port arcs by up to 15.9 ps at SS
 (``xw_out_data[35]``) and 8.8 ps at FF, more than the ECO's target of 1 ps.
 The row's sign-off ran beside the tile's, found no tile report for its power

@@ -259,14 +259,14 @@ stay empty until a run reaches global and detailed routing.
      - 4,523.2 (tile)
      - release 1.1; the ECO starts from the released tile; the tree stage's mirroring does not repeat between sessions (X link 20.8 ps flat at FF)
    * - eco2-t1
-     - tile and row, the release 1.2 ECO step by step at 1d4d580 on run release-1.1b's layouts
-     - tile sign-off FAIL (equiv, rtl, gatesim, routing, drc); row compare PASS
-     - +7.4 (tile, sign-off)
+     - tile and row, the release 1.2 ECO step by step at 8828e60 on run release-1.1b's layouts
+     - tile sign-off FAIL on routing and DRC alone; row compare PASS
+     - +4.3 (tile, sign-off)
      - 0
      - +3.7 (tile, sign-off)
      - 
-     - 330 (router rules), 135 (deck)
-     - 4,636.3 (tile)
-     - cones spread by the global placer; held-net route and Vt stage of its own; 6 claim registers not equivalent, not found
+     - 362 (router rules), 152 (deck)
+     - 4,636.4 (tile)
+     - cones spread by the global placer; new registers only on ungated clock leaves; held-net route and Vt stage of its own; the held-net route leaves spacing violations
 
 Each run's record is the file of its name. The pictures are in ``pictures/``.

@@ -41,16 +41,12 @@ built and signed level by level in run eco2-t1 (below), and its closing
 whose closing run passed both levels, with every own check passing except
 the flat timing's X link skew at FF.
 
-- Tile 1.2: **SIGNOFF FAIL** in run eco2-t1. Setup +7.4 ps at SS and hold
-  +3.7 ps at FF, and the lock, [frozen], LVS, the grid and every timing check
-  pass. `equiv` and `rtl` fail: 6 of the 32 claim registers (those of X+ for
-  `loc` VC 0 and both VCs of `xw`) have next states that differ from the
-  resynthesised netlist and the RTL, already on the patch's database, and
-  `gatesim` fails `+test=multicast` on the final netlist with the same fault.
-  `routing` and `drc` fail on 330 and 135 spacing violations between nets
-  that the held-net route rerouted and nets that it held. This layout of
-  release 1.2 is therefore not usable, and the patch's fault is not yet found
-  (record of run eco2-t1).
+- Tile 1.2: **SIGNOFF FAIL** in run eco2-t1, on `routing` and `drc` alone
+  (and `record`, since a trial is not recorded). Setup +4.3 ps at SS and hold
+  +3.7 ps at FF; the lock, [frozen], equivalence, the RTL check, the bench on
+  the netlists, LVS, the grid and every timing check pass. The 362 router-rule
+  and 152 deck violations lie between nets that the held-net route rerouted
+  and nets that it held (pending rows `eco_route`, `routing` and `drc`).
 - Row 1.2: the row's GDS and database equal the released row's and its
   abstract is unchanged (`make eco2-row-compare`). Its sign-off in run eco2-t1
   ran beside the tile's and read no tile report, so its power and IR checks
@@ -77,7 +73,7 @@ changes are the patches in `eco/`.
 Release 1.2 fixes finding F1 by a functional ECO on the release 1.1 tile. It
 has not yet had its closing `make signoff`. The figures in this section come
 from run eco2-t1 unless they name another run: the steps of `make signoff`
-for release 1.2 run one at a time by hand, in a checkout of commit 1d4d580
+for release 1.2 run one at a time by hand, in a checkout of commit 8828e60
 on the release 1.0 and 1.1 layouts of run release-1.1b (record in
 `runs/eco2-t1.rst`). The tile's start was release 1.1's by its date-free sums.
 
@@ -121,21 +117,21 @@ The cells that the release 1.2 ECO changed against the release 1.1 tile
 (`scripts/eco_picture.py`): 68 registers (32 claim, 4 turn and 32 open
 registers), their next-state cones of 766 cells copied from the
 resynthesised netlist, 168 buffers that tap the registers that the cones
-read more than once, and 17 cells of design repair, 1,019 in all. The Vt
-stage swapped 165 cells to SLVT, 81 of them release 1.1's. The cones lie
+read more than once, and 18 cells of design repair, 1,020 in all. The Vt
+stage swapped 138 cells to SLVT, 56 of them release 1.1's. The cones lie
 over and around the allocator, where the global placer spread them with
 every released cell fixed.
 
 | Timing (ps) | Release 1.1 tile | Release 1.2 tile |
 |---|---|---|
-| Setup at SS, sign-off | +8.4 (run release-1.1b) | +7.4 (sign-off of run eco2-t1, whose verdict is FAIL on routing and equivalence) |
+| Setup at SS, sign-off | +8.4 (run release-1.1b) | +4.3 (sign-off of run eco2-t1, FAIL on routing and DRC) |
 | Hold at FF, sign-off | +3.6 (run release-1.1b) | +3.7 |
-| Allocator loop from `write_idle`, setup at SS and hold at FF (`eco/tile/paths.tcl`) | +14.0, +13.3 | +15.1, +10.7 |
-| From the reservation registers | +8.4, +10.1 | +10.0, +7.7 |
-| From release 1.1's mask registers | +10.1, +22.2 | +652.0, +11.1 |
-| From the open registers | | +31.9, +7.8 |
-| Into the open registers | | +10.1, +31.0 |
-| Into the claim and turn registers | | +168.4, +47.6 |
+| Allocator loop from `write_idle`, setup at SS and hold at FF (`eco/tile/paths.tcl`) | +14.0, +13.3 | +9.1, +12.3 |
+| From the reservation registers | +8.4, +10.1 | +5.4, +8.6 |
+| From release 1.1's mask registers | +10.1, +22.2 | +644.0, +11.0 |
+| From the open registers | | +31.1, +6.1 |
+| Into the open registers | | +11.2, +40.8 |
+| Into the claim and turn registers | | +160.7, +48.3 |
 
 The worst-path figures come from `eco/tile/paths.tcl` on each tile's final
 database and SPEF, which now times one corner a session as the sign-off
@@ -152,9 +148,8 @@ turn a unicast starves, each on its own property (`doc/models.rst`).
 
 Open in release 1.2:
 
-- The patch's fault in 6 claim registers (pending rows `equiv`, `rtl` and
-  `gatesim`) and the held-net route's spacing violations, both of which must
-  be fixed before the layout can be signed.
+- The held-net route's spacing violations, which must be fixed before the
+  layout can be signed.
 - Its closing `make signoff`. The own checks other than `known-misses` and
   `make model` (flat timing, flat IR, the virus check, scan shift,
   four-state, the layout checks, the views and their sums) have not run on
