@@ -47,8 +47,9 @@ the flat timing's X link skew at FF.
   the netlists, LVS, the grid and every timing check pass. The 362 router-rule
   and 152 deck violations lie between nets that the held-net route rerouted
   and nets that it held (pending rows `eco_route`, `routing` and `drc`).
-- Row 1.2: the row's GDS and database equal the released row's and its
-  abstract is unchanged (`make eco2-row-compare`). Its sign-off in run eco2-t1
+- Row 1.2: with the tile of the first pass (commit 1d4d580), the row's GDS
+  and database equal the released row's and the tile's abstract is unchanged
+  (`make eco2-row-compare`); it was not run again on the second pass. Its sign-off in run eco2-t1
   ran beside the tile's and read no tile report, so its power and IR checks
   could not run, and it is not a verdict.
 - Function checks of both 1.2 configurations (`signoff run ... --only
