@@ -47,8 +47,9 @@ define eco2_stage
 endef
 
 # $(call eco2_openroad,SCRIPT,INPUT DATABASE,OUTPUT DATABASE)
+# The thread count is written out, so that a stage runs again when it changes.
 eco2_openroad = TILE_INPUT=$(2) TILE_OUTPUT=$(3) TILE_BUILD=$(ECO2_TILE) \
-	openroad -no_init -no_splash -threads $${TILE_THREADS} -exit $(1)
+	openroad -no_init -no_splash -threads $(TILE_THREADS) -exit $(1)
 
 .PHONY: eco2-synth
 
@@ -78,7 +79,7 @@ eco2-cones: eco2-synth
 			--output $(ECO2_TILE)/cones.tcl)
 
 eco2-patch: eco2-start eco2-cones
-	$(call eco2_stage,1_patch.odb,$(TILE_COMMON) eco/tile/patch2.tcl $(ECO2_TILE)/cones.tcl $(ECO2_START_DB) \
+	$(call eco2_stage,1_patch.odb,$(TILE_COMMON) eco/tile/patch2.tcl eco/tile/keep_out.py $(ECO2_TILE)/cones.tcl $(ECO2_START_DB) \
 		$(ECO_TILE)/spef/rtr_tile.spef $(ECO_TILE)/scan_chains.txt,\
 		TILE_SPEF=$(ECO_TILE)/spef/rtr_tile.spef TILE_CHAINS=$(ECO_TILE)/scan_chains.txt ECO_CONES=$(ECO2_TILE)/cones.tcl \
 		$(call eco2_openroad,eco/tile/patch2.tcl,$(ECO2_START_DB),$(ECO2_TILE)/1_patch.odb))
@@ -95,7 +96,7 @@ ECO2_HELD_ROUTE = mkdir -p $(ECO2_ROUTE_DIR) && \
 	DEF_INPUT=$(ECO2_TILE)/1_patch.odb DEF_OUTPUT=$(ECO2_ROUTE_DIR)/patched.def \
 		openroad -no_init -no_splash -exit scripts/write_def.tcl && \
 	TILE_SCRATCH=$(ECO2_ROUTE_DIR)/scratch.odb TILE_DEF=$(ECO2_ROUTE_DIR)/patched.def TILE_LEFS='$(ECO2_LEFS)' \
-		TILE_NETS=$(ECO2_TILE)/patch_nets.txt TILE_CELLS=$(ECO2_TILE)/patch_cells.txt \
+		TILE_NETS=$(ECO2_TILE)/patch_nets.txt TILE_CELLS=$(ECO2_TILE)/patch_cells.txt TILE_KEPT_NETS=$(ECO2_TILE)/kept_nets.txt \
 		TILE_ROUTED_NETS=$(ECO2_ROUTE_DIR)/nets.txt openroad -python -no_splash -exit eco/tile/hold_nets.py && \
 	TILE_DEF_OUTPUT=$(ECO2_TILE)/2_routed.def \
 		$(call eco2_openroad,eco/tile/route_held.tcl,$(ECO2_ROUTE_DIR)/scratch.odb,$(ECO2_ROUTE_DIR)/routed.odb)
@@ -111,19 +112,32 @@ ECO2_GUIDE_ROUTE = $(call eco2_openroad,eco/tile/route.tcl,$(ECO2_TILE)/1_patch.
 
 eco2-route-held: eco2-patch
 	$(call eco2_stage,2_routed.def,$(TILE_COMMON) eco/tile/hold_nets.py eco/tile/route_held.tcl \
-		$(ECO2_TILE)/1_patch.odb $(ECO2_TILE)/patch_nets.txt $(ECO2_TILE)/patch_cells.txt,$(ECO2_HELD_ROUTE))
+		$(ECO2_TILE)/1_patch.odb $(ECO2_TILE)/patch_nets.txt $(ECO2_TILE)/patch_cells.txt $(ECO2_TILE)/kept_nets.txt,$(ECO2_HELD_ROUTE))
 
 eco2-route: $(if $(filter held,$(ECO2_ROUTE)),eco2-route-held,eco2-patch)
 	$(call eco2_stage,2_route.odb,$(TILE_COMMON) eco/tile/pin_order.tcl eco/tile/splice_nets.py eco/tile/splice.tcl eco/tile/route.tcl \
 		$(ECO2_TILE)/1_patch.odb $(if $(filter held,$(ECO2_ROUTE)),$(ECO2_TILE)/2_routed.def),\
 		$(if $(filter held,$(ECO2_ROUTE)),$(ECO2_SPLICE),$(ECO2_GUIDE_ROUTE)))
 
+# The held-net route's router could not see its rules against the held nets'
+# special wires. On the spliced database every net is regular, and the nets of
+# each violation between two nets are routed again.
+.PHONY: eco2-repair
+eco2-repair: eco2-route
+	$(call eco2_stage,2_repair.odb,$(TILE_COMMON) eco/tile/repair.tcl $(ECO2_TILE)/2_route.odb \
+		$(ECO2_ROUTE_DIR)/nets.txt $(ECO2_TILE)/kept_nets.txt,\
+		TILE_ROUTED_NETS=$(ECO2_ROUTE_DIR)/nets.txt TILE_KEPT_NETS=$(ECO2_TILE)/kept_nets.txt \
+		$(call eco2_openroad,eco/tile/repair.tcl,$(ECO2_TILE)/2_route.odb,$(ECO2_TILE)/2_repair.odb))
+
+ECO2_ROUTED = $(ECO2_TILE)/$(if $(filter held,$(ECO2_ROUTE)),2_repair,2_route).odb
+
 # Setup recovery by same-footprint Vt swaps
-eco2-vt: eco2-route
-	$(call eco2_stage,3_vt.odb,$(TILE_COMMON) flow/tile/extract.tcl eco/tile/vt2.tcl $(ECO2_TILE)/2_route.odb,\
-		TILE_INPUT=$(ECO2_TILE)/2_route.odb TILE_OUTPUT=$(ECO2_TILE)/2_route.spef \
+eco2-vt: $(if $(filter held,$(ECO2_ROUTE)),eco2-repair,eco2-route)
+	$(call eco2_stage,3_vt.odb,$(TILE_COMMON) flow/tile/extract.tcl eco/tile/vt2.tcl $(ECO2_ROUTED) $(ECO2_TILE)/kept_cells.txt,\
+		TILE_INPUT=$(ECO2_ROUTED) TILE_OUTPUT=$(ECO2_TILE)/2_route.spef \
 		openroad -no_init -no_splash -exit flow/tile/extract.tcl && \
-		TILE_SPEF=$(ECO2_TILE)/2_route.spef $(call eco2_openroad,eco/tile/vt2.tcl,$(ECO2_TILE)/2_route.odb,$(ECO2_TILE)/3_vt.odb))
+		TILE_SPEF=$(ECO2_TILE)/2_route.spef TILE_KEPT_CELLS=$(ECO2_TILE)/kept_cells.txt \
+		$(call eco2_openroad,eco/tile/vt2.tcl,$(ECO2_ROUTED),$(ECO2_TILE)/3_vt.odb))
 
 # Final database, DEF, netlist, SPEF and X port latency, then the GDS
 eco2-final: eco2-vt

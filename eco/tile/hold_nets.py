@@ -5,8 +5,8 @@ the router sees it as fixed and routes only the patch's nets.
 Run as: openroad -python eco/tile/hold_nets.py, with TILE_SCRATCH (the
 scratch database to write), TILE_DEF (the patched DEF), TILE_LEFS (the tech
 and cell LEFs), TILE_NETS (the names of the nets that the patch changed),
-TILE_CELLS (the patch's cells) and TILE_ROUTED_NETS (the names of every net
-to route, written here)."""
+TILE_CELLS (the patch's cells), TILE_KEPT_NETS (nets that keep their wires)
+and TILE_ROUTED_NETS (the names of every net to route, written here)."""
 
 import os
 import sys
@@ -22,6 +22,7 @@ design.readDef(os.environ["TILE_DEF"])
 block = design.getBlock()
 
 changed = set(line.strip() for line in open(os.environ["TILE_NETS"]) if line.strip())
+kept = set(line.strip() for line in open(os.environ["TILE_KEPT_NETS"]) if line.strip() and not line.startswith("#"))
 
 # The patch's cells sit where filler was, under wires of other nets. A net
 # with a shape on the lower layers over one of them is routed again too, or
@@ -67,7 +68,10 @@ def shapes(wire):
             yield path_shape.shape
 
 
+# The X port paths and the clock nets are kept, and the patch placed no cell
+# under their lower-layer wires.
 released = set()
+kept_over_cells = []
 for net in block.getNets():
     if net.getName() in changed or net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
         continue
@@ -79,8 +83,13 @@ for net in block.getNets():
         else:
             lower = shape.getTechLayer().getName() in LOWER
         if lower and over_cells(box.xMin(), box.yMin(), box.xMax(), box.yMax()):
-            released.add(net.getName())
+            if net.getName() in kept:
+                kept_over_cells.append(net.getName())
+            else:
+                released.add(net.getName())
             break
+if kept_over_cells:
+    sys.exit(f"hold_nets: {len(kept_over_cells)} kept nets have wires over the patch's cells, first {kept_over_cells[0]}")
 for name in released:
     odb.dbWire_destroy(block.findNet(name).getWire())
 route = changed | released

@@ -81,6 +81,39 @@ foreach pin [get_fanin -to [get_ports {xe_* xw_*} -filter "direction == output"]
     }
 }
 
+# Kept paths
+# The X port paths and the clock nets keep their wires and cells, so that the
+# X port arcs and latency stay release 1.1's. New cells keep off their
+# lower-layer wires, which would otherwise be routed again.
+set kept_nets {}
+set kept_cells {}
+set x_pins [get_pins -quiet [concat [get_fanout -from [get_ports {xe_* xw_*} -filter "direction == input"] -flat] \
+    [get_fanin -to [get_ports {xe_* xw_*} -filter "direction == output"] -flat]]]
+foreach net [concat [get_nets -of_objects $x_pins] [get_nets -of_objects [get_ports {xe_* xw_*}]]] {
+    dict set kept_nets [[sta::sta_to_db_net $net] getName] 1
+}
+foreach cell [get_cells -of_objects $x_pins] {
+    dict set kept_cells [[sta::sta_to_db_inst $cell] getName] 1
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} { dict set kept_nets [$net getName] 1 }
+}
+foreach {kind names} [list nets $kept_nets cells $kept_cells] {
+    set file [open $::env(TILE_BUILD)/kept_$kind.txt w]
+    puts $file "# [dict size $names] $kind of the X port paths and the clock tree (written by eco/tile/patch2.tcl)"
+    puts $file [join [lsort [dict keys $names]] \n]
+    close $file
+}
+exec env KEEP_DB=$::env(TILE_INPUT) KEEP_NETS=$::env(TILE_BUILD)/kept_nets.txt \
+    KEEP_OUTPUT=$::env(TILE_BUILD)/keep_out.txt openroad -python -no_splash -exit eco/tile/keep_out.py >@ stdout
+set keep_out {}
+set file [open $::env(TILE_BUILD)/keep_out.txt]
+foreach line [split [string trim [read $file]] \n] {
+    lappend keep_out [odb::dbBlockage_create $block {*}$line]
+}
+close $file
+puts "eco: [dict size $kept_nets] nets and [dict size $kept_cells] cells kept, [llength $keep_out] keep-out boxes"
+
 remove_fillers
 global_route -start_incremental
 
@@ -419,6 +452,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+foreach blockage $keep_out { odb::dbBlockage_destroy $blockage }
 
 # Changed nets lose their wires, and the global router gives them guides
 foreach inst $new_cells {

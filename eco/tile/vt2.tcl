@@ -1,9 +1,9 @@
 # Setup recovery of the release 1.2 tile by same-footprint Vt swaps
 #
-# As the tile's own Vt stage, with one difference: a round that costs hold at
-# the fast corner gives back only the cells on the paths that then miss hold,
-# and cells given back are not swapped again. The tile's stage gives back the
-# whole round, which left this tile 18.8 ps short.
+# As the tile's own Vt stage, with two differences. A round that costs hold
+# gives back only the cells on the paths that then miss hold, and cells given
+# back are not swapped again. The tile's stage gives back the whole round,
+# which left this tile 18.8 ps short. The X port paths' cells are not swapped.
 
 source flow/tile/open.tcl
 
@@ -15,6 +15,14 @@ foreach corner {slow fast} {
 set margin 5e-12
 set swapped {}
 set kept_lvt {}
+
+# Cells of the X port paths keep their masters, as their arcs are the row's
+set kept_cells {}
+set file [open $::env(TILE_KEPT_CELLS)]
+foreach line [split [read $file] \n] {
+    if {$line ne "" && ![string match #* $line]} { dict set kept_cells $line 1 }
+}
+close $file
 
 proc slvt_master {master} {
     global db
@@ -52,7 +60,7 @@ for {set round 0} {$round < 20} {incr round} {
     dict for {name cell} [path_cells $paths] {
         if {[dict exists $kept_lvt $name]} continue
         set inst [sta::sta_to_db_inst $cell]
-        if {[clock_cell $inst]} continue
+        if {[clock_cell $inst] || [dict exists $kept_cells [$inst getName]]} continue
         set twin [slvt_master [$inst getMaster]]
         if {$twin eq ""} continue
         dict set changes $name [list $cell [get_property $cell ref_name]]
