@@ -89,11 +89,15 @@ set kept_nets {}
 set kept_cells {}
 set x_pins [get_pins -quiet [concat [get_fanout -from [get_ports {xe_* xw_*} -filter "direction == input"] -flat] \
     [get_fanin -to [get_ports {xe_* xw_*} -filter "direction == output"] -flat]]]
-foreach net [concat [get_nets -of_objects $x_pins] [get_nets -of_objects [get_ports {xe_* xw_*}]]] {
+foreach net [get_nets -of_objects $x_pins] {
     dict set kept_nets [[sta::sta_to_db_net $net] getName] 1
 }
+foreach bterm [$block getBTerms] {
+    if {[regexp {^x[ew]_} [$bterm getName]] && [$bterm getNet] ne "NULL"} { dict set kept_nets [[$bterm getNet] getName] 1 }
+}
 foreach cell [get_cells -of_objects $x_pins] {
-    dict set kept_cells [[sta::sta_to_db_inst $cell] getName] 1
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL"} { dict set kept_cells [$inst getName] 1 }
 }
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} { dict set kept_nets [$net getName] 1 }

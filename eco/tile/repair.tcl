@@ -71,10 +71,17 @@ foreach nets $pairs {
     foreach name $chosen { dict set reroute $name 1 }
 }
 
+# The incremental global router follows connections, not wires, so each net
+# to route is marked by taking one pin off and putting it back.
 global_route -start_incremental
 foreach name [dict keys $reroute] {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+    }
 }
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 puts "eco repair: [dict size $reroute] nets routed again"
