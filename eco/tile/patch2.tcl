@@ -89,8 +89,9 @@ set kept_nets {}
 set kept_cells {}
 set x_pins [get_pins -quiet [concat [get_fanout -from [get_ports {xe_* xw_*} -filter "direction == input"] -flat] \
     [get_fanin -to [get_ports {xe_* xw_*} -filter "direction == output"] -flat]]]
-foreach net [get_nets -of_objects $x_pins] {
-    dict set kept_nets [[sta::sta_to_db_net $net] getName] 1
+foreach pin $x_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set kept_nets [[$iterm getNet] getName] 1 }
 }
 foreach bterm [$block getBTerms] {
     if {[regexp {^x[ew]_} [$bterm getName]] && [$bterm getNet] ne "NULL"} { dict set kept_nets [[$bterm getNet] getName] 1 }
