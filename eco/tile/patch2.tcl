@@ -111,13 +111,20 @@ foreach {kind names} [list nets $kept_nets cells $kept_cells] {
 }
 exec env KEEP_DB=$::env(TILE_INPUT) KEEP_NETS=$::env(TILE_BUILD)/kept_nets.txt \
     KEEP_OUTPUT=$::env(TILE_BUILD)/keep_out.txt openroad -python -no_splash -exit eco/tile/keep_out.py >@ stdout
-set keep_out {}
 set file [open $::env(TILE_BUILD)/keep_out.txt]
-foreach line [split [string trim [read $file]] \n] {
-    lappend keep_out [odb::dbBlockage_create $block {*}$line]
-}
+set keep_out_boxes [split [string trim [read $file]] \n]
 close $file
-puts "eco: [dict size $kept_nets] nets and [dict size $kept_cells] cells kept, [llength $keep_out] keep-out boxes"
+puts "eco: [dict size $kept_nets] nets and [dict size $kept_cells] cells kept, [llength $keep_out_boxes] keep-out boxes"
+
+# The boxes stand only while new cells are placed, since check_placement
+# counts a released cell under one as off its row.
+proc keep_out {state} {
+    if {$state} {
+        set ::keep_out [lmap box $::keep_out_boxes { odb::dbBlockage_create $::block {*}$box }]
+    } else {
+        foreach blockage $::keep_out { odb::dbBlockage_destroy $blockage }
+    }
+}
 
 remove_fillers
 global_route -start_incremental
@@ -318,8 +325,10 @@ foreach inst [$block getInsts] {
 }
 set names [lmap inst $new_cells {$inst getName}]
 set_placement_padding -instances [get_cells $names] -left 1 -right 1
+keep_out 1
 global_placement -skip_initial_place -density 0.4 -pad_left 1 -pad_right 1
 detailed_placement
+keep_out 0
 set_placement_padding -instances [get_cells $names] -left 0 -right 0
 foreach inst $held {
     $inst setPlacementStatus PLACED
@@ -451,13 +460,14 @@ foreach inst [$block getInsts] {
 }
 set names [lmap inst $new_cells {$inst getName}]
 set_placement_padding -instances [get_cells $names] -left 1 -right 1
+keep_out 1
 detailed_placement
+keep_out 0
 set_placement_padding -instances [get_cells $names] -left 0 -right 0
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-foreach blockage $keep_out { odb::dbBlockage_destroy $blockage }
 
 # Changed nets lose their wires, and the global router gives them guides
 foreach inst $new_cells {

@@ -71,19 +71,21 @@ foreach nets $pairs {
     foreach name $chosen { dict set reroute $name 1 }
 }
 
-# The incremental global router follows connections, not wires, so each net
-# to route is marked by taking one pin off and putting it back.
-global_route -start_incremental
+# Guides for the nets to route alone, from a global route of every net, so
+# that the detailed router keeps every other net's wires.
 foreach name [dict keys $reroute] {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
+}
+foreach {layer adjustment} $plan(layer_adjustments) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build/reports/congestion_repair.rpt
+foreach net [$block getNets] {
+    if {![dict exists $reroute [$net getName]]} {
+        foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
     }
 }
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 puts "eco repair: [dict size $reroute] nets routed again"
 
 set start [clock seconds]
