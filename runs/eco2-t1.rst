@@ -3,8 +3,9 @@ Run eco2-t1: the release 1.2 ECO, step by step
 
 Release 1.2 fixes finding F1 with X VC claims, by a functional ECO on the
 release 1.1 tile. This run built it with ``make eco2-tile`` and ``make
-eco2-row-compare`` in a checkout of commit f8f0655 and the splice fixes after
-it (commit SPLICE_COMMIT), on the release 1.0 and 1.1 layouts that run
+eco2-row-compare`` in a checkout of commit 1d4d580 (the splice fixes after
+commit f8f0655), and its second pass at commit 8828e60, on the release 1.0
+and 1.1 layouts that run
 release-1.1b had built in that checkout's build folder, and then ran the
 sign-off command at each level. It is not the closing ``make signoff`` of
 release 1.2: the steps ran one at a time, by hand, and the own checks other
