@@ -4,15 +4,18 @@
 # checker applies no corner spacing or end-of-line keep-out between a routed
 # wire and a special wire. With every net regular the same checker finds those
 # pairs, and the nets in them are routed again. Of a pair, the net that the
-# held-net route routed goes, or both where neither was. Clock nets and the X
-# port nets keep their wires where the other net of the pair can go. A net at
-# a pin that the router finds no access point for (DRT-1231) loses its wires
-# too, and the pass runs again.
+# held-net route routed goes, or both where neither was. A round that leaves
+# markers is followed by one that routes every net of each marker again, so
+# that a held net in the way can move too. Clock nets and the X port nets keep
+# their wires unless every net of a marker is kept. A net at a pin that the
+# router finds no access point for (DRT-1231) loses its wires too, and the
+# route runs again.
 
 source flow/tile/open.tcl
 
 set block [ord::get_db_block]
 set build $::env(TILE_BUILD)
+set max_rounds 4
 
 proc read_names {path} {
     set names {}
@@ -41,28 +44,49 @@ proc db_net {name} {
     return [$net getName]
 }
 
-proc violations {report} {
-    drt::check_drc -output_file $report -marker_name repair
-    set pairs {}
+# Markers of a report: the distinct nets of each, and its type
+proc markers {report} {
+    set result {}
+    set type ""
     set file [open $report]
     foreach line [split [read $file] \n] {
+        if {[regexp {^\s*violation type:\s*(.*)$} $line -> type]} continue
         if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
             set nets {}
             foreach source $sources {
                 if {[string match net:* $source]} { lappend nets [db_net [string range $source 4 end]] }
             }
-            if {[llength [lsort -unique $nets]] == 2} { lappend pairs $nets }
+            lappend result [list [string trim $type] [lsort -unique $nets]]
         }
     }
     close $file
-    return $pairs
+    return $result
 }
 
-set pairs [violations $build/reports/repair_before.rpt]
-puts "eco repair: [llength $pairs] violations between two nets before"
+proc count_pairs {found} {
+    set count 0
+    foreach marker $found {
+        if {[llength [lindex $marker 1]] == 2} { incr count }
+    }
+    return $count
+}
 
+proc log_types {label found} {
+    set types {}
+    foreach marker $found { dict incr types "[lindex $marker 0], [llength [lindex $marker 1]] nets" }
+    foreach {type count} $types { puts "eco repair: $label: $count $type" }
+}
+
+drt::check_drc -output_file $build/reports/repair_before.rpt -marker_name repair
+set before [markers $build/reports/repair_before.rpt]
+puts "eco repair: [llength $before] markers before, [count_pairs $before] between two nets"
+log_types before $before
+
+# First round: of each pair, the routed net
 set reroute {}
-foreach nets $pairs {
+foreach marker $before {
+    set nets [lindex $marker 1]
+    if {[llength $nets] != 2} continue
     set chosen [lmap name $nets { expr {[dict exists $routed $name] ? $name : [continue]} }]
     if {![llength $chosen]} {
         set chosen [lmap name $nets { expr {[dict exists $kept $name] ? [continue] : $name} }]
@@ -73,32 +97,71 @@ foreach nets $pairs {
 
 # Guides for the nets to route alone, from a global route of every net, so
 # that the detailed router keeps every other net's wires.
-foreach name [dict keys $reroute] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
 foreach {layer adjustment} $plan(layer_adjustments) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $build/reports/congestion_repair.rpt
-foreach net [$block getNets] {
-    if {![dict exists $reroute [$net getName]]} {
-        foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+proc route_again {names round} {
+    global block build
+    foreach name $names {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -congestion_report_file $build/reports/congestion_repair_$round.rpt
+    foreach net [$block getNets] {
+        if {[lsearch -exact -sorted $names [$net getName]] < 0} {
+            foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+        }
+    }
+    detailed_route -output_drc $build/reports/repair_drc_$round.rpt \
+        -droute_end_iter 20 -drc_report_iter_step 5 -verbose 1
+}
+
+set log [open $build/repair_nets.txt w]
+puts $log "# round net"
+for {set round 1} {$round <= $max_rounds} {incr round} {
+    set names [lsort [dict keys $reroute]]
+    foreach name $names { puts $log "$round $name" }
+    puts "eco repair: round $round routes [llength $names] nets again"
+    set start [clock seconds]
+    set tries 0
+    while {[catch {route_again $names $round} message]} {
+        if {![regexp {No access point for (\S+)/([^/\s]+)} $message -> instance term] || [incr tries] > 3} {
+            error $message
+        }
+        set pin [$block findITerm $instance/$term]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { error $message }
+        set name [[$pin getNet] getName]
+        puts "eco repair: DRT-1231 at $instance/$term, net $name routed again too"
+        puts $log "$round $name"
+        set names [lsort -unique [concat $names $name]]
+    }
+    set drvs [detailed_route_num_drvs]
+    puts "eco repair: round $round [expr {[clock seconds] - $start}] s, $drvs violations"
+    if {$drvs == 0} break
+
+    # Next round: every net of each marker left
+    set left [markers $build/reports/repair_drc_$round.rpt]
+    log_types "round $round" $left
+    set reroute {}
+    foreach marker $left {
+        set nets [lindex $marker 1]
+        set chosen [lmap name $nets { expr {[dict exists $kept $name] ? [continue] : $name} }]
+        if {![llength $chosen]} { set chosen $nets }
+        foreach name $chosen { dict set reroute $name 1 }
+    }
+    if {![dict size $reroute]} {
+        puts "eco repair: the markers left name no net"
+        break
     }
 }
-puts "eco repair: [dict size $reroute] nets routed again"
-
-set start [clock seconds]
-detailed_route -output_drc $build/reports/repair_drc.rpt \
-    -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
-puts "eco repair: detailed route [expr {[clock seconds] - $start}] s"
-
-set file [open $build/repair_nets.txt w]
-puts $file [join [lsort [dict keys $reroute]] \n]
-close $file
+close $log
 write_db $::env(TILE_OUTPUT)
 
-set drvs [detailed_route_num_drvs]
+drt::check_drc -output_file $build/reports/repair_after.rpt -marker_name repair_after
+set after [markers $build/reports/repair_after.rpt]
+puts "eco repair: [llength $after] markers after, [count_pairs $after] between two nets"
+log_types after $after
+
 puts "routing violations: $drvs"
 if {![design_is_routed]} {
     error "unrouted nets remain"
