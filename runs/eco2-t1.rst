@@ -137,6 +137,40 @@ register and lie behind no clock gate), placement, grid, LVS, every timing
 check at the three corners in both modes, electrical, crossings, IR, power and
 the goals.
 
+Cause of the spacing violations
+-------------------------------
+
+One pair was read in full: the M2 corner spacing between ``_00007_``, which
+the held-net route routed, and ``_09653_``, which it held, at (15.161,
+69.246) to (15.178, 69.264) um. Both nets have the same wires in the scratch
+database, where ``_09653_`` is a special wire, and in the spliced database,
+where it is a regular one. The router's own checker (``drt::check_drc``) over
+the box 12 to 18 by 64 to 72 um finds no marker in the scratch database and 4
+in the spliced one, this pair among them. So the router placed ``_00007_``
+under rules that it did not apply against the held shape.
+
+The router's source was read in the public OpenROAD repository, not in the
+installed build. It reads a net's special wires only when the net is marked
+special, into the fixed shapes that each checker worker sees. The corner
+spacing, end-of-line spacing and end-of-line keep-out checks skip a pair only
+when both shapes are fixed, and corner spacing also needs a corner of the
+other net's merged shape. No line was found that skips a routed wire against
+a special wire, so the reading does not explain the missing markers. What the
+run does show is that they are missing with the held nets as special wires
+and found with every net regular. A regular net that has wires and no guides
+is read as ordinary route objects, which the checker weighs against every
+wire it routes. The fix therefore routes the nets of each pair again on the
+spliced database, where every net is regular (``eco/tile/repair.tcl``).
+
+A first trial of the repair pass on this run's spliced database took, of
+each pair, the net that the held-net route had routed, 311 nets in all, and
+routed them again from a global route with every other net's guides removed.
+The router's violations went from 2,971 after its first iteration to 284,
+242, 152 and 149, and stayed at 148 to the twentieth, so one round does not
+converge. Its reports were lost with that machine. The pass now runs in
+rounds, and a round that leaves markers routes every net of each marker
+again, held nets included, except the clock and X port nets.
+
 Row
 ---
 
