@@ -52,7 +52,7 @@
       "+test=xvc,claim_span +seed=9 +no_per_core_count",
       "+test=workload +seed=10",
       "+test=cut,claim_pass,reserve_hold +seed=11",
-      "+test=turns +seed=12"
+      "+test=turns,reserve_turn +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

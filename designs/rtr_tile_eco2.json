@@ -47,7 +47,7 @@
       "+test=semaphores,barrier_wait,barrier_wait_yp,barrier_wait_ym,barrier_wait_late_credit",
       "+test=arbitration,round_robin_bound",
       "+test=backpressure",
-      "+test=registers,claim_static,claim_end",
+      "+test=registers,claim_static,claim_end,claim_hold,reserve_claimed,claim_arrival",
       "+test=malformed,open_head,open_head_vc1,open_head_held,claim_turn",
       "+test=reset_partner",
       "+test=reset_tile",

@@ -639,8 +639,11 @@ rule was not ready within that round, so the reviewer did not read it.
      - medium
      - A reservation is held back by no claim and no turn, as the RTL builds
        it.
-     - Covered only as far as the tile bench's barrier tests reserve with a
-       claim held elsewhere. Not covered by a test of its own.
+     - Tile bench ``+test=reserve_claimed``: a token reserves the local output
+       while another multicast holds the claim on its X VC, under round-robin
+       (both arrive in one cycle) and under static priority (a higher-ranked
+       write takes the claim later). The token leaves three cycles after the
+       core returns the outstanding write's credit, ahead of the claimant.
    * - H3
      - A multicast that passes the tile before its span needs only the X
        output, makes no claim and was not a unicast, so no turn protected it.
@@ -668,7 +671,12 @@ rule was not ready within that round, so the reviewer did not read it.
        waits one cycle.
      - ``make model``, rule 6, which showed that the RTL holds a new head
        only once a head that needs only the X output waited in the cycle
-       before. The specification now says so. No bench test of its own.
+       before. The specification now says so. Tile bench
+       ``+test=claim_arrival``: a unicast that arrives in an empty VC at each
+       cycle of a claim on a free X VC does not take it. During a turn, a
+       multicast that arrives at each cycle of the refill does not pass the
+       unicast that waits, and a unicast that the output ranks above it is
+       not granted in its first allocator cycle.
    * - H6
      - The claim and the token's mask were not tied to cycles at the pins,
        and the interface kept release 1.1's sentences on the token's mask.

@@ -231,7 +231,7 @@
  
      // The flag rises only after every write ahead of the token is complete
      if (left != NEVER) begin
-@@ -2951,6 +3140,577 @@
+@@ -2951,6 +3140,857 @@
      check_status(0, 0, test_name);
    endtask
  
@@ -806,10 +806,290 @@
 +    end
 +  endtask
 +
++  task automatic wait_driven(int id, int limit);
++    for (int c = 0; c < limit && packet_head_cycle[id] == NEVER; c++)
++      tick();
++  endtask
++
++  task automatic wait_left(int id, int limit);
++    for (int c = 0; c < limit && packet_out_cycle[id] == NEVER; c++)
++      tick();
++  endtask
++
++  // Claim kept against an input VC that the X output ranks higher (round-robin)
++  // At tile 0 every head from loc for xw (X-) leaves on VC 1. A unicast from loc VC 1 goes there first, so
++  // that xw ranks loc VC 1 below every other input VC, and its receiver then holds the VC's credits. loc
++  // VC 1's multicast claims xw VC 1 while it waits, and a multicast for that VC follows on another input.
++  task automatic run_claim_hold();
++    int list [$];
++    int unicasts [$];
++    int claimants [$];
++    int cases [$];
++    int ids [$];
++    int sources [$];
++    int source_vcs [$];
++    int blocker;
++    int claimant;
++    int rival;
++    int claimed;
++    route_entry_t e;
++    sources = '{LOC, XE, YP, YM};
++    source_vcs = '{0, 0, 1, 0};
++    foreach (sources[n]) begin
++      claim_setup(0, 1, 1'b0, 15'h0, 5, 1);
++      collect(list, 0, 1, 1'b1, -1, 1'b0);
++      select_cases(unicasts, list, LOC, -1, CASE_LINK, XW, 1);
++      select_cases(claimants, list, LOC, -1, CASE_MULTICAST, XW, 1);
++      select_cases(cases, list, sources[n], source_vcs[n], CASE_MULTICAST, XW, 1);
++      if (unicasts.size() == 0 || claimants.size() == 0 || cases.size() == 0) begin
++        fail($sformatf("%s: no multicast from %s for xw VC 1 at tile 0 row 1", test_name, port_name(sources[n])));
++        return;
++      end
++      ticks(20);
++
++      receive_block[XW][1] = 1'b1;
++      blocker = long_packet(route_table[unicasts[0]], 1, 1'b0);
++      wait_left(blocker, 60);
++      claimant = long_packet(route_table[claimants[random_range(0, claimants.size() - 1)]], 1, 1'b0);
++      wait_driven(claimant, 60);
++      claimed = packet_head_cycle[claimant] + 3;
++      while (cyc < claimed + 2)
++        tick();
++      e = route_table[cases[random_range(0, cases.size() - 1)]];
++      rival = long_packet(e, sources[n] == LOC ? 0 : int'(entry_in_vc(e)), 1'b0);
++      wait_driven(rival, 60);
++      ticks(12);
++      if (packet_out_cycle[blocker] == NEVER || packet_out_cycle[claimant] != NEVER || packet_out_cycle[rival] != NEVER)
++        fail($sformatf("bench: %s: xw VC 1 was not held while the multicasts arrived", test_name));
++
++      receive_block[XW][1] = 1'b0;
++      ids.delete();
++      ids.push_back(claimant);
++      ids.push_back(rival);
++      stream_until_left(ids, 300);
++      drain(test_name, 3000);
++      if (packet_out_cycle[rival] < packet_out_cycle[claimant])
++        fail({$sformatf("%s: multicast %0d from %s VC %0d took xw VC 1 in cycle %0d ", test_name, rival,
++                        port_name(packet_port[rival]), packet_vc[rival], packet_out_cycle[rival] - 2),
++              $sformatf("ahead of multicast %0d from loc VC 1, which claimed it from cycle %0d", claimant, claimed)});
++      else
++        $display("%s: loc VC 1 kept its claim against %s VC %0d, heads out in cycles %0d and %0d", test_name,
++                 port_name(packet_port[rival]), packet_vc[rival], packet_out_cycle[claimant],
++                 packet_out_cycle[rival]);
++    end
++  endtask
++
++  // Reservation on a VC that another multicast claims (finding H2)
++  // A write to the core stays outstanding, so the token that reserves the local output waits for it.
++  // Under round-robin the token from yp and a multicast write from ym arrive in one cycle, after a yp
++  // unicast has moved yp last at xe. xe then gives the claim to ym while the local output takes yp's
++  // token. Under static priority the token comes first from ym at PRIO 0, and the write from yp at PRIO
++  // 7 then takes the claim.
++  task automatic run_reserve_claimed();
++    int list [$];
++    int writes [$];
++    int passing [$];
++    int tokens [$];
++    int writers [$];
++    int parts [$];
++    int ids [$];
++    int earlier;
++    int write;
++    int token;
++    int writer;
++    int credit;
++    int limit;
++    route_entry_t e;
++    parts = '{0, 1};
++    foreach (parts[part]) begin
++      claim_setup(0, 1, part == 1, part == 1 ? 15'o07000 : 15'h0, 5, 1);
++      collect(list, 0, 1, 1'b1, -1, 1'b0);
++      select_cases(writes, list, XE, -1, CASE_EJECT, -1, -1);
++      select_cases(passing, list, YP, -1, CASE_LINK, XE, -1);
++      select_cases(tokens, list, part == 1 ? YM : YP, -1, CASE_MULTICAST, XE, 0);
++      select_cases(writers, list, part == 1 ? YP : YM, -1, CASE_MULTICAST, XE, 0);
++      if (writes.size() == 0 || passing.size() == 0 || tokens.size() == 0 || writers.size() == 0) begin
++        fail($sformatf("%s: no cases at tile 0 row 1", test_name));
++        return;
++      end
++      ticks(20);
++
++      if (part == 0) begin
++        e = route_table[passing[0]];
++        earlier = long_packet(e, int'(entry_in_vc(e)), 1'b0);
++        wait_left(earlier, 60);
++      end
++
++      // Write ahead of the token
++      core_block = 1'b1;
++      e = route_table[writes[0]];
++      write = long_packet(e, int'(entry_in_vc(e)), 1'b0);
++      for (int c = 0; c < 60 && packet_write_cycle[write] == NEVER; c++)
++        tick();
++      ticks(4);
++
++      e = route_table[tokens[0]];
++      token = new_packet(e, int'(entry_in_vc(e)), 1'b1, 0, 0, 1'b0, 4'd6, 16'd1);
++      if (part == 1) begin
++        wait_driven(token, 60);
++        ticks(10);
++      end
++      e = route_table[writers[0]];
++      writer = long_packet(e, int'(entry_in_vc(e)), 1'b0);
++      wait_driven(writer, 60);
++      if (part == 0 && packet_head_cycle[writer] != packet_head_cycle[token])
++        fail($sformatf("bench: %s: the token and the write were driven in cycles %0d and %0d", test_name,
++                       packet_head_cycle[token], packet_head_cycle[writer]));
++      ticks(30);
++      if (packet_out_cycle[token] != NEVER || packet_out_cycle[writer] != NEVER)
++        fail($sformatf("%s, %s: a multicast left before the write ahead of the token was complete", test_name,
++                       policy_name(part)));
++
++      core_block = 1'b0;
++      ids.delete();
++      ids.push_back(token);
++      ids.push_back(writer);
++      stream_until_left(ids, 300);
++      drain(test_name, 3000);
++
++      // Granted in the cycle after the write's credit, out two cycles later
++      credit = packet_last_done_cycle[write];
++      limit = credit + 3;
++      if (packet_out_cycle[token] == NEVER)
++        fail($sformatf("%s, %s: the token from %s held the reservation and never left", test_name, policy_name(part),
++                       port_name(packet_port[token])));
++      else if (packet_out_cycle[token] > limit)
++        fail($sformatf("%s, %s: the token from %s left in cycle %0d, after cycle %0d (write credit in cycle %0d)",
++                       test_name, policy_name(part), port_name(packet_port[token]), packet_out_cycle[token], limit,
++                       credit));
++      if (packet_out_cycle[writer] < packet_out_cycle[token])
++        fail($sformatf("%s, %s: the claimant from %s left in cycle %0d, ahead of the token's reservation", test_name,
++                       policy_name(part), port_name(packet_port[writer]), packet_out_cycle[writer]));
++      $display("%s, %s: write credit in cycle %0d, token out in cycle %0d, claimant out in cycle %0d", test_name,
++               policy_name(part), credit, packet_out_cycle[token], packet_out_cycle[writer]);
++      check_sem_sums(test_name);
++    end
++  endtask
++
++  // First allocator cycle of a head that arrives in an empty VC (finding H5)
++  // In the first part yp's multicast claims xe VC 0, which is free, while the core's buffer is full, and
++  // a unicast from loc arrives at each cycle from the first one that the claim covers. In the second,
++  // yp's multicast leaves, a unicast from ym waits in the turn while the VC refills, and a multicast or
++  // a unicast from loc arrives at each cycle up to and past the refill. xe ranks loc above ym.
++  task automatic run_claim_arrival();
++    int list [$];
++    int writes [$];
++    int multicasts [$];
++    int unicasts [$];
++    int waiting [$];
++    int late_multicasts [$];
++    int ids [$];
++    int claimant;
++    int unicast;
++    int late;
++    int claimed;
++    int left;
++    int first;
++    bit late_multicast;
++    route_entry_t e;
++    for (int offset = 1; offset <= 4; offset++) begin
++      claim_setup(0, 1, 1'b0, 15'h0, 5, 1);
++      collect(list, 0, 1, 1'b1, -1, 1'b0);
++      select_cases(writes, list, XE, -1, CASE_EJECT, -1, -1);
++      select_cases(multicasts, list, YP, -1, CASE_MULTICAST, XE, 0);
++      select_cases(unicasts, list, LOC, -1, CASE_LINK, XE, 0);
++      if (writes.size() == 0 || multicasts.size() == 0 || unicasts.size() == 0) begin
++        fail($sformatf("%s: no cases at tile 0 row 1", test_name));
++        return;
++      end
++      ticks(20);
++
++      // Four writes fill the core's buffer
++      core_block = 1'b1;
++      for (int w = 0; w < 4; w++) begin
++        e = route_table[writes[random_range(0, writes.size() - 1)]];
++        void'(long_packet(e, int'(entry_in_vc(e)), 1'b0));
++      end
++      ticks(40);
++
++      e = route_table[multicasts[0]];
++      claimant = long_packet(e, int'(entry_in_vc(e)), 1'b0);
++      wait_driven(claimant, 60);
++      claimed = packet_head_cycle[claimant] + 3;
++      while (cyc < packet_head_cycle[claimant] + offset - 1)
++        tick();
++      unicast = long_packet(route_table[unicasts[0]], 0, 1'b0);
++      ticks(30);
++      if (packet_out_cycle[claimant] != NEVER)
++        fail($sformatf("bench: %s: the multicast left while the core's buffer was full", test_name));
++      if (packet_out_cycle[unicast] != NEVER)
++        fail({$sformatf("%s: unicast %0d from loc, driven in cycle %0d into an empty VC, took xe VC 0 ", test_name,
++                        unicast, packet_head_cycle[unicast]),
++              $sformatf("in cycle %0d while multicast %0d claimed it from cycle %0d", packet_out_cycle[unicast] - 2,
++                        claimant, claimed)});
++      core_block = 1'b0;
++      ids.delete();
++      ids.push_back(claimant);
++      ids.push_back(unicast);
++      stream_until_left(ids, 300);
++      drain(test_name, 3000);
++      if (packet_out_cycle[unicast] < packet_out_cycle[claimant])
++        fail($sformatf("%s: unicast %0d from loc left in cycle %0d, ahead of the claimant %0d", test_name, unicast,
++                       packet_out_cycle[unicast], claimant));
++    end
++
++    for (int kind = 0; kind < 2; kind++) begin
++      for (int offset = 1; offset <= 8; offset++) begin
++        late_multicast = kind == 0;
++        claim_setup(0, 1, 1'b0, 15'h0, 5, 1);
++        collect(list, 0, 1, 1'b1, -1, 1'b0);
++        select_cases(multicasts, list, YP, -1, CASE_MULTICAST, XE, 0);
++        select_cases(waiting, list, YM, -1, CASE_LINK, XE, 0);
++        select_cases(unicasts, list, LOC, -1, CASE_LINK, XE, 0);
++        select_cases(late_multicasts, list, LOC, -1, CASE_MULTICAST, XE, 0);
++        if (multicasts.size() == 0 || waiting.size() == 0 || unicasts.size() == 0 || late_multicasts.size() == 0) begin
++          fail($sformatf("%s: no cases at tile 0 row 1", test_name));
++          return;
++        end
++        ticks(20);
++
++        e = route_table[multicasts[0]];
++        claimant = long_packet(e, int'(entry_in_vc(e)), 1'b0);
++        wait_left(claimant, 60);
++        left = packet_out_cycle[claimant];
++        e = route_table[waiting[0]];
++        unicast = long_packet(e, int'(entry_in_vc(e)), 1'b0);
++        while (cyc < left + offset)
++          tick();
++        e = route_table[late_multicast ? late_multicasts[0] : unicasts[0]];
++        late = long_packet(e, late_multicast ? 1 : 0, 1'b0);
++        ids.delete();
++        ids.push_back(unicast);
++        ids.push_back(late);
++        stream_until_left(ids, 300);
++        drain(test_name, 3000);
++
++        // Judged only where ym's unicast still waits in the late head's first allocator cycle
++        first = packet_head_cycle[late] + 2;
++        if (packet_head_cycle[unicast] + 2 >= first || packet_out_cycle[unicast] - 2 < first)
++          continue;
++        if (late_multicast && packet_out_cycle[late] < packet_out_cycle[unicast])
++          fail({$sformatf("%s: multicast %0d from loc, first allocator cycle %0d, took xe VC 0 ", test_name, late,
++                          first),
++                $sformatf("ahead of unicast %0d from ym, which waited in the turn from cycle %0d", unicast,
++                          packet_head_cycle[unicast] + 2)});
++        if (!late_multicast && packet_out_cycle[late] - 2 == first)
++          fail({$sformatf("%s: unicast %0d from loc took xe VC 0 in its first allocator cycle %0d, ", test_name, late,
++                          first),
++                $sformatf("while unicast %0d from ym waited in the turn", unicast)});
++      end
++    end
++  endtask
++
    // Uncontended head latency and ejection throughput
    task automatic run_throughput();
      int list [$];
-@@ -3612,6 +4372,11 @@
+@@ -3612,6 +4652,14 @@
        "barrier_wait_yp": run_barrier_wait(YP);
        "barrier_wait_ym": run_barrier_wait(YM);
        "barrier_wait_late_credit": run_barrier_wait(LOC, late_credit_delay());
@@ -818,10 +1098,13 @@
 +      "claim_turn": run_claim_turn();
 +      "claim_static": run_claim_static();
 +      "claim_end": run_claim_end();
++      "claim_hold": run_claim_hold();
++      "reserve_claimed": run_reserve_claimed();
++      "claim_arrival": run_claim_arrival();
        "round_robin_bound": run_round_robin_bound();
        "local_link": run_local_link();
        "reset_partner": run_reset_partner();
-@@ -3774,6 +4539,8 @@
+@@ -3774,6 +4822,8 @@
      end
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;

@@ -26,7 +26,114 @@
            pk.writes_left--;
 --- a/tb/rtr_row_tb.sv
 +++ b/tb/rtr_row_tb.sv
-@@ -1822,13 +1822,307 @@
+@@ -1701,6 +1701,106 @@
+     drain(2000);
+   endtask
+ 
++  // Rule 2 of "Two VCs of one input" while X- VC 0 of logical X 6 (tile 3) is in its turn. A token on ym VC 0
++  // leaves through a reservation, so X- yields and the VC's turn begins. Then a multicast write on ym VC 0, a
++  // multicast from yp for X- and a unicast token from the core for X- VC 0 meet the allocator in one cycle.
++  // The unicast waits in the turn, so neither multicast takes a claim, and the earlier grants rank yp first at
++  // X- and ym VC 0 first at the local output, so ym's multicast reserves the local output and yp's wins
++  // nothing. In the next cycle a unicast on ym VC 1 for X- VC 0 arrives and the core offers a head on its
++  // VC 1. The unicast beside the reservation goes first by rule 2, and X- ranks it above the core's token.
++  task automatic run_reserve_turn();
++    int xs[$];
++    int tile;
++    int next_tile;
++    int core;
++    int start_edge;
++    int flag_edge;
++    int beside;
++    int heads[$];
++    packet pk;
++    sb.my_y = logical_of(row_id);
++    sb.partners(0, 2, 100, 0);
++    set_ctrl_all(YX, 0, 0);
++    xs = '{6};
++    tile = physical_of(6);
++    next_tile = physical_of(5);
++    core = 3 * tile + LOC;
++    set_target(next_tile, 3, 1);
++
++    // The core's VC 0 goes last at X- and its flit is the core's last
++    pk = sb.new_packet(core, KIND_WRITE, 0, 0, 5, sb.my_y, 0, DEPTH);
++    pk.core_vc = 0;
++    void'(sb.submit(pk));
++    tick(30);
++
++    // Token through a reservation, then ym VC 1 and yp VC 0 at the local output
++    hold_writes(xs, 1'b1, 0);
++    void'(sb.submit(y_arrival(tile, YM, 1, 1'b0)));
++    tick(20);
++    void'(sb.submit(minus_packet(0, 1'b1, KIND_TOKEN)));
++    tick(20);
++    hold_writes(xs, 1'b0, cycle + 1);
++    tick(30);
++    void'(sb.submit(y_arrival(tile, YM, 1, 1'b0)));
++    tick(20);
++    void'(sb.submit(y_arrival(tile, YP, 0, 1'b0)));
++    tick(30);
++
++    // Three heads in one cycle, two in the next
++    @(posedge clk);
++    start_edge = cycle + 4;
++    heads.delete();
++    pk = minus_packet(0, 1'b1, KIND_WRITE);
++    pk.not_before = start_edge;
++    heads.push_back(sb.submit(pk));
++    pk = y_arrival(tile, YP, 0, 1'b0);
++    pk.mcast = 1'b1;
++    pk.mc_dir = 1'b1;
++    pk.mc_len = 1;
++    pk.flits = 1;
++    pk.not_before = start_edge;
++    heads.push_back(sb.submit(pk));
++    pk = sb.new_packet(core, KIND_TOKEN, 0, 0, 5, sb.my_y, 0, 1);
++    pk.core_vc = 0;
++    pk.sem = 3;
++    pk.inc = 1;
++    pk.not_before = start_edge;
++    heads.push_back(sb.submit(pk));
++    pk = minus_packet(1, 1'b0, KIND_WRITE);
++    pk.not_before = start_edge + 1;
++    beside = sb.submit(pk);
++    heads.push_back(beside);
++    pk = sb.new_packet(core, KIND_WRITE, 0, 0, 6, sb.my_y + 1, 0, 1);
++    pk.core_vc = 1;
++    pk.not_before = start_edge + 1;
++    heads.push_back(sb.submit(pk));
++
++    flag_edge = -1;
++    while (cycle < start_edge + 200) begin
++      @(posedge clk);
++      if (flag_edge < 0 && loc_sem_flag[16 * next_tile + 3] === 1'b1) flag_edge = cycle;
++    end
++    drain(2000);
++    foreach (heads[i]) begin
++      pk = sb.packets[heads[i]];
++      if (pk.start_edge != start_edge + (i >= 3 ? 1 : 0)) begin
++        sb.fail($sformatf("bench: reserve_turn: %s was driven at edge %0d, not %0d", sb.describe(pk), pk.start_edge,
++                          start_edge + (i >= 3 ? 1 : 0)));
++      end
++    end
++    pk = sb.packets[beside];
++    if (flag_edge < 0 || pk.write_edge[next_tile] < 0 || pk.write_edge[next_tile] > flag_edge) begin
++      sb.fail({$sformatf("reserve_turn: the token from tile %0d's core reached X 5 at edge %0d, ", tile, flag_edge),
++               $sformatf("ahead of %s beside the reservation, written at edge %0d", sb.describe(pk),
++                         pk.write_edge[next_tile])});
++    end
++    if (verbose) begin
++      $display("reserve_turn: heads from edge %0d, the unicast beside the reservation written at edge %0d, token at %0d",
++               start_edge, pk.write_edge[next_tile], flag_edge);
++    end
++    final_checks();
++  endtask
++
+   // The two VCs of one input: less recently served first, and a unicast behind a yielding reservation
+   task automatic run_turns();
+     int xs[$];
+@@ -1822,13 +1922,309 @@
      final_checks();
    endtask
  
@@ -292,6 +399,7 @@
 +      "claim_span": return 5;
 +      "claim_pass": return 4;
 +      "reserve_hold": return 4;
++      "reserve_turn": return 2;
 +      default: return -1;
 +    endcase
 +  endfunction
@@ -312,6 +420,7 @@
 +      "claim_span": run_claim_span();
 +      "claim_pass": run_claim_pass();
 +      "reserve_hold": run_reserve_hold();
++      "reserve_turn": run_reserve_turn();
 +      default: run_workload();
 +    endcase
 +  endtask
@@ -335,7 +444,7 @@
      sb.test_name = test_name;
      for (int s = 0; s < party_count; s++) begin
        party_reset[s] = 1'b0;
-@@ -1842,42 +2136,21 @@
+@@ -1842,42 +2238,21 @@
        drv_credit[s] = 2'b00;
      end
      for (int t = 0; t < tile_count; t++) drv_clear[t] = '0;
