@@ -54,8 +54,10 @@ the flat timing's X link skew at FF.
   could not run, and it is not a verdict.
 - Function checks of both 1.2 configurations (`signoff run ... --only
   lock,design,bench,coverage,mutants`): the benches and coverage pass at both
-  levels, and the mutants 27 of 30 and 18 of 20 at the tile, 26 of 30 and 19
-  of 20 at the row.
+  levels. The mutants at commit ec28a79 are 28 of 30 and 18 of 20 at the
+  tile, and 25 of 30 and 20 of 20 at the row, where the all-module draw fails
+  its bar of 26 on five survivors that no traffic at the row's ports can
+  tell from the design (pending row `row_mutants`).
 - `make model` passes the release 1.2 allocator and fails as it must on its
   three variants. `make known-misses` passes, with F1's test failing on
   release 1.1 and passing on 1.2.
@@ -100,6 +102,18 @@ What changed:
   X+ VC 0's heads, against 33% on release 1.1, and no unicast is passed by
   more than one multicast. Under static priority `loc`'s unicasts keep all of
   the VC, as on release 1.1 (`+test=claim_static`).
+- Tile mutant 22, the claim register of X- VC 1 for `loc` VC 1 stuck at 0,
+  is caught by `+test=claim_hold`, in which a multicast for that VC arrives on
+  each input VC that the X output ranks above the claimant while the claim
+  holds. Row mutant 92, the preference for a unicast beside a reservation at
+  tile 3's `ym` input, is caught by the row bench's `+test=reserve_turn`.
+  Review findings H2 and H5 have tile bench tests of their own,
+  `+test=reserve_claimed` and `+test=claim_arrival`, which also failed on
+  faults written by hand into a copy of the RTL (a reservation held back by
+  another VC's claim, an empty VC's open bit forced open, and an empty VC
+  left open by a turn). The RTL holds a new head during a turn only once a
+  head that needs only the X output has waited, which the specification
+  states (found by the model).
 - The tile's tree stage mirrors cells in a session of its own
   (`flow/tile/mirror.tcl`). Five fresh sessions from one placed database gave
   one layout, byte-identical to release 1.0's, and a clean rebuild of the
@@ -163,20 +177,39 @@ Open in release 1.2:
   fails there (303 packets where 23 were allowed) and stays as a listed miss
   in `make known-misses` (finding H8). The row's own bound, the sum along the
   span, holds but no run can fail it.
-- Review findings H2 and H5 have no test of their own, and the RTL holds a
-  new head during a turn only once a head that needs only the X output has
-  waited, which the specification now states (found by the model).
-- Surviving mutants of the 1.2 RTL: tile 4, 18, 106 and 109, which are
-  release 1.1's survivors at the same lines, and tile 22, the claim register
-  of X- VC 1 for `loc` VC 1 stuck at 0. With that register stuck the claim is
-  given again in every cycle, in the X output's order, instead of being held,
-  which changes which multicast goes first only when a multicast for that VC
-  arrives on an input VC that the output ranks above the claimant; no test
-  sets that up yet. Row 10 and 13, argued under release 1.0 and 1.1 below,
-  and row 18 and 21, a claim's mask and a turn's end at tile 4 alone:
-  `+test=claim_pass` catches both when they are made in every tile, not in
-  tile 4 alone. Row 92, the preference for a unicast behind a reservation at
-  tile 3's `ym` input, has no test and no argument yet.
+- The row's mutant check fails on the 1.2 draw: 25 of 30 caught against a
+  bar of 26, and 20 of 20 of the control draw (`signoff run
+  signoff/rtr_row_eco2.toml --only lock,design,bench,mutants` on the benches
+  of commit ec28a79, pending row `row_mutants`). The survivors are 10, 13,
+  18, 20 and 21, and no traffic at the row's ports can tell any of them from
+  the design, as the next items give. The sign-off's proof, which replaces a
+  mutant that changes no output, does not finish on the row. Run eco2-t1
+  counted 26 of 30 on the same draw, which can only have come from mutant
+  20's run being stopped at its time-out on the loaded machine and counted as
+  hung.
+- Row 18 holds tile 4's open bit of `xe` VC 1 for `xw` VC 0, which no head
+  reads, because a head that enters an X input on VC 1 always leaves an X
+  output on VC 1. Row 21 holds the turn of tile 4's X+ VC 1, whose heads all
+  arrive on `xw` VC 1, so neither a claim nor a turn there can close any
+  head's open bit. `+test=claim_pass` catches both only when the line is
+  changed in every tile. Row 13 is argued under release 1.1 below.
+- Row 10 inverts the clock of the gate of slot 0 of VC 1 in tile 0's `ym`
+  input, so that the slot captures at the falling edge. Its data and write
+  enable come only from registers, so a `ym` flit that arrives as late as
+  its 450 ps budget allows reaches the slot after the next rising edge, and
+  the early capture takes the same flit. The slot differs only in the second
+  half of the cycle in which it is written, and no slot is read in that
+  cycle, because a sender can refill a slot two cycles after its read at the
+  earliest.
+- Row 20 holds `discard` of VC 1 of tile 0's `xe` output at 0 in the branch
+  for an owned VC whose partner's ready is low. Every tile and X link stage
+  takes its reset from identical station flops ("Ports and registers",
+  section Row reset), so outside reset an X output's registered partner
+  ready is low only in cycles r + 1 to r + 3 of the tile's reset sequence
+  (section Reset timing). No output VC is owned before cycle r + 5, so the
+  branch is never taken.
+- The tile's survivors are 4, 18, 106 and 109 (28 of 30 and 18 of 20), which
+  are release 1.1's survivors at the same lines.
 - The tile's X port timing moved more than the ECO's 1 ps target: against
   release 1.1's tile, the X port latency by up to 1.8 ps at SS and 1.2 ps at
   FF, and the X port arcs by up to 15.9 ps at SS (`xw_out_data[35]`) and
