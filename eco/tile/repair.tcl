@@ -63,6 +63,29 @@ proc markers {report} {
     return $result
 }
 
+# The checker over the whole die took 27 GB, so it runs box by box and the
+# reports are joined. A marker on a box edge can come twice, which names the
+# same nets twice.
+proc check_die {report name} {
+    set area [$::block getDieArea]
+    set out [open $report w]
+    set parts 3
+    for {set i 0} {$i < $parts} {incr i} {
+        for {set j 0} {$j < $parts} {incr j} {
+            set box [list [expr {[$area xMin] + [$area dx] * $i / $parts}] [expr {[$area yMin] + [$area dy] * $j / $parts}] \
+                [expr {[$area xMin] + [$area dx] * ($i + 1) / $parts}] [expr {[$area yMin] + [$area dy] * ($j + 1) / $parts}]]
+            drt::check_drc -box $box -output_file $report.$i$j -marker_name $name$i$j
+            if {[file exists $report.$i$j]} {
+                set file [open $report.$i$j]
+                puts -nonewline $out [read $file]
+                close $file
+                file delete $report.$i$j
+            }
+        }
+    }
+    close $out
+}
+
 proc count_pairs {found} {
     set count 0
     foreach marker $found {
@@ -77,7 +100,7 @@ proc log_types {label found} {
     foreach {type count} $types { puts "eco repair: $label: $count $type" }
 }
 
-drt::check_drc -output_file $build/reports/repair_before.rpt -marker_name repair
+check_die $build/reports/repair_before.rpt repair
 set before [markers $build/reports/repair_before.rpt]
 puts "eco repair: [llength $before] markers before, [count_pairs $before] between two nets"
 log_types before $before
@@ -157,7 +180,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 close $log
 write_db $::env(TILE_OUTPUT)
 
-drt::check_drc -output_file $build/reports/repair_after.rpt -marker_name repair_after
+check_die $build/reports/repair_after.rpt repair_after
 set after [markers $build/reports/repair_after.rpt]
 puts "eco repair: [llength $after] markers after, [count_pairs $after] between two nets"
 log_types after $after
