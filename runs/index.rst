@@ -268,5 +268,15 @@ stay empty until a run reaches global and detailed routing.
      - 362 (router rules), 152 (deck)
      - 4,636.4 (tile)
      - cones spread by the global placer; new registers only on ungated clock leaves; held-net route and Vt stage of its own; the held-net route leaves spacing violations
+   * - eco2-t2
+     - tile, the release 1.2 rebuild from an empty build folder at cb15ca9 to the repair pass
+     - held-net route with X port paths and clock nets kept (0 router violations); repair stopped in its first round
+     - 
+     - 
+     - 
+     - 
+     - 817 markers before the repair (506 between two nets), 4,533 after its first iteration
+     - 
+     - the checker runs in nine boxes to fit in memory beside the row's route
 
 Each run's record is the file of its name. The pictures are in ``pictures/``.

@@ -46,7 +46,13 @@ the flat timing's X link skew at FF.
   +3.7 ps at FF; the lock, [frozen], equivalence, the RTL check, the bench on
   the netlists, LVS, the grid and every timing check pass. The 362 router-rule
   and 152 deck violations lie between nets that the held-net route rerouted
-  and nets that it held (pending rows `eco_route`, `routing` and `drc`).
+  and nets that it held (pending rows `eco_route`, `routing` and `drc`). The
+  repair pass in rounds (`eco/tile/repair.tcl`) was started in run eco2-t2
+  on a rebuild from an empty build folder, and that run was stopped in its
+  first round (`runs/eco2-t2.rst`), so the fix has no count yet. In the same
+  rebuild the X port paths and clock nets were kept out of the held-net
+  route, `xw_out_data[35]`'s net among them, but `make eco2-row-compare` has
+  not run on it.
 - Row 1.2: with the tile of the first pass (commit 1d4d580), the row's GDS
   and database equal the released row's and the tile's abstract is unchanged
   (`make eco2-row-compare`); it was not run again on the second pass. Its sign-off in run eco2-t1
