@@ -61,9 +61,10 @@ the flat timing's X link skew at FF.
 - Function checks of both 1.2 configurations (`signoff run ... --only
   lock,design,bench,coverage,mutants`): the benches and coverage pass at both
   levels. The mutants at commit ec28a79 are 28 of 30 and 18 of 20 at the
-  tile, and 25 of 30 and 20 of 20 at the row, where the all-module draw fails
-  its bar of 26 on five survivors that no traffic at the row's ports can
-  tell from the design (pending row `row_mutants`).
+  tile. At the row they are 26 of 30 and 20 of 20 where the check's proof
+  replaces mutant 20 within its CPU limit, and 25 of 30 where it does not
+  (the project's CI at commit fa12c5d), against a bar of 26 (pending row
+  `row_mutants`).
 - `make model` passes the release 1.2 allocator and fails as it must on its
   three variants. `make known-misses` passes, with F1's test failing on
   release 1.1 and passing on 1.2.
@@ -183,16 +184,20 @@ Open in release 1.2:
   fails there (303 packets where 23 were allowed) and stays as a listed miss
   in `make known-misses` (finding H8). The row's own bound, the sum along the
   span, holds but no run can fail it.
-- The row's mutant check fails on the 1.2 draw: 25 of 30 caught against a
-  bar of 26, and 20 of 20 of the control draw (`signoff run
-  signoff/rtr_row_eco2.toml --only lock,design,bench,mutants` on the benches
-  of commit ec28a79, pending row `row_mutants`). The survivors are 10, 13,
-  18, 20 and 21, and no traffic at the row's ports can tell any of them from
-  the design, as the next items give. The sign-off's proof, which replaces a
-  mutant that changes no output, does not finish on the row. Run eco2-t1
-  counted 26 of 30 on the same draw, which can only have come from mutant
-  20's run being stopped at its time-out on the loaded machine and counted as
-  hung.
+- The row's mutant check on the 1.2 draw passes or fails on the time of
+  one proof. The check replaces a mutant that a proof shows to change no
+  output, within a CPU limit of 50 s a proof. Mutant 20 is proved so in 24
+  to 29 s (the function checks of a clean-clone CI run at commit 2b2609a)
+  and in 37.5 s beside the row's and the tile's layout runs (`signoff run
+  signoff/rtr_row_eco2.toml --only mutants -j 2` at commit fa12c5d). The
+  draw then catches 26 of 30 against a bar of 26, and 20 of 20 of the
+  control draw against 14. The project's CI at commit fa12c5d ran the check
+  beside the tile's flow and three other sign-off runs; the proof did not
+  finish there, and the check failed at 25 of 30 (pending row
+  `row_mutants`). `make ci` now runs the 1.2 row's
+  function checks alone, after the rest. The survivors 10, 13, 18 and 21 (and
+  20 when its proof does not finish) change no output that traffic at the
+  row's ports can reach, as the next items give.
 - Row 18 holds tile 4's open bit of `xe` VC 1 for `xw` VC 0, which no head
   reads, because a head that enters an X input on VC 1 always leaves an X
   output on VC 1. Row 21 holds the turn of tile 4's X+ VC 1, whose heads all
