@@ -4,18 +4,27 @@
 # checker applies no corner spacing or end-of-line keep-out between a routed
 # wire and a special wire. With every net regular the same checker finds those
 # pairs, and the nets in them are routed again. Of a pair, the net that the
-# held-net route routed goes, or both where neither was. A round that leaves
-# markers is followed by one that routes every net of each marker again, so
-# that a held net in the way can move too. Clock nets and the X port nets keep
-# their wires unless every net of a marker is kept. A net at a pin that the
-# router finds no access point for (DRT-1231) loses its wires too, and the
+# held-net route routed goes, or both where neither was. A net at a pin that
+# the router finds no access point for (DRT-1231) loses its wires too, and the
 # route runs again.
+#
+# The router also applies the clock tree's non-default spacing, which the
+# checker does not, so a rerouted net next to a clock net can be left in its
+# markers, and it also reports pairs whose wires are both release 1.1's. A
+# round that leaves markers on a net that an ECO route laid is followed by one
+# that routes those nets again, and from the third round on also the other
+# nets of those markers that are not kept. Clock nets and the X port nets are
+# kept and never routed here. A marker between release 1.1's wires alone (no
+# net of it routed by either ECO route) is left as it stands, since those
+# wires passed release 1.1's sign-off, and is listed. The pass fails on any
+# router marker left on a net that an ECO route laid.
 
 source flow/tile/open.tcl
 
 set block [ord::get_db_block]
 set build $::env(TILE_BUILD)
 set max_rounds 4
+set end_iter 12
 
 proc read_names {path} {
     set names {}
@@ -136,14 +145,25 @@ proc route_again {names round} {
         }
     }
     detailed_route -output_drc $build/reports/repair_drc_$round.rpt \
-        -droute_end_iter 20 -drc_report_iter_step 5 -verbose 1
+        -droute_end_iter $::end_iter -drc_report_iter_step 5 -verbose 1
+}
+
+# Nets that an ECO route laid: the held-net route's and this pass's
+set laid $routed
+proc laid_by_eco {marker} {
+    foreach name [lindex $marker 1] {
+        if {[dict exists $::laid $name]} { return 1 }
+    }
+    return 0
 }
 
 set log [open $build/repair_nets.txt w]
 puts $log "# round net"
+set left {}
 for {set round 1} {$round <= $max_rounds} {incr round} {
     set names [lsort [dict keys $reroute]]
-    foreach name $names { puts $log "$round $name" }
+    foreach name $names { puts $log "$round $name"; dict set laid $name 1 }
+    flush $log
     puts "eco repair: round $round routes [llength $names] nets again"
     set start [clock seconds]
     set tries 0
@@ -156,28 +176,46 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         set name [[$pin getNet] getName]
         puts "eco repair: DRT-1231 at $instance/$term, net $name routed again too"
         puts $log "$round $name"
+        dict set laid $name 1
         set names [lsort -unique [concat $names $name]]
     }
     set drvs [detailed_route_num_drvs]
     puts "eco repair: round $round [expr {[clock seconds] - $start}] s, $drvs violations"
-    if {$drvs == 0} break
-
-    # Next round: every net of each marker left
-    set left [markers $build/reports/repair_drc_$round.rpt]
+    set report $build/reports/repair_drc_$round.rpt
+    if {[file exists $report]} {
+        set left [markers $report]
+    } elseif {$drvs == 0} {
+        set left {}
+    } else {
+        error "eco repair: $drvs violations and no report $report"
+    }
     log_types "round $round" $left
+
+    # Next round: the laid nets of each marker on one, and from round 3 the
+    # marker's other nets that are not kept
     set reroute {}
     foreach marker $left {
-        set nets [lindex $marker 1]
-        set chosen [lmap name $nets { expr {[dict exists $kept $name] ? [continue] : $name} }]
-        if {![llength $chosen]} { set chosen $nets }
-        foreach name $chosen { dict set reroute $name 1 }
+        if {![laid_by_eco $marker]} continue
+        foreach name [lindex $marker 1] {
+            if {[dict exists $kept $name]} continue
+            if {$round >= 2 || [dict exists $laid $name]} { dict set reroute $name 1 }
+        }
     }
-    if {![dict size $reroute]} {
-        puts "eco repair: the markers left name no net"
-        break
-    }
+    if {![dict size $reroute]} break
 }
 close $log
+
+# Markers left: each names only release 1.1's wires, or the pass fails below
+set on_laid 0
+set out [open $build/reports/repair_left.rpt w]
+puts $out "# router markers left after the last round; 'eco' names a net that an ECO route laid"
+foreach marker $left {
+    set eco [laid_by_eco $marker]
+    incr on_laid $eco
+    puts $out "[expr {$eco ? "eco" : "1.1"}] [lindex $marker 0]: [join [lindex $marker 1] { }]"
+}
+close $out
+puts "eco repair: [llength $left] router markers left, $on_laid on nets that an ECO route laid"
 write_db $::env(TILE_OUTPUT)
 
 check_die $build/reports/repair_after.rpt repair_after
@@ -185,10 +223,10 @@ set after [markers $build/reports/repair_after.rpt]
 puts "eco repair: [llength $after] markers after, [count_pairs $after] between two nets"
 log_types after $after
 
-puts "routing violations: $drvs"
+puts "routing violations: $drvs, $on_laid of them on nets that an ECO route laid"
 if {![design_is_routed]} {
     error "unrouted nets remain"
 }
-if {$drvs > 0} {
-    error "$drvs routing violations remain"
+if {$on_laid > 0} {
+    error "$on_laid router markers remain on nets that an ECO route laid"
 }
