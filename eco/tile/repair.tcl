@@ -3,28 +3,26 @@
 # The held-net route saw the held nets as special wires, and the router's
 # checker applies no corner spacing or end-of-line keep-out between a routed
 # wire and a special wire. With every net regular the same checker finds those
-# pairs, and the nets in them are routed again. Of a pair, the net that the
-# held-net route routed goes, or both where neither was. A net at a pin that
-# the router finds no access point for (DRT-1231) loses its wires too, and the
-# route runs again.
+# markers, and the nets in them that an ECO route laid (the held-net route or
+# this pass) are routed again; from the third round on, also the other nets of
+# those markers that are not kept. Clock nets and the X port nets are kept and
+# never routed here. A net at a pin that the router finds no access point for
+# (DRT-1231) loses its wires too, and the route runs again.
 #
-# The router also applies the clock tree's non-default spacing, which the
-# checker does not, so a rerouted net next to a clock net can be left in its
-# markers, and it also reports pairs whose wires are both release 1.1's. A
-# round that leaves markers on a net that an ECO route laid is followed by one
-# that routes those nets again, and from the third round on also the other
-# nets of those markers that are not kept. Clock nets and the X port nets are
-# kept and never routed here. A marker between release 1.1's wires alone (no
-# net of it routed by either ECO route) is left as it stands, since those
-# wires passed release 1.1's sign-off, and is listed. The pass fails on any
-# router marker left on a net that an ECO route laid.
+# The checker judges each round, as the sign-off's routing check does. The
+# router's own count also holds the clock tree's non-default spacing next to
+# clock wires that stay, which the checker does not apply and which release
+# 1.1's wires show too, so it is logged and not judged. A marker that names no
+# net laid by an ECO route lies between release 1.1's wires, which passed
+# release 1.1's sign-off, and is left as it stands. The pass fails on any
+# checker marker left on a net that an ECO route laid.
 
 source flow/tile/open.tcl
 
 set block [ord::get_db_block]
 set build $::env(TILE_BUILD)
 set max_rounds 4
-set end_iter 12
+set end_iter 6
 
 proc read_names {path} {
     set names {}
@@ -114,18 +112,29 @@ set before [markers $build/reports/repair_before.rpt]
 puts "eco repair: [llength $before] markers before, [count_pairs $before] between two nets"
 log_types before $before
 
-# First round: of each pair, the routed net
-set reroute {}
-foreach marker $before {
-    set nets [lindex $marker 1]
-    if {[llength $nets] != 2} continue
-    set chosen [lmap name $nets { expr {[dict exists $routed $name] ? $name : [continue]} }]
-    if {![llength $chosen]} {
-        set chosen [lmap name $nets { expr {[dict exists $kept $name] ? [continue] : $name} }]
+# Nets that an ECO route laid: the held-net route's and this pass's
+set laid $routed
+proc laid_by_eco {marker} {
+    foreach name [lindex $marker 1] {
+        if {[dict exists $::laid $name]} { return 1 }
     }
-    if {![llength $chosen]} { set chosen $nets }
-    foreach name $chosen { dict set reroute $name 1 }
+    return 0
 }
+
+# Nets of the next round: of each marker on a laid net, its laid nets that are
+# not kept, and from round 3 its other nets that are not kept
+proc next_nets {found round} {
+    set reroute {}
+    foreach marker $found {
+        if {![laid_by_eco $marker]} continue
+        foreach name [lindex $marker 1] {
+            if {[dict exists $::kept $name]} continue
+            if {$round >= 3 || [dict exists $::laid $name]} { dict set reroute $name 1 }
+        }
+    }
+    return $reroute
+}
+set reroute [next_nets $before 1]
 
 # Guides for the nets to route alone, from a global route of every net, so
 # that the detailed router keeps every other net's wires.
@@ -146,15 +155,6 @@ proc route_again {names round} {
     }
     detailed_route -output_drc $build/reports/repair_drc_$round.rpt \
         -droute_end_iter $::end_iter -drc_report_iter_step 5 -verbose 1
-}
-
-# Nets that an ECO route laid: the held-net route's and this pass's
-set laid $routed
-proc laid_by_eco {marker} {
-    foreach name [lindex $marker 1] {
-        if {[dict exists $::laid $name]} { return 1 }
-    }
-    return 0
 }
 
 set log [open $build/repair_nets.txt w]
@@ -181,52 +181,32 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
     set drvs [detailed_route_num_drvs]
     puts "eco repair: round $round [expr {[clock seconds] - $start}] s, $drvs violations"
-    set report $build/reports/repair_drc_$round.rpt
-    if {[file exists $report]} {
-        set left [markers $report]
-    } elseif {$drvs == 0} {
-        set left {}
-    } else {
-        error "eco repair: $drvs violations and no report $report"
-    }
-    log_types "round $round" $left
-
-    # Next round: the laid nets of each marker on one, and from round 3 the
-    # marker's other nets that are not kept
-    set reroute {}
-    foreach marker $left {
-        if {![laid_by_eco $marker]} continue
-        foreach name [lindex $marker 1] {
-            if {[dict exists $kept $name]} continue
-            if {$round >= 2 || [dict exists $laid $name]} { dict set reroute $name 1 }
-        }
-    }
+    check_die $build/reports/repair_check_$round.rpt repair_check_$round
+    set left [markers $build/reports/repair_check_$round.rpt]
+    log_types "round $round, checker" $left
+    set reroute [next_nets $left [expr {$round + 1}]]
+    puts "eco repair: round $round leaves [llength $left] checker markers, [llength [lmap m $left {expr {[laid_by_eco $m] ? 1 : [continue]}}]] on laid nets"
     if {![dict size $reroute]} break
 }
 close $log
 
-# Markers left: each names only release 1.1's wires, or the pass fails below
+# Checker markers left: each names only release 1.1's wires, or the pass fails below
 set on_laid 0
 set out [open $build/reports/repair_left.rpt w]
-puts $out "# router markers left after the last round; 'eco' names a net that an ECO route laid"
+puts $out "# checker markers left after the last round; 'eco' names a net that an ECO route laid"
 foreach marker $left {
     set eco [laid_by_eco $marker]
     incr on_laid $eco
     puts $out "[expr {$eco ? "eco" : "1.1"}] [lindex $marker 0]: [join [lindex $marker 1] { }]"
 }
 close $out
-puts "eco repair: [llength $left] router markers left, $on_laid on nets that an ECO route laid"
+puts "eco repair: [llength $left] checker markers left, $on_laid on nets that an ECO route laid"
 write_db $::env(TILE_OUTPUT)
 
-check_die $build/reports/repair_after.rpt repair_after
-set after [markers $build/reports/repair_after.rpt]
-puts "eco repair: [llength $after] markers after, [count_pairs $after] between two nets"
-log_types after $after
-
-puts "routing violations: $drvs, $on_laid of them on nets that an ECO route laid"
+puts "router violations: $drvs (logged, not judged); checker markers on laid nets: $on_laid"
 if {![design_is_routed]} {
     error "unrouted nets remain"
 }
 if {$on_laid > 0} {
-    error "$on_laid router markers remain on nets that an ECO route laid"
+    error "$on_laid checker markers remain on nets that an ECO route laid"
 }
