@@ -278,5 +278,15 @@ stay empty until a run reaches global and detailed routing.
      - 817 markers before the repair (506 between two nets), 4,533 after its first iteration
      - 
      - the checker runs in nine boxes to fit in memory beside the row's route
+   * - eco2-t3
+     - tile, the release 1.2 repair pass on run eco2-t2's build, at fa12c5d, 2049f6e and bd10dbd
+     - the router's count stalls on clock spacing; judged by the checker, round 1 leaves 61 markers on laid nets; stopped in round 2
+     - 
+     - 
+     - 
+     - 
+     - checker 817 before, 293 after round 1 (61 on laid nets); router 257 to 267
+     - 
+     - the repair is judged by the checker, as the sign-off's routing check, and routes no kept net
 
 Each run's record is the file of its name. The pictures are in ``pictures/``.

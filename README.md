@@ -47,12 +47,18 @@ the flat timing's X link skew at FF.
   the netlists, LVS, the grid and every timing check pass. The 362 router-rule
   and 152 deck violations lie between nets that the held-net route rerouted
   and nets that it held (pending rows `eco_route`, `routing` and `drc`). The
-  repair pass in rounds (`eco/tile/repair.tcl`) was started in run eco2-t2
-  on a rebuild from an empty build folder, and that run was stopped in its
-  first round (`runs/eco2-t2.rst`), so the fix has no count yet. In the same
-  rebuild the X port paths and clock nets were kept out of the held-net
-  route, `xw_out_data[35]`'s net among them, but `make eco2-row-compare` has
-  not run on it.
+  repair pass (`eco/tile/repair.tcl`) runs on run eco2-t2's rebuild, in
+  rounds judged by the router's checker (run eco2-t3, `runs/eco2-t3.rst`).
+  Its first round took the checker's markers on nets that an ECO route laid
+  from 585 to 61 (817 to 293 in all, the other 232 lying between release
+  1.1's wires and unchanged), and 435 corner-spacing pairs to 4. The router's
+  own count stays at about 260: it also applies the clock tree's wider
+  spacing next to the kept clock wires, which the checker does not, and
+  which release 1.1's wires show too. The session ended in the second round,
+  so the fix has no sign-off count yet. In the same rebuild the X port
+  paths and clock nets were kept out of the held-net route,
+  `xw_out_data[35]`'s net among them, but `make eco2-row-compare` has not run
+  on it.
 - Row 1.2: with the tile of the first pass (commit 1d4d580), the row's GDS
   and database equal the released row's and the tile's abstract is unchanged
   (`make eco2-row-compare`); it was not run again on the second pass. Its sign-off in run eco2-t1
