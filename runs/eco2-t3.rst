@@ -130,4 +130,4 @@ Not run
 
 The rest of the repair, the Vt and final stages of the 1.2 tile, its trial
 sign-off, ``make eco2-row-compare`` and the closing ``make signoff``. The
-session ended with round 2 running.
+run was stopped with round 2 running.

@@ -54,7 +54,7 @@ the flat timing's X link skew at FF.
   1.1's wires and unchanged), and 435 corner-spacing pairs to 4. The router's
   own count stays at about 260: it also applies the clock tree's wider
   spacing next to the kept clock wires, which the checker does not, and
-  which release 1.1's wires show too. The session ended in the second round,
+  which release 1.1's wires show too. The run was stopped in the second round,
   so the fix has no sign-off count yet. In the same rebuild the X port
   paths and clock nets were kept out of the held-net route,
   `xw_out_data[35]`'s net among them, but `make eco2-row-compare` has not run
