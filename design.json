@@ -28,8 +28,9 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=route_xy +seed=1", "+test=route_yx +seed=2", "+test=multicast +seed=3",
                  "+test=arbitration +seed=4", "+test=backpressure +seed=5", "+test=regs +seed=6",
-                 "+test=reset_block +seed=7", "+test=reset_partner +seed=8", "+test=xvc +seed=9",
-                 "+test=workload +seed=10", "+test=cut +seed=11", "+test=turns +seed=12"]
+                 "+test=reset_block +seed=7", "+test=reset_partner +seed=8",
+                 "+test=xvc,claim_span +seed=9 +no_per_core_count", "+test=workload +seed=10",
+                 "+test=cut,claim_pass,reserve_hold +seed=11", "+test=turns,reserve_turn +seed=12"]
   },
   "spec": "doc/interface.rst",
   "model": "model/rtr_ref.py",

@@ -23,9 +23,14 @@
              "tests/cases/tile_pos.hex"],
     "seconds": 10,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=route_xy", "+test=route_yx", "+test=multicast", "+test=semaphores", "+test=arbitration",
-                 "+test=backpressure", "+test=registers", "+test=malformed", "+test=reset_partner",
-                 "+test=reset_tile", "+test=throughput", "+test=workload"]
+    "plusargs": ["+test=route_xy", "+test=route_yx", "+test=multicast",
+                 "+test=semaphores,barrier_wait,barrier_wait_yp,barrier_wait_ym,barrier_wait_late_credit",
+                 "+test=arbitration,round_robin_bound", "+test=backpressure",
+                 "+test=registers,claim_static,claim_end,claim_hold,reserve_claimed,claim_arrival",
+                 "+test=malformed,open_head,open_head_vc1,open_head_held,claim_turn",
+                 "+test=reset_partner", "+test=reset_tile",
+                 "+test=throughput,local_link,claim_sweep,claim_groups +sweep_seeds=2",
+                 "+test=workload"]
   },
   "spec": "doc/interface.rst",
   "model": "model/rtr_ref.py",

@@ -34,6 +34,7 @@ module rtr_input_unit
   input  logic         [NUM_VCS-1:0]    granted,
   output flit_t                         read_flit,
   output logic                          read_vc,
+  output logic         [NUM_VCS-1:0]    read_pop,
   output logic         [NUM_VCS-1:0]    cut_event,
   output logic                          drop_event
 );
@@ -89,9 +90,12 @@ module rtr_input_unit
   logic accept;
   logic write;
   logic forced_tail;
+  logic head_in;
 
   assign flush = !peer_ready_q;
   assign accept = link_valid && peer_ready_q;
+
+  logic cut_head;
 
   logic [NUM_VCS-1:0] push;
   logic [NUM_VCS-1:0] pop;
@@ -123,14 +127,19 @@ module rtr_input_unit
     logic                                stray;
     logic                                drop;
 
-    assign bad_head = link_head && malformed;
-    assign stray = !link_head && !receiving[link_vc];
+    // A head that arrives while its VC is receiving is taken as a data flit of the open packet,
+    // so the rule below writes it as that packet's tail and the rest of its own packet is dropped.
+    // This needs the open packet to hold VC_DEPTH - 1 flits, which at depth 2 is always so.
+    assign head_in = link_head && !receiving[link_vc];
+    assign bad_head = head_in && malformed;
+    assign stray = !head_in && !receiving[link_vc];
     assign drop = accept && (discarding[link_vc] || bad_head || stray);
     assign write = accept && !drop;
     assign forced_tail = write
-                         && !link_head
+                         && !head_in
                          && !link_tail
                          && (received[link_vc] == COUNT_WIDTH'(VC_DEPTH - 1));
+    assign cut_head = accept && link_head && receiving[link_vc];
 
     // The drop event is registered, which keeps the status counter off the head check's path.
     always_ff @(posedge clk) begin
@@ -154,7 +163,7 @@ module rtr_input_unit
         end else if (arrive) begin
           if (discarding[v]) begin
             discarding[v] <= !link_tail;
-          end else if (link_head) begin
+          end else if (head_in) begin
             receiving[v] <= !malformed && !link_tail;
             discarding[v] <= malformed && !link_tail;
             received[v] <= COUNT_WIDTH'(1);
@@ -194,6 +203,8 @@ module rtr_input_unit
 
     assign write = accept;
     assign forced_tail = 1'b0;
+    assign head_in = link_head;
+    assign cut_head = 1'b0;
     assign drop_event = 1'b0;
     assign owed_credit = '0;
 
@@ -205,13 +216,13 @@ module rtr_input_unit
 
   always_comb begin
     write_data = link_data;
-    if (LOCAL && link_head) begin
+    if (LOCAL && head_in) begin
       write_data[SRC_X_LSB +: 3] = own_x;
       write_data[SRC_Y_LSB +: 3] = own_y;
     end
   end
 
-  assign write_flit = {link_head, link_tail || forced_tail, write_data};
+  assign write_flit = {head_in, link_tail || forced_tail, write_data};
 
   // VC buffers in gated flops
   flit_t [NUM_VCS-1:0][VC_DEPTH-1:0] slot;
@@ -301,7 +312,7 @@ module rtr_input_unit
 
   for (genvar v = 0; v < NUM_VCS; v++) begin : packet
     always_ff @(posedge clk) begin
-      if (push[v] && link_head) begin
+      if (push[v] && head_in) begin
         route[v] <= link_route;
       end
     end
@@ -362,10 +373,10 @@ module rtr_input_unit
     logic move_tail;
 
     assign stay_valid = count[v][0] || push[v];
-    assign stay_head = count[v][0] ? head_at_read : link_head;
+    assign stay_head = count[v][0] ? head_at_read : head_in;
     assign stay_tail = count[v][0] ? tail_at_read : write_tail[v];
     assign move_valid = count[v][1] || push[v];
-    assign move_head = count[v][1] ? head_after_read : link_head;
+    assign move_head = count[v][1] ? head_after_read : head_in;
     assign move_tail = count[v][1] ? tail_after_read : write_tail[v];
 
     // outcome without a grant
@@ -421,7 +432,7 @@ module rtr_input_unit
 
     always_ff @(posedge clk) begin
       if (!close_next) begin
-        if (push[v] && link_head) begin
+        if (push[v] && head_in) begin
           front_q[v] <= write_front;
         end else if (close_pending[v]) begin
           front_q[v] <= front_of(route[v]);
@@ -441,7 +452,7 @@ module rtr_input_unit
     end else begin
       for (int v = 0; v < NUM_VCS; v++) begin
         cut_event[v] <= (flush && still_open[v] && !close_pending[v])
-                        || (forced_tail && (link_vc == 1'(v)));
+                        || ((forced_tail || cut_head) && (link_vc == 1'(v)));
       end
     end
   end
@@ -458,6 +469,10 @@ module rtr_input_unit
         read_select[v] <= pop[v] ? read_pointer[v] : '0;
       end
     end
+  end
+
+  for (genvar v = 0; v < NUM_VCS; v++) begin : read_popped
+    assign read_pop[v] = |read_select[v];
   end
 
   always_ff @(posedge clk) begin

@@ -212,6 +212,8 @@ module rtr_tile
   logic         [NUM_PORTS-1:0][NUM_VCS-1:0] granted;
   flit_t        [NUM_PORTS-1:0]              read_flit;
   logic         [NUM_PORTS-1:0]              read_vc;
+  logic         [NUM_PORTS-1:0][NUM_VCS-1:0] read_pop;
+  logic         [NUM_PORTS-1:0]              read_head;
   logic         [NUM_PORTS-1:0]              drop_events;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : input_port
@@ -242,9 +244,14 @@ module rtr_tile
       .granted      (granted[p]),
       .read_flit    (read_flit[p]),
       .read_vc      (read_vc[p]),
+      .read_pop     (read_pop[p]),
       .cut_event    (cut_events[p]),
       .drop_event   (drop_events[p])
     );
+  end
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : read_head_port
+    assign read_head[p] = read_flit[p].head;
   end
 
   // Only the local input drops packets.
@@ -276,6 +283,9 @@ module rtr_tile
     .peer_ready       (peer_ready_q),
     .write_room       (write_room),
     .write_idle       (write_idle),
+    .read_pop         (read_pop),
+    .read_head        (read_head),
+    .read_vc          (read_vc),
     .granted          (granted),
     .local_grant      (local_grant),
     .local_grant_body (local_grant_body),

@@ -48,7 +48,7 @@ reason = "address bits outside the slave's decode and the SEQ bit of htrans, whi
 [[crossing]]
 scheme = "static"
 from = ["row_id"]
-reason = "row_id is strapped at the chip and holds one value while the block is powered"
+reason = "row_id may take a new value only while the tiles are held in reset, up to cycle r + 2 (Ports and registers, section Row reset); with the port's 400 ps outside the row counted, a value launched at the start of cycle r + 2 reaches the route and head-check registers within four periods, by the edge that ends cycle r + 5, the first at which the route of a head is registered"
 
 [[crossing]]
 scheme = "other"

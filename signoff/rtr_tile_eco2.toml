@@ -38,7 +38,7 @@ reason = "the tile's registers are 16 bits wide, so the upper half of the 32-bit
 [[crossing]]
 scheme = "static"
 from = ["tile_index", "row_id"]
-reason = "position straps: the row ties tile_index to each tile's place, and row_id is a static pin of the chip"
+reason = "position straps: the row ties tile_index to each tile's place, and row_id may take a new value only while the tile is held in reset, up to cycle r + 2 (Ports and registers, section Row reset), four periods before the edge that ends cycle r + 5, the first at which the route of a head is registered"
 
 # Port budgets of the tile, from the row's. The local port keeps the row's
 # 310 ps plus up to 60 ps of north-strip buffers, and the Y links 450 ps plus

@@ -39,6 +39,7 @@ package rtr_row_scoreboard;
     int start_edge = -1;
     int sent_edge = -1;
     int first_write_edge = -1;
+    int write_edge [TILES];
     int y_head_edge = -1;
     int y_tail_edge = -1;
     bit zero_tail;
@@ -312,6 +313,7 @@ package rtr_row_scoreboard;
       pk.fill = $urandom();
       pk.sem = $urandom_range(15);
       pk.inc = $urandom_range(1, 9);
+      for (int t = 0; t < TILES; t++) pk.write_edge[t] = -1;
       return pk;
     endfunction
 
@@ -768,6 +770,7 @@ package rtr_row_scoreboard;
             fail($sformatf("tile %0d: %s started without write credits for a whole packet", t, describe(pk)));
           end
           if (k == 1 && pk.first_write_edge < 0) pk.first_write_edge = e;
+          if (k == 1 && pk.write_edge[t] < 0) pk.write_edge[t] = e;
           core_current[t] = (k < pk.out_flits - 1) ? id : -1;
           core_next_k[t] = k + 1;
           pk.writes_left--;

@@ -50,10 +50,15 @@ port_budget $outside ahb_* 400
 # Reset, row position and test
 port_budget $outside {rst_n row_id* scan_*} 400
 
-# row_id is a strap that holds one value while the block is powered, and it
-# runs straight from the pin into every tile, 900 um at the far end. Its
-# paths are bounded to four cycles instead of one period, and have no hold
-# check.
+# row_id may take a new value only while the tiles are held in reset, up to
+# cycle r + 2 ("Ports and registers", section Row reset). With the port's
+# 400 ps outside the row counted in the arrival, a value launched at the start
+# of cycle r + 2 reaches the route and head-check registers within four
+# periods (3,555.6 ps), by the edge that ends cycle r + 5, the first at which
+# the route of a head is registered. The pin runs straight into every tile,
+# 900 um at the far end, so its paths are bounded to those four periods
+# instead of one. They have no hold check, since the value then stays until
+# the next reset.
 set_max_delay -ignore_clock_latency -from [get_ports row_id*] 3555.6
 set_false_path -hold -from [get_ports row_id*]
 

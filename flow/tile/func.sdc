@@ -59,10 +59,14 @@ port_budget $outside rst_n 250
 port_budget $outside scan_* 250
 
 # Position straps
-# The row ties tile_index to each tile's place and row_id is a static pin of
-# the chip, so neither changes while the clock runs and no register launches
-# them. They get no clocked budget, and their paths through route compute
-# and the head checks are bounded to one period instead.
+# The row ties tile_index to each tile's place. row_id may take a new value
+# only while the tile is held in reset, up to cycle r + 2 ("Ports and
+# registers", section Row reset), and the route of a head is first registered
+# at the edge that ends cycle r + 5. The row bounds the path from its pin to
+# these registers to those four periods, and this tile's share, through route
+# compute and the head checks, to one period. No register launches them, so
+# they get no clocked budget, and no hold check, since a value then stays
+# until the next reset.
 set straps [get_ports {tile_index[*] row_id[*]}]
 set_max_delay 888.9 -ignore_clock_latency -from $straps
 set_false_path -hold -from $straps
