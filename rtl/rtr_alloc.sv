@@ -131,6 +131,7 @@ module rtr_alloc
   logic [NUM_PORTS-1:0][NUM_VCS-1:0] local_head_req;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0] reserved_req;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0] urgent;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0] data;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0] offer;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0] multicast;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:1] links;
@@ -170,6 +171,7 @@ module rtr_alloc
                                     && local_free;
       assign reserved_req[i][v] = reserved_input[i] && (reserved_vc == 1'(v)) && reserved_go;
       assign urgent[i][v] = multicast_body_req[i][v] || (reserved_req[i][v] && !reserved_yield);
+      assign data[i][v] = link_body_req[i][v] || local_body_req[i][v];
       assign offer[i][v] = link_head_req[i][v]
                            || link_body_req[i][v]
                            || local_body_req[i][v]
@@ -217,7 +219,9 @@ module rtr_alloc
     end
   end
 
-  // input stage, one VC per input, urgent flits first
+  // Input stage, one VC per input. Urgent flits go first, then data flits, so that a packet's
+  // data flits follow its head one per cycle and the credit loop of its VC keeps its length.
+  // Between two flits of one kind, VC 1 goes first.
   logic [NUM_PORTS-1:0]                pick;
   logic [NUM_PORTS-1:0]                pick_urgent;
   logic [NUM_PORTS-1:0]                pick_link_req;
@@ -235,10 +239,11 @@ module rtr_alloc
 
   for (genvar i = 0; i < NUM_PORTS; i++) begin : input_pick
     assign pick[i] = urgent[i][1]
-                     || (!urgent[i][0] && offer[i][1] && (!offer[i][0] || prefer[i]));
+                     || (!urgent[i][0]
+                         && (data[i][1] || (!data[i][0] && offer[i][1] && (!offer[i][0] || prefer[i]))));
 
     assign pick_urgent[i] = urgent[i][pick[i]];
-    assign pick_link_req[i] = link_head_req[i][pick[i]] || link_body_req[i][pick[i]];
+    assign pick_link_req[i] = link_head_req[i][pick[i]];
     assign pick_local_body[i] = local_body_req[i][pick[i]];
     assign pick_multicast_body[i] = multicast_body_req[i][pick[i]];
     assign pick_local_head[i] = local_head_req[i][pick[i]];
@@ -288,24 +293,36 @@ module rtr_alloc
   assign local_win = arbitrate(pick_local_head, offered_order[PORT_LOC]);
 
   // An urgent flit always has its input's pick, so we mask the other requests of its X output
-  // ahead of the arbiter instead of overriding the arbiter's result. An output that yields to
-  // its own arbitration also masks the reservation while a unicast head could take the output.
+  // ahead of the arbiter instead of overriding the arbiter's result. A data flit that its input
+  // picks masks the heads in the same way, and data flits of several inputs meet in the
+  // arbiter's own order. The local output carries one packet at a time, so at most one
+  // multicast data flit is urgent, and it never meets another urgent flit on its X output. An
+  // output that yields to its own arbitration also masks the reservation while a unicast head
+  // could take the output.
   for (genvar o = 1; o < NUM_PORTS; o++) begin : link_output
     logic [NUM_PORTS-1:0][NUM_VCS-1:0] urgent_hit;
+    logic [NUM_PORTS-1:0][NUM_VCS-1:0] data_hit;
     logic [NUM_PORTS-1:0][NUM_VCS-1:0] unicast_hit;
     logic                              urgent_any;
+    logic                              data_any;
     logic                              held_back;
     logic [NUM_PORTS-1:0]              request;
 
     for (genvar i = 0; i < NUM_PORTS; i++) begin : link_input
       for (genvar v = 0; v < NUM_VCS; v++) begin : link_input_vc
         assign urgent_hit[i][v] = urgent[i][v] && links[i][v][o];
+        assign data_hit[i][v] = link_body_req[i][v]
+                                && links[i][v][o]
+                                && !(|urgent[i])
+                                && (v == 1 || !data[i][1]);
         assign unicast_hit[i][v] = link_head_req[i][v] && links[i][v][o];
       end
 
       always_comb begin
         if (urgent_any) begin
           request[i] = pick_link[o][i] && pick_urgent[i];
+        end else if (data_any) begin
+          request[i] = |data_hit[i];
         end else begin
           request[i] = pick_link[o][i]
                        && (pick_link_req[i]
@@ -319,6 +336,7 @@ module rtr_alloc
     end
 
     assign urgent_any = |urgent_hit;
+    assign data_any = |data_hit;
     assign held_back = yield[o] && |unicast_hit;
     assign link_win[o] = arbitrate(request, offered_order[o]);
   end

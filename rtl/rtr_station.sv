@@ -90,8 +90,17 @@ module rtr_station #(
   assign cfg_wdata = request_out_wdata;
 
   // Flit counters
+  // The tile registers tile_rst_n once more, so the counters take their reset from a second
+  // flop of their own and clear in exactly the cycles in which the tile is held in reset. A
+  // flit that the tile still shows in its first reset cycle is then not counted.
+  logic             count_rst_n;
   logic [4:0]       flit_sent;
   logic [4:0][31:0] flit_count;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    count_rst_n <= tile_rst_n;
+  end
 
   assign flit_sent = {ym_out_valid, yp_out_valid, xw_out_valid, xe_out_valid, loc_wr_valid};
 
@@ -101,7 +110,7 @@ module rtr_station #(
     assign count_base = counter_write[k] ? request_out_wdata : flit_count[k];
 
     always_ff @(posedge clk) begin
-      if (!tile_rst_n) begin
+      if (!count_rst_n) begin
         flit_count[k] <= '0;
       end else begin
         flit_count[k] <= count_base + 32'(flit_sent[k]);
