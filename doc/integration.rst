@@ -96,7 +96,7 @@ Connecting a row
 ----------------
 
 Slice k of every ``loc_*`` port serves the core at physical column k, which
-sits directly above tile k. ``row_id`` is tied to the physical row. The core
+sits directly above tile k. ``row_id`` carries the physical row. The core
 drives ``loc_peer_rdy`` with its own ready level and receives ``loc_rdy``.
 
 Each Y link joins two rows whose logical Y positions differ by one. Logical Y
@@ -276,7 +276,8 @@ of hold uncertainty and 5% derates on cells and nets at every corner.
      - BUFx2
      -
    * - ``row_id``
-     - at most 3,555.6 ps from the pin to a register (four cycles), no hold
+     - at most 3,555.6 ps (four periods) from the edge that launches the value
+       to a register, the port's 400 ps outside the row included, no hold
        check
      -
      - BUFx2
@@ -287,11 +288,17 @@ of hold uncertainty and 5% derates on cells and nets at every corner.
      - BUFx2
      -
 
-``row_id`` is a strap that holds one value while the block is powered. It runs
-from the west edge into every tile, about 900 um to the far end, so its paths
-are bounded to four cycles. ``scan_in`` reaches only scan-data pins, which
-``scan_en`` low deselects, so it is a false path in the functional mode. In the
-shift mode every port has 2,000 ps, 40% of the 5 ns period, in and out.
+``row_id`` may change only while the tiles are held in reset, up to cycle
+r + 2 (see Ready and reset rules for partners). It runs from the west edge
+into every tile, about 900 um to the far end, so its paths are bounded to four
+periods instead of one. A value launched at the start of cycle r + 2 reaches
+the route and head-check registers within those four periods, by the edge
+that ends cycle r + 5, the first at which a head's route is registered.
+There is no hold check, since the value then stays until the next reset.
+
+``scan_in`` reaches only scan-data pins, which ``scan_en`` low deselects, so
+it is a false path in the functional mode. In the shift mode every port has
+2,000 ps, 40% of the 5 ns period, in and out.
 
 Each input must be driven at least as strongly as a BUFx2, and each output
 loaded by no more than the load in the table. A heavier net needs a buffer

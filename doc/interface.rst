@@ -124,7 +124,9 @@ for a free slot. The cut is counted in ``STATUS.cut``.
 
 A sender that sees its partner's ready low discards, instead of sending, the
 remaining flits of every packet that was in progress on that link and every
-packet that is routed to that link before the ready returns. The discard of a
+packet whose head is granted that link up to and including the cycle in which
+the partner's ready rises at the pin (a head is granted two cycles after it is
+driven on ``P_in`` at the earliest). The discard of a
 packet lasts until its tail, even when the ready returns before that. Nothing is sent
 on a link while the partner's ready is low, so the first flit that a partner
 receives after it leaves reset is always a head.
@@ -316,8 +318,9 @@ Malformed heads
 ~~~~~~~~~~~~~~~
 
 The local input checks every head. It drops the whole packet (every flit up to
-its tail), returns the credits of the dropped flits and adds one to
-``STATUS.dropped`` when the head
+its tail, a head among them, which is not counted in ``STATUS.cut``), returns
+the credits of the dropped flits and adds one to ``STATUS.dropped`` when the
+head
 
 * has ``kind`` 2 or 3,
 * is a barrier token without ``tail`` set,
@@ -353,8 +356,10 @@ core sends on ``loc`` VC 0 a write head for X+ without ``tail`` and then, as
 the second flit, a head for Y+ with ``tail``. The second head becomes the data
 flit of the write and is written at the write's ``addr``, nothing leaves
 toward Y+, both credits return and ``STATUS.cut`` counts one. If the
-partner's ready falls before the closed packet has left, the flush counts it
-once more, as it does for a packet cut at flit ``VC_DEPTH``.
+partner's ready falls after the closed packet's head has left and before its
+last flit has, the flush closes it with a made-up tail and counts it once
+more, as for a packet cut at flit ``VC_DEPTH``. A closed packet that is
+flushed before its head leaves is not counted again.
 
 The cut at a head is built for a ``VC_DEPTH`` of 2, where an open packet holds
 only its head when the next flit arrives. At a larger depth a head that
@@ -424,7 +429,8 @@ The tile has sixteen 16-bit semaphore counters, each with a 16-bit target and
 a flag. A barrier token adds ``inc`` to counter ``sem``. When the target is not
 zero and the sum reaches it, the flag is set and the counter is left at the
 sum less the target. Otherwise the counter takes the sum. The result saturates
-at 65535 in either case. A target of zero disables the flag.
+at 65535 in either case. A target of zero disables the flag. Only a barrier
+token sets a flag. A write to ``SEM_COUNT`` or ``SEM_TARGET`` never does.
 
 A barrier token is applied only when every write ejected before it has been
 completed, that is when the write-credit counter is back at 4, so a flag never
@@ -579,19 +585,29 @@ outputs, chosen by the first of these rules that applies.
    while its X output yields. An X output yields from the cycle after it
    grants a reservation until it next grants a head through its own
    arbitration.
-2. Under round-robin, while one VC holds a reservation whose X output yields,
+2. Any other data flit goes next.
+3. Under round-robin, while one VC holds a reservation whose X output yields,
    a unicast head on the other VC for that same X output goes first.
-3. When both flits want the same output, the VC that this output served less
+4. When both flits want the same output, the VC that this output served less
    recently goes first. Here a multicast counts as wanting the local output
    only.
-4. Otherwise the VC other than the one of the input's last flit through the
+5. Otherwise the VC other than the one of the input's last flit through the
    crossbar goes first, so the flits of two packets bound for different
    outputs alternate.
 
-After reset, VC 0 goes first under rules 3 and 4. Under static priority no X
-output yields, so a reservation always goes first and rule 2 never applies.
+When both flits fall under rule 1, or both under rule 2, VC 1 goes first.
+After reset, VC 0 goes first under rules 4 and 5. Under static priority no X
+output yields, so a reservation always goes first and rule 3 never applies.
 If the offered flit then loses its output to another input, the input sends
 nothing in that cycle, even when the output of its other flit is idle.
+
+A link output serves the flits offered to it in the same order: a data flit of
+a multicast or a reservation first, then data flits, and heads last, through
+its own arbitration. Among offers of one kind it serves the input VC that it
+granted least recently. A packet's data flits therefore follow its head one
+per cycle, and a head waits while the output carries the data flits of packets
+that it granted earlier. Only a reservation granted in between delays a data
+flit, by one cycle.
 
 For example, ``ym`` holds a head on VC 0 for ``xe`` and a head on VC 1 for
 ``yp``, both waiting for credits, and the last flit that ``ym`` sent was on
@@ -666,8 +682,8 @@ are at least three cycles apart. A write that meets an update by the tile's own
 logic on the same register in the same cycle takes effect as the table of each
 register says.
 
-``tile_index`` and ``row_id`` reach the route logic through paths that are
-timed as static, without hold checks. They may therefore take a new value only
+``tile_index`` and ``row_id`` reach the route logic through paths without
+hold checks. They may therefore take a new value only
 in a cycle that follows a cycle with ``rst_n`` low, while the tile's logic is
 held in reset (see Reset timing).
 
@@ -801,8 +817,9 @@ while the request travels to its tile's station and the answer returns; the
 number depends on the tile and is not fixed by this page. Only one transfer is
 in progress at a time.
 
-A station counter counts the flits that its tile sends on each output link
-(for ``loc``, the writes on ``loc_wr_valid``). It resets to zero and wraps at
+A station counter counts every flit that its tile drives on each output link
+while the tile is out of reset, also one that a partner in reset drops (for
+``loc``, the writes on ``loc_wr_valid``). It resets to zero and wraps at
 2^32. A write
 sets it to the written value; a flit in the same cycle is counted after the
 write.
