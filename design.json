@@ -26,9 +26,9 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=route_xy +seed=1", "+test=route_yx +seed=2", "+test=multicast +seed=3",
+    "plusargs": ["+test=route_xy,link_loop_x +seed=1", "+test=route_yx,link_loop_y +seed=2", "+test=multicast +seed=3",
                  "+test=arbitration +seed=4", "+test=backpressure +seed=5", "+test=regs +seed=6",
-                 "+test=reset_block +seed=7", "+test=reset_partner +seed=8",
+                 "+test=reset_block +seed=7", "+test=reset_partner,station_reset +seed=8",
                  "+test=xvc,claim_span +seed=9 +no_per_core_count", "+test=workload +seed=10",
                  "+test=cut,claim_pass,reserve_hold +seed=11", "+test=turns,reserve_turn +seed=12"]
   },

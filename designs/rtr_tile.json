@@ -29,7 +29,7 @@
                  "+test=registers,claim_static,claim_end,claim_hold,reserve_claimed,claim_arrival",
                  "+test=malformed,open_head,open_head_vc1,open_head_held,claim_turn",
                  "+test=reset_partner", "+test=reset_tile",
-                 "+test=throughput,local_link,claim_sweep,claim_groups +sweep_seeds=2",
+                 "+test=throughput,local_link,data_first_link,data_first_input,claim_sweep,claim_groups +sweep_seeds=2",
                  "+test=workload"]
   },
   "spec": "doc/interface.rst",

@@ -482,6 +482,14 @@ package rtr_row_scoreboard;
       end
     endfunction
 
+    // Every partner drops the packets that it has not begun
+    function void cancel_queued();
+      for (int s = 0; s < PARTIES; s++) begin
+        foreach (send_queue[s][i]) mark_lossy(packets[send_queue[s][i]]);
+        send_queue[s].delete();
+      end
+    endfunction
+
     // Source side of one party
     function void abort_sends(int s);
       for (int v = 0; v < 2; v++) begin

@@ -186,6 +186,12 @@ module rtr_row_tb;
   logic [1:0]  drv_credit [PARTIES];
   logic [15:0] drv_clear [TILES];
 
+  // Outputs seen at the edge probe_edge
+  int          probe_edge = -1;
+  logic [7:0]  probe_wr_valid;
+  logic [7:0]  probe_yp_valid;
+  logic [7:0]  probe_ym_valid;
+
   // Reset timing; the partners ignore the pins until the power-on reset has acted
   bit          powered_up = 1'b0;
   bit          rst_prev = 1'b0;
@@ -326,6 +332,11 @@ module rtr_row_tb;
       sb.out_data[s] = ym_out_data[128 * t +: 128];
     end
     for (int p = 0; p < party_count; p++) sb.party_reset[p] = party_reset[p];
+    if (e == probe_edge) begin
+      probe_wr_valid = loc_wr_valid;
+      probe_yp_valid = yp_out_valid;
+      probe_ym_valid = ym_out_valid;
+    end
     if (e == rst_fall_at) rst_n <= 1'b0;
     if (e == rst_rise_at) rst_n <= 1'b1;
 
@@ -2165,6 +2176,306 @@ module rtr_row_tb;
     final_checks();
   endtask
 
+  // Heads seen on VC v of a Y output since its list was last cleared: the first one's edge, and the largest gap
+  // between consecutive heads for the heads that leave from edge from_edge on
+  function automatic int first_head(int out_party, int v);
+    packet pk;
+    foreach (sb.y_heads[out_party][i]) begin
+      pk = sb.packets[sb.y_heads[out_party][i]];
+      if (pk.exit_vc == v) return pk.y_head_edge;
+    end
+    return -1;
+  endfunction
+
+  function automatic int head_gap(int out_party, int v, int from_edge, output int gaps);
+    packet pk;
+    int last;
+    int gap;
+    last = -1;
+    gap = 0;
+    gaps = 0;
+    foreach (sb.y_heads[out_party][i]) begin
+      pk = sb.packets[sb.y_heads[out_party][i]];
+      if (pk.exit_vc != v) continue;
+      if (last >= 0 && pk.y_head_edge >= from_edge) begin
+        if (pk.y_head_edge - last > gap) gap = pk.y_head_edge - last;
+        gaps++;
+      end
+      last = pk.y_head_edge;
+    end
+    return gap;
+  endfunction
+
+  // Y+ output of every tile at logical Y 1 under YX order. Its VC 0 carries the core's writes from both loc
+  // VCs, and its VC 1 the writes that come in on ym VC 1 from beyond the Y dateline. The receiving row
+  // returns each credit three cycles after its flit, so each VC carries a head every DEPTH + 5 cycles.
+  task automatic run_link_loop_y();
+    int stream_length;
+    int last_offset;
+    int start_edge;
+    int out_party;
+    int from_edge;
+    int gap;
+    int gaps;
+    int worst;
+    int worst_tile;
+    int worst_vc;
+    int spread[2][2];
+    packet pk;
+    sb.my_y = logical_of(row_id);
+    set_ctrl_all(YX, 0, 0);
+    sb.partners(0, 0, 100, 0);
+    for (int t = 0; t < tile_count; t++) begin
+      sb.delay_min[3 * t + YP] = 2;
+      sb.delay_max[3 * t + YP] = 2;
+    end
+
+    // The ym stream starts at each offset of one loop after the core's
+    stream_length = 12;
+    last_offset = DEPTH + 4;
+    for (int offset = 0; offset <= last_offset; offset++) begin
+      for (int t = 0; t < tile_count; t++) sb.y_heads[3 * t + YP].delete();
+      @(posedge clk);
+      start_edge = cycle + 4;
+      for (int i = 0; i < stream_length; i++) begin
+        for (int t = 0; t < tile_count; t++) begin
+          pk = sb.new_packet(3 * t + LOC, KIND_WRITE, 0, 0, logical_of(t), sb.my_y + 1, 0, DEPTH);
+          pk.not_before = start_edge;
+          void'(sb.submit(pk));
+          pk = y_arrival(t, YM, 1, 1'b1);
+          pk.not_before = start_edge + offset;
+          void'(sb.submit(pk));
+        end
+      end
+      drain(4000);
+
+      // Where the first heads of the two streams meet, one waits behind the other's data flit. We judge
+      // the gaps from one loop after the later stream's first head, once the VCs have settled.
+      worst = 0;
+      spread = '{'{1000, 0}, '{1000, 0}};
+      for (int t = 0; t < tile_count; t++) begin
+        out_party = 3 * t + YP;
+        from_edge = first_head(out_party, 0);
+        if (first_head(out_party, 1) > from_edge) from_edge = first_head(out_party, 1);
+        from_edge += DEPTH + 5;
+        for (int v = 0; v < 2; v++) begin
+          gap = head_gap(out_party, v, from_edge, gaps);
+          if (gaps < 6) sb.fail($sformatf("bench: link_loop_y: only %0d gaps judged on %s VC %0d", gaps, party_name(out_party), v));
+          if (gap < spread[v][0]) spread[v][0] = gap;
+          if (gap > spread[v][1]) spread[v][1] = gap;
+          if (gap > worst) begin
+            worst = gap;
+            worst_tile = t;
+            worst_vc = v;
+          end
+        end
+      end
+      if (verbose) begin
+        foreach (sb.y_heads[YP][i]) begin
+          pk = sb.packets[sb.y_heads[YP][i]];
+          $display("  tile 0 yp VC %0d: %s driven at edge %0d, head out at %0d, data at %0d", pk.exit_vc,
+                   party_name(pk.party), pk.start_edge, pk.y_head_edge, pk.y_tail_edge);
+        end
+      end
+      $display("link_loop_y: ym stream %0d cycles after the core's, largest gap between heads on yp %0d to %0d cycles on VC 0, %0d to %0d on VC 1",
+               offset, spread[0][0], spread[0][1], spread[1][0], spread[1][1]);
+      if (worst > DEPTH + 5) begin
+        sb.fail($sformatf("link_loop_y: ym stream %0d cycles after the core's: heads on yp VC %0d of tile %0d %0d cycles apart, at most %0d expected",
+                          offset, worst_vc, worst_tile, worst, DEPTH + 5));
+      end
+    end
+    for (int t = 0; t < tile_count; t++) begin
+      sb.delay_min[3 * t + YP] = 0;
+      sb.delay_max[3 * t + YP] = 0;
+    end
+    final_checks();
+  endtask
+
+  // X+ link out of logical X 1 under XY order. The core at X 1 sends to (2, Y + 1) on X+ VC 0, and the core at
+  // X 6 sends four hops across the X dateline to (2, Y - 1), on X+ VC 1 from X 1. At X 2 the two streams leave
+  // by different Y outputs, whose partners return credits at once, so the heads there show the X link's own
+  // loop of DEPTH + 7 cycles. The second stream starts at every offset of one loop.
+  task automatic run_link_loop_x();
+    int x;
+    int stream_length;
+    int last_offset;
+    int start_edge;
+    int exit_tile;
+    int from_edge;
+    int gap;
+    int gaps;
+    int worst;
+    int worst_vc;
+    string failing;
+    packet pk;
+    sb.my_y = logical_of(row_id);
+    set_ctrl_all(XY, 0, 0);
+    sb.partners(0, 0, 100, 0);
+    x = 1;
+    exit_tile = physical_of(x + 1);
+    stream_length = 12;
+    last_offset = DEPTH + 7;
+    failing = "";
+    for (int offset = 0; offset <= last_offset; offset++) begin
+      sb.y_heads[3 * exit_tile + YP].delete();
+      sb.y_heads[3 * exit_tile + YM].delete();
+      @(posedge clk);
+      start_edge = cycle + 4;
+      for (int i = 0; i < stream_length; i++) begin
+        pk = sb.new_packet(3 * physical_of(x) + LOC, KIND_WRITE, 0, 0, x + 1, sb.my_y + 1, 0, DEPTH);
+        pk.not_before = start_edge;
+        void'(sb.submit(pk));
+        pk = sb.new_packet(3 * physical_of((x - 3) & 7) + LOC, KIND_WRITE, 0, 0, x + 1, sb.my_y - 1, 0, DEPTH);
+        pk.not_before = start_edge + offset;
+        void'(sb.submit(pk));
+      end
+      drain(4000);
+
+      // X+ VC 0 leaves by Y+ and X+ VC 1 by Y-, both on Y VC 0. Where the first heads of the two streams meet
+      // on the link, one can wait for the other's head and data flit, so we judge the gaps from one loop after
+      // the later stream's first head.
+      from_edge = first_head(3 * exit_tile + YP, 0);
+      if (first_head(3 * exit_tile + YM, 0) > from_edge) from_edge = first_head(3 * exit_tile + YM, 0);
+      from_edge += DEPTH + 7;
+      worst = 0;
+      worst_vc = 0;
+      for (int v = 0; v < 2; v++) begin
+        gap = head_gap(3 * exit_tile + (v ? YM : YP), 0, from_edge, gaps);
+        if (gaps < 4) sb.fail($sformatf("bench: link_loop_x: only %0d gaps judged on X+ VC %0d", gaps, v));
+        if (gap > worst) begin
+          worst = gap;
+          worst_vc = v;
+        end
+      end
+      if (verbose) begin
+        for (int v = 0; v < 2; v++) begin
+          foreach (sb.y_heads[3 * exit_tile + (v ? YM : YP)][i]) begin
+            pk = sb.packets[sb.y_heads[3 * exit_tile + (v ? YM : YP)][i]];
+            $display("  X+ VC %0d: %s driven at edge %0d, head out at %0d, data at %0d", v, party_name(pk.party),
+                     pk.start_edge, pk.y_head_edge, pk.y_tail_edge);
+          end
+        end
+      end
+      $display("link_loop_x: X+ link of logical %0d, second stream %0d cycles after the first: heads on VC %0d up to %0d cycles apart",
+               x, offset, worst_vc, worst);
+      if (worst > DEPTH + 7) failing = {failing, $sformatf(" %0d (%0d cycles)", offset, worst)};
+    end
+    if (failing != "") begin
+      sb.fail($sformatf("link_loop_x: X+ link of logical %0d carries heads on one VC more than %0d cycles apart with the second stream started at offsets%s",
+                        x, DEPTH + 7, failing));
+    end
+    final_checks();
+  endtask
+
+  // Keeps two packets queued at every partner so that every output of every tile carries flits under YX order:
+  // each core sends in turn to its own Y outputs and to both X neighbours, and each neighbour row sends through
+  // the row and to the own core
+  int feed_turn [TILES];
+
+  function automatic void feed_every_output();
+    int s;
+    int x;
+    int v;
+    packet pk;
+    for (int t = 0; t < tile_count; t++) begin
+      x = logical_of(t);
+      s = 3 * t + LOC;
+      if (sb.send_queue[s].size() < 2) begin
+        case (feed_turn[t] % 4)
+          0: pk = sb.new_packet(s, KIND_WRITE, 0, 0, x, sb.my_y + 1, 0, DEPTH);
+          1: pk = sb.new_packet(s, KIND_WRITE, 0, 0, x + 1, sb.my_y, 0, DEPTH);
+          2: pk = sb.new_packet(s, KIND_WRITE, 0, 0, x, sb.my_y - 1, 0, DEPTH);
+          default: pk = sb.new_packet(s, KIND_WRITE, 0, 0, x - 1, sb.my_y, 0, DEPTH);
+        endcase
+        void'(sb.submit(pk));
+        feed_turn[t]++;
+      end
+      for (int port = YP; port <= YM; port++) begin
+        s = 3 * t + port;
+        if (sb.send_queue[s].size() < 2) begin
+          v = $urandom_range(1);
+          pk = y_arrival(t, port, v, feed_turn[t] % 2);
+          if (pk == null) pk = y_arrival(t, port, !v, feed_turn[t] % 2);
+          void'(sb.submit(pk));
+        end
+      end
+    end
+  endfunction
+
+  // Block resets of one cycle and longer in full traffic. No partner sends again afterwards, so every station
+  // counter must read zero once the tiles are ready.
+  task automatic run_station_reset();
+    int lengths[$];
+    int fall;
+    int count;
+    string shown;
+    string nonzero;
+    logic [31:0] value;
+    sb.my_y = logical_of(row_id);
+    exact = 0;
+    set_ctrl_all(YX, 0, 0);
+    sb.partners(0, 1, 100, 0);
+    for (int t = 0; t < tile_count; t++) feed_turn[t] = t;
+    lengths = '{1, 1, 2, 1, 3};
+    foreach (lengths[i]) begin
+
+      // rst_n is low at the pin from cycle fall, and the tiles are first held in reset in cycle fall + 3
+      @(posedge clk);
+      fall = cycle + $urandom_range(60, 120);
+      rst_fall_at = fall - 1;
+      rst_rise_at = fall - 1 + lengths[i];
+      probe_edge = fall + 3;
+      for (int s = 0; s < party_count; s++) begin
+        sb.win_start[s] = fall;
+        sb.win_end[s] = fall + lengths[i] + 8;
+        sb.source_end[s] = fall + lengths[i] + 8;
+      end
+      while (cycle < fall) begin
+        feed_every_output();
+        tick(1);
+      end
+      sb.cancel_queued();
+      while (cycle < fall + lengths[i] + 8 || !all_rdy(1'b1)) tick(1);
+      tick(4);
+
+      // Flits that the pins show in the first reset cycle
+      shown = "";
+      count = 0;
+      for (int t = 0; t < tile_count; t++) begin
+        if (probe_wr_valid[t]) shown = {shown, $sformatf(" tile %0d loc", t)};
+        if (probe_yp_valid[t]) shown = {shown, $sformatf(" tile %0d yp", t)};
+        if (probe_ym_valid[t]) shown = {shown, $sformatf(" tile %0d ym", t)};
+        count += probe_wr_valid[t] + probe_yp_valid[t] + probe_ym_valid[t];
+      end
+      $display("station_reset: rst_n low for %0d cycles from edge %0d, flits in the first reset cycle on%s", lengths[i],
+               fall, (count == 0) ? " no output pin" : shown);
+      if (lengths[i] == 1 && count == 0) sb.fail("bench: station_reset: no flit on an output pin in the first reset cycle");
+
+      ahb_claim();
+      for (int t = 0; t < tile_count; t++) begin
+        for (int w = 0; w < 5; w++) ahb_add(1'b0, station_addr(t, w), 0);
+      end
+      ahb_go_wait(1'b1, 0);
+      nonzero = "";
+      foreach (ahb_ops[j]) begin
+        value = ahb_ops[j].rdata;
+        if (ahb_ops[j].error) sb.fail($sformatf("station_reset: read of %08h answered ERROR", ahb_ops[j].addr));
+        if (value !== 0) nonzero = {nonzero, $sformatf(" tile %0d %s %0d", j / 5, station_name(j % 5), value)};
+      end
+      ahb_busy = 1'b0;
+      $display("station_reset: counters after the reset:%s", (nonzero == "") ? " all zero" : nonzero);
+      if (nonzero != "") begin
+        sb.fail($sformatf("station_reset: after rst_n low for %0d cycles and no traffic, counters read%s, expected 0",
+                          lengths[i], nonzero));
+      end
+      sb.check_credits();
+      sb.check_receivers();
+    end
+    probe_edge = -1;
+    final_checks();
+    exact = 1;
+  endtask
+
   // Physical row of each test
   function automatic int test_row(string name);
     case (name)
@@ -2184,6 +2495,9 @@ module rtr_row_tb;
       "claim_pass": return 4;
       "reserve_hold": return 4;
       "reserve_turn": return 2;
+      "link_loop_y": return 2;
+      "link_loop_x": return 6;
+      "station_reset": return 4;
       default: return -1;
     endcase
   endfunction
@@ -2205,6 +2519,9 @@ module rtr_row_tb;
       "claim_pass": run_claim_pass();
       "reserve_hold": run_reserve_hold();
       "reserve_turn": run_reserve_turn();
+      "link_loop_y": run_link_loop_y();
+      "link_loop_x": run_link_loop_x();
+      "station_reset": run_station_reset();
       default: run_workload();
     endcase
   endtask

@@ -50,6 +50,16 @@ package rtr_row_tb_pkg;
     return (port == YP) ? ST_YP : ST_YM;
   endfunction
 
+  function automatic string station_name(int word);
+    case (word)
+      ST_LOC: return "loc";
+      ST_XE: return "xe";
+      ST_XW: return "xw";
+      ST_YP: return "yp";
+      default: return "ym";
+    endcase
+  endfunction
+
   function automatic string party_name(int party);
     string port_name;
     case (party % 3)

@@ -231,6 +231,7 @@ module rtr_tile_tb;
   int packet_last_done_cycle [MAX_PACKETS];
   int packet_flit_out_cycle [MAX_PACKETS][MAX_FLITS];
   int packet_flit_write_cycle [MAX_PACKETS][MAX_FLITS];
+  int packet_flit_in_cycle [MAX_PACKETS][MAX_FLITS];
   bit packet_cut [MAX_PACKETS];
   bit packet_pattern [MAX_PACKETS];
   int pattern_flits [PORTS];
@@ -884,6 +885,7 @@ module rtr_tile_tb;
         end
         id = send_current[p][vc];
         k = send_index[p][vc];
+        packet_flit_in_cycle[id][k] = cyc;
         in_valid[p] = 1'b1;
         in_head[p] = packet_head_sent[id][k];
         in_tail[p] = packet_tail_sent[id][k];
@@ -4248,6 +4250,225 @@ module rtr_tile_tb;
     check_status(0, 0, test_name);
   endtask
 
+  // Link VC loop with data flits ahead of heads. Tile 3 of row 2 is at logical Y 1. The receivers return each
+  // credit a fixed delay after its flit, three cycles on a Y link as a neighbouring row does, and five on a folded
+  // X link, whose top stage adds a cycle each way. A VC then starts a packet VC_DEPTH + 2 + delay cycles after the
+  // last one.
+  localparam int Y_CREDIT_DELAY = 3;
+  localparam int X_CREDIT_DELAY = 5;
+
+  // One VC of a link output. A data flit that was in the tile in time leaves in the cycle after the flit before it.
+  // A head leaves as soon as the VC's credits are back and the head has come through the pipeline, unless its
+  // output carried another flit in that cycle or its input moved another flit in the cycle before.
+  task automatic check_link_loop(int out, int vc, int delay, string what);
+    bit output_busy [int];
+    bit input_busy [int];
+    int id;
+    int last;
+    int last_out;
+    int last_due;
+    int tail_due;
+    int due;
+    int previous;
+    int gap;
+    int gap_low;
+    int gap_high;
+    int gaps;
+    int on_loop;
+    int heads;
+    int followed;
+    int late_data;
+    int late_heads;
+    bit free_cycle;
+    int loop;
+    loop = VC_DEPTH + 2 + delay;
+
+    // Flits on the output, and crossbar moves of every input as its credits show them
+    foreach (receive_head_log[out][i]) begin
+      id = receive_head_log[out][i];
+      output_busy[packet_out_cycle[id]] = 1'b1;
+      for (int k = 1; k < packet_expected_flits[id]; k++)
+        output_busy[packet_flit_out_cycle[id][k]] = 1'b1;
+    end
+    for (int p = 0; p < PORTS; p++)
+      foreach (credit_log[p][i])
+        input_busy[credit_log[p][i] * PORTS + p] = 1'b1;
+
+    gap_low = NEVER;
+    gap_high = 0;
+    gaps = 0;
+    on_loop = 0;
+    heads = 0;
+    followed = 0;
+    late_data = 0;
+    late_heads = 0;
+    last = -1;
+    last_out = 0;
+    last_due = 0;
+    foreach (receive_head_log[out][i]) begin
+      id = receive_head_log[out][i];
+      if (packet_out_vc[id] != vc || packet_state_out[id] != ST_DONE)
+        continue;
+
+      // Head against the credit loop
+      if (last >= 0) begin
+        heads++;
+
+        // Credit input register, grant register and output register after the last credit
+        due = last_due + delay + 3;
+        if (packet_head_cycle[id] + 4 <= due) begin
+          gap = packet_out_cycle[id] - last_out;
+          gaps++;
+          if (gap == loop)
+            on_loop++;
+          if (gap < gap_low)
+            gap_low = gap;
+          if (gap > gap_high)
+            gap_high = gap;
+        end else begin
+          due = packet_head_cycle[id] + 4;
+        end
+        free_cycle = 1'b0;
+        for (int t = due; t < packet_out_cycle[id] && !free_cycle; t++)
+          if (!output_busy.exists(t) && !input_busy.exists((t - 1) * PORTS + packet_port[id]))
+            free_cycle = 1'b1;
+        if (packet_out_cycle[id] < due || free_cycle) begin
+          late_heads++;
+          if (late_heads == 1)
+            fail({$sformatf("%s: %s VC %0d head of packet %0d from %s in cycle %0d, ", what, port_name(out), vc,
+                            id, port_name(packet_port[id]), packet_out_cycle[id]),
+                  $sformatf("%0d cycles after the last head, which it could have followed after %0d",
+                            packet_out_cycle[id] - last_out, due - last_out)});
+        end
+      end
+
+      // Data flits against the flit before
+      tail_due = packet_out_cycle[id];
+      for (int k = 1; k < packet_expected_flits[id]; k++) begin
+        previous = k == 1 ? packet_out_cycle[id] : packet_flit_out_cycle[id][k - 1];
+        if (packet_flit_in_cycle[id][k] + 4 <= previous + 1) begin
+          followed++;
+          if (packet_flit_out_cycle[id][k] != previous + 1) begin
+            late_data++;
+            if (late_data == 1)
+              fail($sformatf("%s: %s VC %0d flit %0d of packet %0d from %s in cycle %0d, %0d cycles after flit %0d",
+                             what, port_name(out), vc, k, id, port_name(packet_port[id]),
+                             packet_flit_out_cycle[id][k], packet_flit_out_cycle[id][k] - previous, k - 1));
+          end
+        end
+        if (packet_flit_in_cycle[id][k] + 4 <= tail_due + 1)
+          tail_due++;
+        else
+          tail_due = packet_flit_out_cycle[id][k];
+      end
+      last = id;
+      last_out = packet_out_cycle[id];
+      last_due = tail_due;
+    end
+
+    $display("%s: %s VC %0d heads %0d to %0d cycles apart, %0d of %0d at the loop of %0d; %0d data flits in time",
+             what, port_name(out), vc, gap_low == NEVER ? 0 : gap_low, gap_high, on_loop, gaps, loop, followed);
+    if (late_heads > 0)
+      fail($sformatf("%s: %s VC %0d: %0d of %0d heads later than the credit loop allows", what, port_name(out),
+                     vc, late_heads, heads));
+    if (late_data > 0)
+      fail($sformatf("%s: %s VC %0d: %0d of %0d data flits in time did not follow the flit before them", what,
+                     port_name(out), vc, late_data, followed));
+    if (gaps < 20 || followed < 20)
+      fail($sformatf("bench: %s: %s VC %0d had only %0d waiting heads and %0d data flits in time", what,
+                     port_name(out), vc, gaps, followed));
+  endtask
+
+  task automatic loop_setup();
+    reset_tile(3, 2, 3);
+    reset_partners();
+    cfg_write_reg(REG_CTRL, 32'h1);
+    for (int p = 1; p < PORTS; p++) begin
+      receive_min[p] = p == YP || p == YM ? Y_CREDIT_DELAY : X_CREDIT_DELAY;
+      receive_max[p] = receive_min[p];
+    end
+    core_min = 1;
+    core_max = 1;
+  endtask
+
+  function automatic void loop_logs_clear();
+    for (int p = 0; p < PORTS; p++) begin
+      receive_head_log[p].delete();
+      credit_log[p].delete();
+    end
+  endfunction
+
+  // Two inputs meet on yp: the core writes to logical Y 2 on both loc VCs, which leave on yp VC 0, and ym brings
+  // packets for logical Y 2 from beyond the dateline on VC 1, which stay on yp VC 1
+  task automatic run_data_first_link();
+    int list [$];
+    int cases [$];
+    int from_core [$];
+    int from_ym [$];
+    logic [31:0] head;
+    loop_setup();
+    send_whole[LOC] = 1'b1;
+    collect(list, 3, 2, 1'b1, -1, 1'b0);
+    select_cases(cases, list, LOC, -1, CASE_LINK, YP, 0);
+    foreach (cases[i]) begin
+      head = entry_head(route_table[cases[i]]);
+      if (head[9:7] == 3'd2)
+        from_core.push_back(cases[i]);
+    end
+    select_cases(cases, list, YM, 1, CASE_LINK, YP, 1);
+    foreach (cases[i]) begin
+      head = entry_head(route_table[cases[i]]);
+      if (head[9:7] == 3'd2)
+        from_ym.push_back(cases[i]);
+    end
+    if (from_core.size() == 0 || from_ym.size() == 0) begin
+      fail($sformatf("bench: %s: no cases from loc and from ym VC 1 to logical Y 2", test_name));
+      return;
+    end
+
+    loop_logs_clear();
+    for (int n = 0; n < 80; n++) begin
+      void'(long_packet(route_table[from_core[n % from_core.size()]], n % 2, 1'b0));
+      void'(long_packet(route_table[from_ym[n % from_ym.size()]], 1, 1'b0));
+    end
+    drain(test_name, 3000);
+    check_link_loop(YP, 0, Y_CREDIT_DELAY, test_name);
+    check_link_loop(YP, 1, Y_CREDIT_DELAY, test_name);
+  endtask
+
+  // One input, two outputs: ym VC 0 streams through to yp while ym VC 1 streams to the own core, and then to xe
+  task automatic run_data_first_input();
+    int list [$];
+    int to_yp [$];
+    int other [$];
+    string what;
+    loop_setup();
+    send_whole[YM] = 1'b1;
+    collect(list, 3, 2, 1'b1, YM, 1'b0);
+    select_cases(to_yp, list, YM, 0, CASE_LINK, YP, 0);
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase == 0)
+        select_cases(other, list, YM, 1, CASE_EJECT, -1, -1);
+      else
+        select_cases(other, list, YM, 1, CASE_LINK, XE, 0);
+      if (to_yp.size() == 0 || other.size() == 0) begin
+        fail($sformatf("bench: %s: no cases from ym VC 0 to yp or from ym VC 1 to %s", test_name,
+                       port_name(phase == 0 ? LOC : XE)));
+        return;
+      end
+      loop_logs_clear();
+      for (int n = 0; n < 60; n++) begin
+        void'(long_packet(route_table[to_yp[n % to_yp.size()]], 0, 1'b0));
+        void'(long_packet(route_table[other[n % other.size()]], 1, 1'b0));
+      end
+      what = $sformatf("%s, ym VC 1 to %s", test_name, port_name(phase == 0 ? LOC : XE));
+      drain(what, 3000);
+      check_link_loop(YP, 0, Y_CREDIT_DELAY, what);
+      if (phase == 1)
+        check_link_loop(XE, 0, X_CREDIT_DELAY, what);
+    end
+  endtask
+
   // Power virus: row-wide multicasts of alternating data on every input
   task automatic run_workload();
     int list [$];
@@ -4662,6 +4883,8 @@ module rtr_tile_tb;
       "claim_arrival": run_claim_arrival();
       "round_robin_bound": run_round_robin_bound();
       "local_link": run_local_link();
+      "data_first_link": run_data_first_link();
+      "data_first_input": run_data_first_input();
       "reset_partner": run_reset_partner();
       "reset_tile": run_reset_tile();
       "throughput": run_throughput();
