@@ -5,14 +5,11 @@ export TMPDIR := /tmp
 
 THREADS ?= 8
 
-# The release that the own checks read: its tile, its row and the sign-off runs of both levels.
-# RELEASE=1.1 names release 1.1's.
-RELEASE ?= 1.2
-RELEASE_ECO := $(if $(filter 1.1,$(RELEASE)),eco,eco2)
-RELEASE_TILE ?= build/$(RELEASE_ECO)/rtr_tile
-RELEASE_ROW ?= build/$(RELEASE_ECO)/rtr_row
-RELEASE_SIGNOFF_TILE ?= build/signoff/rtr_tile_$(RELEASE_ECO)
-RELEASE_SIGNOFF_ROW ?= build/signoff/rtr_row_$(RELEASE_ECO)
+# The release that the own checks read: its tile, its row and the sign-off runs of both levels
+RELEASE_TILE ?= build/rtr_tile
+RELEASE_ROW ?= build/rtr_row
+RELEASE_SIGNOFF_TILE ?= build/signoff/rtr_tile
+RELEASE_SIGNOFF_ROW ?= build/signoff/rtr_row
 
 .PHONY: all ci bench model signoff clean
 
@@ -26,9 +23,6 @@ all: tile-place row-place
 -include flow/bench.mk
 -include flow/handoff.mk
 -include flow/docs.mk
--include flow/eco.mk
--include flow/eco_bench.mk
--include flow/eco2.mk
 
 # function checks
 bench:

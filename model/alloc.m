@@ -59,6 +59,10 @@ const
   -- 6: rule 5 with X VC claims and a unicast turn per X VC (release 1.2)
   RESERVATION: 6;
 
+  -- Data flits of a packet in progress go ahead of heads, at their input and
+  -- at the X output
+  DATA_FIRST: true;
+
   -- Variants of rule 6 that must fail
   UNICAST_TURN: true;
   CLAIM_HOLDS_LOCAL: false;
@@ -638,8 +642,9 @@ begin
 end;
 
 -- Rules 5 and 6, the RTL's allocator. Each input offers one VC: an urgent flit
--- first, else the VC that a shared output ranks higher, else the VC whose
--- turn it is. The local and X arbiters then pick among the offers. A
+-- first, then a data flit, else the VC that a shared output ranks higher, else
+-- the VC whose turn it is. The X output serves urgent flits, then data flits,
+-- then heads. The local and X arbiters then pick among the offers. A
 -- multicast head that both pick moves at once. One that only the local
 -- output picks reserves it, and the local output idles in that cycle. The
 -- reservation is registered and lives while X+ VC 0 stays ready, and the X
@@ -674,6 +679,7 @@ var
   kept: boolean;
   masked: boolean;
   anyUrgent: boolean;
+  anyData: boolean;
   heldBack: boolean;
   multicast: boolean;
   token: boolean;
@@ -755,6 +761,10 @@ begin
           laterVc := true;
         elsif urgent[low] then
           laterVc := false;
+        elsif DATA_FIRST & (linkBody[high] | localBody[high]) then
+          laterVc := true;
+        elsif DATA_FIRST & (linkBody[low] | localBody[low]) then
+          laterVc := false;
         elsif behind != NONE then
           laterVc := behind = high;
         elsif needsLocal(kindAt(t, low)) = needsLocal(kindAt(t, high)) then
@@ -781,11 +791,14 @@ begin
 
     -- output stage
     anyUrgent := exists i: Stream do urgent[i] end;
+    anyData := DATA_FIRST & exists i: Stream do picked[i] & linkBody[i] end;
     heldBack := s.yielding & exists i: Stream do linkHead[i] end;
     for i: Stream do
       localRequest[i] := picked[i] & localHead[i];
       if anyUrgent then
         xRequest[i] := picked[i] & urgent[i];
+      elsif anyData then
+        xRequest[i] := picked[i] & linkBody[i];
       else
         multicast := front(t, i) & isMulticast(kindAt(t, i));
         xRequest[i] := picked[i]

@@ -85,19 +85,19 @@ must_fail() {
 must_pass credit credit
 
 # Release 1.1 as built: rule 5 with the token's mask, every setup
-must_pass alloc-1.1 alloc RESERVATION=5 WHOLE_WAIT=false MULTICAST_DATA=true
+must_pass alloc-1.1 alloc RESERVATION=5 WHOLE_WAIT=false MULTICAST_DATA=true DATA_FIRST=false
 
-# Release 1.2: rule 6 with claims and the unicast turn, one setup per run
-must_pass alloc-1.2-one-tile alloc ONLY_SETUP=1
-must_pass alloc-1.2-two-tiles alloc ONLY_SETUP=2
-must_pass alloc-1.2-barrier alloc ONLY_SETUP=3
+# Release 2.0: rule 6 with claims, the unicast turn and data flits first, one setup per run
+must_pass alloc-2.0-one-tile alloc ONLY_SETUP=1
+must_pass alloc-2.0-two-tiles alloc ONLY_SETUP=2
+must_pass alloc-2.0-barrier alloc ONLY_SETUP=3
 
 # Each of these must fail on its own property. Rule 5 lets unicasts take a
 # waiting token's X VC each time it frees (finding F1). A claimant that holds
 # its local output closes a cycle through two tiles. Without the turn, two
 # multicast inputs take the X VC in turn while a unicast waits (finding G2).
 must_fail alloc-1.1-wait "a waiting multicast loses its X VC too often" \
-  alloc RESERVATION=5 ONLY_SETUP=3
+  alloc RESERVATION=5 DATA_FIRST=false ONLY_SETUP=3
 must_fail alloc-claim-holds-local "every waiting head can be granted" \
   alloc CLAIM_HOLDS_LOCAL=true ONLY_SETUP=2
 must_fail alloc-no-turn "a unicast waiting for its X VC is passed over too often in all" \

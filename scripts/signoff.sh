@@ -1,10 +1,8 @@
 #!/bin/bash
-# Release 1.2: release 1.0's layouts, the release 1.1 ECO on them, the release 1.2 ECO on that, the sign-off
-# command at each level, then the project's own checks on the patched tile and the row that holds it.
-# RELEASE=1.1 builds and signs release 1.1 instead.
+# Both levels from RTL to GDS, the sign-off command at each level, then the project's own checks.
 # Every step runs, and the summary at the end lists each step's result in the order below.
-# The row's layout runs beside the tile's sign-off and the tile's own checks, and the row's
-# sign-off beside the own checks that do not read it. No two lanes build the same file.
+# The row's layout runs beside the tile's sign-off, the tile's own checks and the tile's views,
+# and the row's sign-off beside the own checks that do not read it. No two lanes build the same file.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 logs=build/signoff/logs
@@ -15,18 +13,6 @@ mkdir -p "$logs"
 threads=${THREADS:-8}
 row_threads=${ROW_THREADS:-12}
 order=()
-export RELEASE=${RELEASE:-1.2}
-if [ "$RELEASE" = 1.1 ]; then
-    tile_config=rtr_tile_eco
-    row_config=rtr_row_eco
-    row_compare=eco-row-compare
-    eco_steps=(eco_tile)
-else
-    tile_config=rtr_tile_eco2
-    row_config=rtr_row_eco2
-    row_compare=eco2-row-compare
-    eco_steps=(eco_tile eco2_tile)
-fi
 
 # run NAME COMMAND...: one step, its log in $logs/NAME.log and its result in $logs/NAME.result
 run() {
@@ -60,39 +46,33 @@ lane() {
     done
 }
 
-tile_checks=(scan-sim-tile fourstate-tile tile-layout-check eco-start-fails)
+tile_checks=(scan-sim-tile fourstate-tile tile-layout-check)
 tile_views=(tile-views)
 lane_timing=(flat-timing flat-timing-period-fails flat-timing-load-fails flat-timing-annotation-fails skew-fails
     clock-gate-case flat-timing-shift-gate-fails flat-timing-shift-period-fails)
 lane_power=(ir-flat ir-flat-fails ir-hot-spots-fails virus-check virus-check-fails strap-fails known-misses)
 lane_layout=(scan-sim-row scan-sim-fails fourstate-row fourstate-fails row-layout-check slvt-fails layers-fails
-    row-keepout-fails row-stack-fails tile-check-fails scan-in-fanout scan-in-fanout-fails ${row_compare}-fails)
+    row-keepout-fails row-stack-fails tile-check-fails scan-in-fanout scan-in-fanout-fails)
 lane_views=(views views-lef-fails views-sums views-sums-fails)
-order=(tile_layout "${eco_steps[@]}" row_layout eco_row signoff_tile "${tile_checks[@]}" "${tile_views[@]}" signoff_row
+order=(tile_layout row_layout signoff_tile "${tile_checks[@]}" "${tile_views[@]}" signoff_row
     "${lane_timing[@]}" "${lane_power[@]}" "${lane_layout[@]}" "${lane_views[@]}")
 
-# Release 1.0's tile; then the row's layout, which reads only the released tile, beside the tile's
-# ECO, the tile's sign-off, the tile's own checks and the tile's hand-off views. The row's ECO, with
-# its comparison against the released row, waits for both layouts, and the row's sign-off for the
-# tile's sign-off too (its levels check reads it). The hand-off views take the longest, so the
-# row's views follow the tile's in a lane of their own.
+# Layout of the tile
 run tile_layout make tile-final TILE_THREADS=$threads
+
+# The row's layout beside the tile's sign-off, the tile's own checks and the tile's hand-off
+# views. The row's levels check reads the tile's sign-off, so the row's sign-off waits for both.
+# The hand-off views take the longest, so the row's views follow the tile's in a lane of their own.
 ( run row_layout make row-final row-bumps ROW_THREADS=$row_threads ) &
 row_pid=$!
-run eco_tile make eco-tile TILE_THREADS=$threads
-if [ "$RELEASE" != 1.1 ]; then
-    run eco2_tile make eco2-tile TILE_THREADS=$threads
-fi
-( run signoff_tile signoff_level $tile_config 3; lane "${tile_checks[@]}" ) &
+( run signoff_tile signoff_level rtr_tile 3; lane "${tile_checks[@]}" ) &
 tile_pid=$!
 lane "${tile_views[@]}" &
 views_pid=$!
-wait $row_pid
-run eco_row make $row_compare ROW_THREADS=$row_threads
-wait $tile_pid
+wait $row_pid $tile_pid
 
 # The IR and virus checks read the row's sign-off run; the other lanes read only the layout.
-( run signoff_row signoff_level $row_config "$row_threads"; lane "${lane_power[@]}" ) &
+( run signoff_row signoff_level rtr_row "$row_threads"; lane "${lane_power[@]}" ) &
 lane "${lane_timing[@]}" &
 lane "${lane_layout[@]}" &
 wait $views_pid
