@@ -5,8 +5,9 @@ Two Murphi models check the rules of "Ports and registers" where requests
 meet. ``model/credit.m`` covers the credit and VC protocol of the links, with
 ready levels and resets, at the level of messages. ``model/alloc.m`` covers the
 allocator pipeline of one tile cycle by cycle, with multicast, the multicast
-barrier tokens of release 1.1 that wait for the core's writes, and the claims
-of X VCs of release 1.2. ``make model`` runs them with Rumur
+barrier tokens of release 1.1 that wait for the core's writes, the claims of
+X VCs of release 1.2, and the data flits that go ahead of heads in release
+2.0. ``make model`` runs them with Rumur
 (``model/run.sh``), outside CI, one run at a time on two threads. A failed
 property, a cover that is never reached or a run longer than five minutes
 fails it. So does a changed copy that must fail but stops on another
@@ -22,40 +23,43 @@ property, on none, or at the time limit. Rumur is the Debian package
      - Result
    * - ``credit.m``
      - 1,299,268
-     - 60 s
+     - 92 s
      - no error
    * - ``alloc.m``, release 1.1: rule 5 with the barrier token's mask, every
        start state
      - 1,224,198
-     - 137 s
+     - 226 s
      - no error
-   * - ``alloc.m``, release 1.2: rule 6 with claims, one tile
-     - 444,934
-     - 76 s
+   * - ``alloc.m``, release 2.0: rule 6 with claims and data flits first, one
+       tile
+     - 466,250
+     - 117 s
      - no error
    * - rule 6, two tiles
      - 39,331
-     - 4 s
+     - 6 s
      - no error
    * - rule 6, barrier case
-     - 1,239,222
-     - 175 s
+     - 1,244,162
+     - 261 s
      - no error
    * - rule 5 with the counting of release 1.2, barrier case
-     - 260,487
-     - 6 s
+     - 302,936
+     - 11 s
      - multicast wait fails, as it must (finding F1)
    * - rule 6 with a claimant that holds its local output, two tiles
      - 210,112
-     - 34 s
+     - 54 s
      - lock-up fails, as it must
    * - rule 6 without the unicast turn, one tile
-     - 62,476
-     - 1 s
+     - 107,646
+     - 4 s
      - no unicast starved fails, as it must (finding G2)
 
-These figures come from ``make model`` with Rumur 2025.02.02 while other
-jobs loaded the machine, and the whole run took ten minutes. The times include
+These figures come from ``make model`` at commit 7038318 with Rumur
+2025.02.02 while the tile's layout ran beside it, and the whole run took 18
+minutes. Release 1.2's rule 6, without data flits first, gave 444,934 states
+in one tile and 1,239,222 in the barrier case, with no error. The times include
 the liveness pass, which runs on one thread and takes most of the time of a
 run that passes. A run that must fail stops at its first error, and the states
 that it has seen by then vary from one run to the next. In the release 1.1 run
@@ -282,7 +286,7 @@ sends no unicast for X+ VC 1 and the second input none for the local output
 (``WRITE_SLOTS`` 2, ``ALL_KINDS`` false). That keeps the case to about
 950,000 states.
 
-Rule 6 is the allocator of release 1.2: rule 5 with the claims of
+Rule 6 is the allocator of release 2.0: rule 5 with the claims of
 "Leerfish-RTR design specification" (section Claims) as ``rtr_alloc`` builds
 them. A multicast head that wants the local output and X+ VC 0 claims the VC
 when no claim holds it, in the X output's own order. Each input VC has an open
@@ -299,6 +303,10 @@ cycle to the highest waiting multicast, and there is no turn. Claims, open
 bits and the turn are loaded from the registers of the cycle, so each acts one
 cycle after the state that it reads. A reservation of the local output lives
 while X+ VC 0 is free with full credits, whatever the open bits say.
+
+With ``DATA_FIRST`` (release 2.0) the twin input offers a data flit ahead of
+a head on its other VC, and the X output serves data flits after urgent flits
+and ahead of heads, as ``rtr_alloc`` does. Release 1.1's runs set it off.
 
 ``make model`` runs rule 6 on each start state alone, because the three
 together would come close to five minutes. In its barrier case the multicast
