@@ -678,7 +678,10 @@ package rtr_row_scoreboard;
             fail($sformatf("%s VC %0d: head with unknown tag %h", party_name(s), v, data));
           end else begin
             pk = packets[id];
-            if (pk.exit_party != s || pk.exit_vc != v || pk.y_head_edge >= 0) begin
+            if (pk.exit_party == s && pk.exit_vc != v && pk.y_head_edge < 0) begin
+              fail($sformatf("%s VC %0d: %s left on the wrong VC, routing and dateline give VC %0d", party_name(s), v,
+                             describe(pk), pk.exit_vc));
+            end else if (pk.exit_party != s || pk.exit_vc != v || pk.y_head_edge >= 0) begin
               fail($sformatf("%s VC %0d: %s expected at %s VC %0d", party_name(s), v, describe(pk),
                              pk.exit_party >= 0 ? party_name(pk.exit_party) : "no Y output", pk.exit_vc));
             end else if (data !== pk.head_out) begin

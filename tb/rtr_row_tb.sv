@@ -1351,10 +1351,14 @@ module rtr_row_tb;
   task automatic run_cut();
     int ports[3] = '{LOC, YM, YP};
     packet held[$];
+    packet spans[$];
+    packet nexts[$];
     packet pk;
     int s;
     int low_cycles;
     int base;
+    int offset;
+    int late_tails;
     sb.my_y = logical_of(row_id);
     set_ctrl_all(XY, 0, 0);
     sb.partners(0, 2, 100, 0);
@@ -1408,12 +1412,25 @@ module rtr_row_tb;
 
     // A cut packet's closing tail that waits for its output while the core sends again on the same VC: the
     // next packet keeps its own route. Under static priority a packet from ym takes the Y+ output in the
-    // cycles after the cut, at one of several offsets.
+    // cycles after the cut, at one of several offsets. In the second round the core also cuts a multicast
+    // on VC 0. Its closing tail is a multicast data flit and goes first, so at offset 0 the tail on VC 1
+    // still waits when the next head on VC 1 has been written into the buffer.
     set_ctrl_all(XY, 1, 0);
     for (int t = 0; t < tile_count; t++) set_prio(t, 0, 0, 0, 0, 7);
-    for (int offset = 0; offset < 4; offset++) begin
+    late_tails = 0;
+    for (int round = 0; round < 8; round++) begin
+      offset = round % 4;
       held.delete();
+      spans.delete();
+      nexts.delete();
       for (int t = 0; t < tile_count; t++) begin
+        if (round >= 4) begin
+          pk = sb.new_packet(3 * t + LOC, KIND_WRITE, 1, 0, logical_of(t), sb.my_y, 1, DEPTH);
+          pk.core_vc = 0;
+          pk.hold = 1'b1;
+          void'(sb.submit(pk));
+          spans.push_back(pk);
+        end
         pk = sb.new_packet(3 * t + LOC, KIND_WRITE, 0, 0, logical_of(t), sb.my_y + 1, 0, DEPTH);
         pk.core_vc = 1;
         pk.hold = 1'b1;
@@ -1422,6 +1439,7 @@ module rtr_row_tb;
         pk = sb.new_packet(3 * t + LOC, KIND_WRITE, 0, 0, logical_of(t), sb.my_y + 1, 0, DEPTH);
         pk.core_vc = 1;
         void'(sb.submit(pk));
+        nexts.push_back(pk);
       end
       tick(40);
       @(posedge clk);
@@ -1443,8 +1461,20 @@ module rtr_row_tb;
         if (held[j].y_tail_edge < 0 || !held[j].zero_tail) begin
           sb.fail($sformatf("%s cut by its partner's reset, not closed by a zero tail", sb.describe(held[j])));
         end
+        if (held[j].y_tail_edge >= nexts[j].start_edge + 5) late_tails++;
+      end
+
+      // The write port drops the rest of a packet in progress when the core's ready falls, so the source core
+      // gets no zero word. The next tile grants the span only after its own core is back, and writes it.
+      foreach (spans[j]) begin
+        sb.exp_cut[spans[j].party / 3]++;
+        sb.exp_station[spans[j].party / 3][ST_LOC]--;
       end
     end
+
+    // A tail seen at the pins five edges or more after the next head was driven was granted after that
+    // head had been written. Without one the rounds above no longer test a head written behind a tail.
+    if (late_tails == 0) sb.fail("cut: no closing tail left after the next head on its VC was written");
     final_checks();
   endtask
 
