@@ -1,8 +1,8 @@
-# ECO on the routed tile: slews against the derated limit, and the last hold misses
+# ECO on the routed tile: slews against the derated limit, setup on the extracted wires and the last hold misses
 #
 # The resizer judges slew without the 5% derates, and sign-off found pins up
-# to 7% over the slow corner's limit. Cells that change or move lose their
-# nets' wires, and only those nets are routed again.
+# to 7% over the slow corner's limit. Every signal net is then routed again
+# from its guides.
 
 source [file join [file dirname [info script]] open.tcl]
 
@@ -19,6 +19,12 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design -slew_margin 20 -verbose
+
+# Setup repair on the extracted wires. Release 2.0's routed tile lost about
+# 33 ps against its global route on the input units' front-route paths, some
+# of it in fanout buffers sized for the estimate, and the Vt stage alone only
+# brings it to -27 ps. The margin covers the reroute from the guides below.
+repair_timing -setup -setup_margin 10 -verbose
 repair_hold
 
 # Only new and resized cells move in legalisation, so that fewer routed nets
