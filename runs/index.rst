@@ -288,5 +288,15 @@ stay empty until a run reaches global and detailed routing.
      - checker 817 before, 293 after round 1 (61 on laid nets); router 257 to 267
      - 
      - the repair is judged by the checker, as the sign-off's routing check, and routes no kept net
+   * - rel2-t1
+     - tile, release 2.0 from synthesis at 24daa42 with release 1.0's scripts
+     - final, first pass; the ECO stage's second pass with setup repair at 652f6cf stopped in its reroute
+     - -27.1
+     - -1,354
+     - +1.6
+     - 0
+     - 0
+     - 4,643 (global route)
+     - on the routed tile the crossbar selects' fanout trees miss by 46 ps and the full reroute by 72; the ECO stage repairs setup on the extracted wires
 
 Each run's record is the file of its name. The pictures are in ``pictures/``.

@@ -33,208 +33,181 @@ rather than single routes.
 
 ## Status
 
-Release 1.2 fixes review finding F1, a multicast's unbounded wait before it
-reserves the local output, by a functional ECO on the release 1.1 tile. It is
-built and signed level by level in run eco2-t1 (below), and its closing
-`make signoff` from an empty build folder has not run yet, so release 1.2 is
-**not signed off**. Release 1.1 (run release-1.1b) stays the last release
-whose closing run passed both levels, with every own check passing except
-the flat timing's X link skew at FF.
+Release 2.0 is laid out by a new run of both levels from its own RTL. Its RTL
+is release 1.2's, which fixes review finding F1 with X VC claims, and two
+mends: data flits of a packet in progress now go ahead of heads, so each VC's
+credit loop keeps its stated length when both VCs of an output are busy, and
+the station flit counters clear in step with their tile, so a one-cycle reset
+leaves them at zero. Release 2.0 is **not signed off**: its tile has been laid
+out once, in trial run rel2-t1, whose Vt stage left setup at -27.1 ps at SS,
+and its row has not been laid out, so neither level has a sign-off verdict.
+Release 1.1 (run release-1.1b) stays the last release whose closing run passed
+both levels, with every own check passing except the flat timing's X link skew
+at FF. Release 1.2's tile ECO never passed its sign-off and is replaced by
+release 2.0.
 
-- Tile 1.2: **SIGNOFF FAIL** in run eco2-t1, on `routing` and `drc` alone
-  (and `record`, since a trial is not recorded). Setup +4.3 ps at SS and hold
-  +3.7 ps at FF; the lock, [frozen], equivalence, the RTL check, the bench on
-  the netlists, LVS, the grid and every timing check pass. The 362 router-rule
-  and 152 deck violations lie between nets that the held-net route rerouted
-  and nets that it held (pending rows `eco_route`, `routing` and `drc`). The
-  repair pass (`eco/tile/repair.tcl`) runs on run eco2-t2's rebuild, in
-  rounds judged by the router's checker (run eco2-t3, `runs/eco2-t3.rst`).
-  Its first round took the checker's markers on nets that an ECO route laid
-  from 585 to 61 (817 to 293 in all, the other 232 lying between release
-  1.1's wires and unchanged), and 435 corner-spacing pairs to 4. The router's
-  own count stays at about 260: it also applies the clock tree's wider
-  spacing next to the kept clock wires, which the checker does not, and
-  which release 1.1's wires show too. The run was stopped in the second round,
-  so the fix has no sign-off count yet. In the same rebuild the X port
-  paths and clock nets were kept out of the held-net route,
-  `xw_out_data[35]`'s net among them, but `make eco2-row-compare` has not run
-  on it.
-- Row 1.2: with the tile of the first pass (commit 1d4d580), the row's GDS
-  and database equal the released row's and the tile's abstract is unchanged
-  (`make eco2-row-compare`); it was not run again on the second pass. Its sign-off in run eco2-t1
-  ran beside the tile's and read no tile report, so its power and IR checks
-  could not run, and it is not a verdict.
-- Function checks of both 1.2 configurations (`signoff run ... --only
-  lock,design,bench,coverage,mutants`): the benches and coverage pass at both
-  levels. The mutants at commit ec28a79 are 28 of 30 and 18 of 20 at the
-  tile. At the row they are 26 of 30 and 20 of 20 where the check's proof
-  replaces mutant 20 within its CPU limit, and 25 of 30 where it does not
-  (the project's CI at commit fa12c5d), against a bar of 26 (pending row
-  `row_mutants`).
-- `make model` passes the release 1.2 allocator and fails as it must on its
-  three variants. `make known-misses` passes, with F1's test failing on
-  release 1.1 and passing on 1.2.
+- Function checks (`signoff run ... --only lock,design,bench,coverage,mutants`):
+  the benches and coverage pass at both levels. The tile's mutants are 28 of
+  30 and 18 of 20 (survivors 4, 18, 105 and 108, release 1.1's survivors at
+  the same lines; the project's CI trial at commit 7038318). The row's draw
+  catches 25 of 30 against a bar of 26, and 20 of 20 (the CI trial at commit
+  652f6cf), so its mutant check fails and stands in the pending list
+  (`rtr_row:mutants`). The check's proof replaced mutant 20 within its CPU
+  limit of 50 s on release 1.2's RTL (24 to 38 s), and on release 2.0's it
+  had not ended after 400 s. No test can catch the five survivors, as argued
+  below.
+- `make known-misses` passes (commit 7038318): each of the five new tests
+  fails on the RTL before the mend, F1's test on release 1.1's RTL, D1's and
+  D2's tests on release 1.0's, and the per-core count of finding H8 on
+  release 2.0.
+- `make model` passes at commit 7038318 (`doc/models.rst`).
 
-Open: the closing run of release 1.2; the X link skew (20.8 ps at FF against
-20 ps in release 1.1, pending rows `skew` and `flat_timing`); the clock-gate
-arc in flat shift timing (`tool:` row `flat_timing_clock_gates`); the row's
-unfairness under sustained row-wide multicasts and its per-core count
-(finding H8, a listed miss in `make known-misses`); the surviving mutants
-listed below; and every open row of the review table (`doc/design_review.rst`).
-The frozen RTL stays at commit 1f8c2f4, and each release's RTL and bench
-changes are the patches in `eco/`.
+Open: the layout and the closing `make signoff` of release 2.0; the X link
+skew (20.8 ps at FF against 20 ps in release 1.1, pending rows `skew` and
+`flat_timing`); the clock-gate arc in flat shift timing (`tool:` row
+`flat_timing_clock_gates`); the row's unfairness under sustained row-wide
+multicasts and its per-core count (finding H8, a listed miss in `make
+known-misses`); the row's mutant draw at 25 of 30 against 26 (pending row
+`rtr_row:mutants`); the surviving
+mutants listed below; and every open row of the review table
+(`doc/design_review.rst`).
 
-## Release 1.2
+## Release 2.0
 
-Release 1.2 fixes finding F1 by a functional ECO on the release 1.1 tile. It
-has not yet had its closing `make signoff`. The figures in this section come
-from run eco2-t1 unless they name another run: the steps of `make signoff`
-for release 1.2 run one at a time by hand, in a checkout of commit 8828e60
-on the release 1.0 and 1.1 layouts of run release-1.1b (record in
-`runs/eco2-t1.rst`). The tile's start was release 1.1's by its date-free sums.
+Release 2.0 takes the RTL and benches of release 1.2 into `rtl/` and `tb/`
+and lays both levels out again from synthesis with the scripts of release
+1.0, where releases 1.1 and 1.2 patched the released tile by ECO. Its RTL
+last changed at commit 24daa42.
 
-What changed:
+What changed against release 1.1:
 
-- F1 is fixed. A multicast, barrier token or write, that waits for the local
-  output claims its X VC. From the next cycle that VC counts as taken for
-  every other head that does not rank above it, so it stays free for the
-  multicast once its owner has gone and its credits are back. Each X VC has a
-  turn, so that claims cannot starve heads that need only the X output, and
-  under static priority the claim goes in every cycle to the highest-ranked
-  waiting multicast. Under round-robin a multicast's wait is bounded (design
-  specification, section Claims; "Ports and registers", section Arbitration).
-  Release 1.1's limit of use, unicast tokens for bounded barriers, is gone.
-- `+test=barrier_wait_late_credit` passes on release 1.2 (the token waits 14
-  cycles against a bound of 53) and still fails on release 1.1 (1,025
-  cycles), which `make known-misses` requires. Over seeds 1 to 8 at X+ credit
-  delays of 4, 6, 8 and 10, under round-robin and static priority, every
-  token and multicast write stayed within its bound (`+test=claim_sweep`,
-  longest 16 cycles against 61), and three and four multicasts for one X VC
-  too (`+test=claim_groups`).
-- Under the mixed load of `+test=claim_turn` the core's unicasts take 50% of
-  X+ VC 0's heads, against 33% on release 1.1, and no unicast is passed by
-  more than one multicast. Under static priority `loc`'s unicasts keep all of
-  the VC, as on release 1.1 (`+test=claim_static`).
-- Tile mutant 22, the claim register of X- VC 1 for `loc` VC 1 stuck at 0,
-  is caught by `+test=claim_hold`, in which a multicast for that VC arrives on
-  each input VC that the X output ranks above the claimant while the claim
-  holds. Row mutant 92, the preference for a unicast beside a reservation at
-  tile 3's `ym` input, is caught by the row bench's `+test=reserve_turn`.
-  Review findings H2 and H5 have tile bench tests of their own,
-  `+test=reserve_claimed` and `+test=claim_arrival`, which also failed on
-  faults written by hand into a copy of the RTL (a reservation held back by
-  another VC's claim, an empty VC's open bit forced open, and an empty VC
-  left open by a turn). The RTL holds a new head during a turn only once a
-  head that needs only the X output has waited, which the specification
-  states (found by the model).
-- The tile's tree stage mirrors cells in a session of its own
-  (`flow/tile/mirror.tcl`). Five fresh sessions from one placed database gave
-  one layout, byte-identical to release 1.0's, and a clean rebuild of the
-  tile gave release 1.0's GDS and netlist by their date-free sums, so
-  `ECO_START=rebuild` is no longer needed.
-- The ECO routes only the nets that the patch changed and those with wires
-  over its cells (3,510 of 31,796) with every other net held, where release
-  1.1 routed every signal net again. The router ended with 0 violations in
-  739 s, but the sign-off finds spacing violations between rerouted and held
-  nets, which the router does not weigh against held wires (pending rows
-  `eco_route`, `routing` and `drc`).
+- F1 is fixed as in release 1.2. A multicast, barrier token or write, that
+  waits for the local output claims its X VC. From the next cycle that VC
+  counts as taken for every other head that does not rank above it, so it
+  stays free for the multicast once its owner has gone and its credits are
+  back. Each X VC has a turn, so that claims cannot starve heads that need
+  only the X output, and under static priority the claim goes in every cycle
+  to the highest-ranked waiting multicast (design specification, section
+  Claims; "Ports and registers", section Arbitration).
+- Data flits go first. At each input a data flit is offered ahead of a head
+  on the other VC, after a multicast's data flit and a reservation, and each
+  link output serves data flits ahead of heads. In release 1.1 and 1.2 a
+  unicast data flit was ranked with the heads, so when both VCs of a Y output
+  were busy from two inputs the output sent the other VC's head before the
+  data flit and the heads of each VC came 8 cycles apart in place of 7; on a
+  folded X link they came 10 apart in place of 9 at some start offsets
+  ("Ports and registers", section Two VCs of one input).
+- The station counters take their reset from a second flop, in step with
+  the tile's own reset register. Before, after a one-cycle reset a counter
+  counted the flit that its tile still showed in its first reset cycle and
+  read 1 with no traffic after the reset.
+- The written reason of the `row_id` exception (`flow/row/func.sdc`,
+  `flow/tile/func.sdc` and the crossing entries of the sign-off
+  configurations) now gives the window in which `row_id` may change, in reset
+  up to cycle r + 2, and why four periods suffice: a value launched at the
+  start of cycle r + 2 reaches the route and head-check registers by the edge
+  that ends cycle r + 5, the first at which the route of a head is
+  registered. No constraint value changed.
+- "Ports and registers" and the integration notes close five cases at the
+  pins that they left open: who sets a semaphore flag, the count of a head
+  inside a dropped packet and of a flushed closed packet, what a station
+  counter counts, which packets a partner's ready return drops, and the
+  `row_id` rule.
 
-![tile ECO of release 1.2](runs/pictures/tile-eco-eco2-t1.png)
+Tests of release 2.0, each failing on the RTL before the mend
+(`tests/cases/pre_mend.patch`, built by `make known-misses`) and passing on
+release 2.0:
 
-The cells that the release 1.2 ECO changed against the release 1.1 tile
-(`scripts/eco_picture.py`): 68 registers (32 claim, 4 turn and 32 open
-registers), their next-state cones of 766 cells copied from the
-resynthesised netlist, 168 buffers that tap the registers that the cones
-read more than once, and 18 cells of design repair, 1,020 in all. The Vt
-stage swapped 138 cells to SLVT, 56 of them release 1.1's. The cones lie
-over and around the allocator, where the global placer spread them with
-every released cell fixed.
+| Test | Bench | Case | Before the mend | Release 2.0 |
+|---|---|---|---|---|
+| `data_first_link` | tile | `loc` and `ym` streams for the two VCs of `yp`, credits back 3 cycles after each flit | heads 8 apart on each VC | 7 apart, every data flit one cycle after its head |
+| `data_first_input` | tile | `ym` VC 0 through to `yp` while VC 1 goes to the core or to `xe` | 58 of 59 heads late | heads 7 apart on `yp` and 9 on `xe`, less only the cycles in which the input moved its other VC |
+| `link_loop_y` | row | the same Y case in every tile, the second stream started 0 to 6 cycles after the first | 8 apart at offsets 0, 1 and 6 | 7 apart at every offset |
+| `link_loop_x` | row | a folded X link fed on VC 0 by the core at logical X 1 and on VC 1 from logical X 6 across the dateline, offsets 0 to 9 | 10 apart at offsets 2 to 4 | 9 apart at every offset |
+| `station_reset` | row | traffic on every output, `rst_n` low for 1, 1, 2, 1 and 3 cycles, then all 40 counters read | up to 14 counters read 1 after each one-cycle reset | every counter reads 0 |
 
-| Timing (ps) | Release 1.1 tile | Release 1.2 tile |
-|---|---|---|
-| Setup at SS, sign-off | +8.4 (run release-1.1b) | +4.3 (sign-off of run eco2-t1, FAIL on routing and DRC) |
-| Hold at FF, sign-off | +3.6 (run release-1.1b) | +3.7 |
-| Allocator loop from `write_idle`, setup at SS and hold at FF (`eco/tile/paths.tcl`) | +14.0, +13.3 | +9.1, +12.3 |
-| From the reservation registers | +8.4, +10.1 | +5.4, +8.6 |
-| From release 1.1's mask registers | +10.1, +22.2 | +644.0, +11.0 |
-| From the open registers | | +31.1, +6.1 |
-| Into the open registers | | +11.2, +40.8 |
-| Into the claim and turn registers | | +160.7, +48.3 |
+The spacing checks of the row tests start one loop after the later stream's
+first head: where the two streams first meet, one head waits once behind the
+other VC's head and data flit (a single gap of 8 on Y, or 11 on X).
 
-The worst-path figures come from `eco/tile/paths.tcl` on each tile's final
-database and SPEF, which now times one corner a session as the sign-off
-command does, so its whole-tile figures equal the sign-off's (+8.4 and +3.6
-ps on release 1.1's tile, and +6.6 and +4.6 ps on release 1.0's, where it
-read +4.7 before). The picture's counts now follow [frozen] too, which counts
-release 1.1's 13 moved cells, all of them also resized.
+The allocator model (`make model`) has the rule as built (`DATA_FIRST`), and
+rule 6 with it holds every property in all three start states (commit
+7038318, `doc/models.rst`).
 
-The allocator model (`make model`) has the release 1.2 rule as built (rule
-6), and proves no deadlock for two opposing multicasts and a ring of two
-claims, with bounded passes for multicasts and unicasts. Release 1.1's rule
-fails it on F1, a claim that holds the local output deadlocks, and without the
-turn a unicast starves, each on its own property (`doc/models.rst`).
+Surviving mutants of release 2.0's draws:
 
-Open in release 1.2:
-
-- The held-net route's spacing violations, which must be fixed before the
-  layout can be signed.
-- Its closing `make signoff`. The own checks other than `known-misses` and
-  `make model` (flat timing, flat IR, the virus check, scan shift,
-  four-state, the layout checks, the views and their sums) have not run on
-  release 1.2.
-- Under sustained row-wide multicasts from every core in one direction the
-  ring is unfair, in release 1.1 as in 1.2: a multicast from the core
-  farthest upstream reached its last core 20,305 cycles after it was driven in
-  a 20,000-cycle run of the row bench (integration notes, section Barriers
-  under load). The per-core count that the first text of the release stated
-  fails there (303 packets where 23 were allowed) and stays as a listed miss
-  in `make known-misses` (finding H8). The row's own bound, the sum along the
-  span, holds but no run can fail it.
-- The row's mutant check on the 1.2 draw passes or fails on the time of
-  one proof. The check replaces a mutant that a proof shows to change no
-  output, within a CPU limit of 50 s a proof. Mutant 20 is proved so in 24
-  to 29 s (the function checks of a clean-clone CI run at commit 2b2609a)
-  and in 37.5 s beside the row's and the tile's layout runs (`signoff run
-  signoff/rtr_row_eco2.toml --only mutants -j 2` at commit fa12c5d). The
-  draw then catches 26 of 30 against a bar of 26, and 20 of 20 of the
-  control draw against 14. The project's CI at commit fa12c5d ran the check
-  beside the tile's flow and three other sign-off runs; the proof did not
-  finish there, and the check failed at 25 of 30 (pending row
-  `row_mutants`). `make ci` now runs the 1.2 row's
-  function checks alone, after the rest. The survivors 10, 13, 18 and 21 (and
-  20 when its proof does not finish) change no output that traffic at the
-  row's ports can reach, as the next items give.
+- The tile's 4, 18, 105 and 108 are release 1.0's mutants of the same lines,
+  argued under release 1.0 below. Mutant 108 now also marks a multicast data
+  flit as a data flit, which changes nothing, because that flit is urgent and
+  goes first anyway.
+- Row 10 inverts the clock of the gate of slot 0 of VC 1 in tile 0's `ym`
+  input, so that the slot captures at the falling edge. Its data and write
+  enable come only from registers, so the early capture takes the same flit.
+  The slot differs only in the second half of the cycle in which it is
+  written, and no slot is read in that cycle.
+- Row 13 holds a term of a Y output's `urgent_hit` at 0. An urgent flit is a
+  multicast data flit or a reservation, and neither leaves by a Y output.
 - Row 18 holds tile 4's open bit of `xe` VC 1 for `xw` VC 0, which no head
   reads, because a head that enters an X input on VC 1 always leaves an X
   output on VC 1. Row 21 holds the turn of tile 4's X+ VC 1, whose heads all
   arrive on `xw` VC 1, so neither a claim nor a turn there can close any
   head's open bit. `+test=claim_pass` catches both only when the line is
-  changed in every tile. Row 13 is argued under release 1.1 below.
-- Row 10 inverts the clock of the gate of slot 0 of VC 1 in tile 0's `ym`
-  input, so that the slot captures at the falling edge. Its data and write
-  enable come only from registers, so a `ym` flit that arrives as late as
-  its 450 ps budget allows reaches the slot after the next rising edge, and
-  the early capture takes the same flit. The slot differs only in the second
-  half of the cycle in which it is written, and no slot is read in that
-  cycle, because a sender can refill a slot two cycles after its read at the
-  earliest.
+  changed in every tile.
 - Row 20 holds `discard` of VC 1 of tile 0's `xe` output at 0 in the branch
   for an owned VC whose partner's ready is low. Every tile and X link stage
   takes its reset from identical station flops ("Ports and registers",
   section Row reset), so outside reset an X output's registered partner
-  ready is low only in cycles r + 1 to r + 3 of the tile's reset sequence
-  (section Reset timing). No output VC is owned before cycle r + 5, so the
-  branch is never taken.
-- The tile's survivors are 4, 18, 106 and 109 (28 of 30 and 18 of 20), which
-  are release 1.1's survivors at the same lines.
-- The tile's X port timing moved more than the ECO's 1 ps target: against
-  release 1.1's tile, the X port latency by up to 1.8 ps at SS and 1.2 ps at
-  FF, and the X port arcs by up to 15.9 ps at SS (`xw_out_data[35]`) and
-  8.8 ps at FF. The abstract and the row's database equal the released ones
-  (`make eco2-row-compare`), so the row is judged on the new views by its
-  sign-off, and by the flat timing, which has not run on release 1.2.
-- The X link skew, the clock-gate tool row and every open row of the review
-  table, as in release 1.1.
+  ready is low only in cycles r + 1 to r + 3 of the tile's reset sequence.
+  No output VC is owned before cycle r + 5, so the branch is never taken. The
+  check's proof showed this on release 1.2's RTL within its CPU limit, and
+  does not end on release 2.0's.
+- Row 29, a route VC bit inverted in tile 3's local VC 1 front route, was
+  new in this draw. Since commit 1b6073e the cut run catches it: its
+  static-priority rounds hold a cut packet's closing tail until the core's
+  next head is in its buffer, and the scoreboard checks the VC on which that
+  head leaves by Y.
+
+### Layout
+
+Run rel2-t1 (`runs/rel2-t1.rst`) laid the tile out with release 1.0's
+scripts at 8 threads, from synthesis at commit 24daa42. Its figures, from the
+flow's own sessions at SS for setup and FF for hold:
+
+| Stage | Setup (ps) | Hold (ps) | Notes |
+|---|---|---|---|
+| synthesis | | | 26,510 cells, 3,591.5 um2 |
+| repair after placement | +0.1 | +6.1 | |
+| clock tree, after its repair | +1.8 | +3.3 | 2,223 hold buffers |
+| global route, after its repair | -3.2 | +6.0 | no overflow, 4,643 um2 at 53% |
+| detailed route, extracted | -46.0 | +1.8 | clean after 7 passes |
+| ECO, every signal net routed again from its guides | -71.7 | +1.6 | clean |
+| Vt stage | -27.1 | +1.6 | 542 cells to SLVT |
+
+On the routed tile the repair's fanout trees of the crossbar selects, BUFx2
+cells that drive 24 loads and up to 52 fF of wire at 90 to 150 ps a stage,
+set the worst paths, where the global route's estimate had them met.
+Release 1.0's ECO stage repaired slew and hold but not setup, because its
+routed tile met setup. It now also repairs setup on the extracted wires
+before its reroute (commit 652f6cf). That second pass repaired the routed
+tile from -49.9 ps to +10.0 ps by its own estimate, with 31 cells resized
+(13 up, 18 to SLVT) and pins swapped on 13, and had not ended its reroute
+when the run was stopped.
+
+## Release 1.2
+
+Release 1.2 patched finding F1 into the release 1.1 tile by a functional ECO.
+It never passed its sign-off, and release 2.0 carries its function. Its
+trial run eco2-t1 (`runs/eco2-t1.rst`, commit 8828e60) passed every check of
+the tile's ECO configuration except `routing` (362 router-rule violations)
+and `drc` (152), all between nets that its held-net route rerouted and nets
+that it held. The repair pass in rounds (`eco/tile/repair.tcl`, runs eco2-t2
+and eco2-t3) took the checker's markers on ECO-laid nets from 585 to 61 in
+its first round and was stopped in its second, with no sign-off count after
+it. The ECO scripts of releases 1.1 and 1.2 (`eco/`, `flow/eco.mk`,
+`flow/eco2.mk`, `flow/eco_bench.mk` and the configurations
+`signoff/*_eco*.toml`) stay in the tree outside the build and CI, and run at
+commit 99d02eb, where `make signoff` builds release 1.2 and `RELEASE=1.1 make
+signoff` release 1.1.
 
 ## Release 1.1
 
@@ -478,13 +451,12 @@ release 1.1 are above, and `signoff/pending` holds the current figures):
 
 ## RTL freeze
 
-The RTL is frozen as it stands since commit 1f8c2f4, its last change. The routed runs called for no RTL
-change: the tile met setup after its tree and after routing, and its worst
-paths (the input units' front-route registers) closed in repair. From here on
-an RTL change needs a reason from a report, a review finding or a failing
-test. Coverage runs in CI from the freeze on. The depth-2 review's findings
-D1 and D2 are such reasons; their proposed fixes would come as ECOs on the
-frozen design (Design review, section Depth-2 round).
+Release 2.0's RTL last changed at commit 24daa42, the mend of the link VC
+loop and the station counters, on release 1.2's RTL and benches, which
+commit a3d6f81 took into `rtl/` and `tb/`. Release 1.0's RTL was frozen at
+commit 1f8c2f4, and releases 1.1 and 1.2 changed it only by the patches in
+`eco/`. An RTL change needs a reason from a report, a review finding or a
+failing test. Coverage runs in CI.
 
 ## Using the repository
 
@@ -496,12 +468,9 @@ virtual environment under `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks, coverage and mutants of both levels, the tile through scan stitching, `signoff --early` at both levels, the floorplan check with its failing case, and the tile bench's known misses |
-| `make signoff` | release 1.0's layouts of both levels from a clean checkout, the ECO of release 1.1 on them, the ECO of release 1.2 on that, the sign-off command at each level on the 1.2 tile and the row that holds it, and every own check with its failing case, outside CI (release 1.1's took 3 hours 49 minutes from an empty build folder on 15 cores in run release-1.1b; release 1.2 adds its ECO and has not yet run end to end). `RELEASE=1.1` builds and signs release 1.1 instead. The tile's stages run at 8 threads (`THREADS`), the row's at 12 (`ROW_THREADS`). The row's layout runs beside the tile's ECOs, the tile's sign-off and the tile's views, and the own checks and the row's views beside the row's sign-off. Each step's log and result are in `build/signoff/logs`. `ECO_START=rebuild` lets the ECOs go on from a layout that differs from the release they patch |
-| `make eco-tile` | release 1.1's ECO on the released tile: the start held to release 1.0's date-free sums (`make eco-start`), the patch by query, the route from the guides with the clock wires kept, the Vt stage, and the final database, views and GDS in `build/eco/rtr_tile` |
-| `make eco2-tile` | release 1.2's ECO on the release 1.1 tile: the start held to release 1.1's date-free sums (`make eco2-start`), the new registers' cones copied from the resynthesised netlist (`scripts/eco_cones.py`), spread and sized with the released cells fixed, the held-net route of the changed nets, the Vt stage, and the final database and GDS in `build/eco2/rtr_tile` |
-| `make eco-row-compare`, `make eco2-row-compare` | the row with release 1.1's or 1.2's tile views and GDS (`make eco-row`, `make eco2-row`), its abstract and database held to the released row's, and the X port latency and arcs that moved |
-| `make tile-final`, `make row-final` | a level through clock tree, routing and GDS; the tile with its ECO (repair on the routed database, detailed route again from the guides) and its SLVT setup swaps, the row with its route-fix stage and its Vt stage (clock balance by buffer flavour, slew and setup to SLVT, hold to RVT, no wire changed). `make row-eco`, the row's ECO with changed-net routing, stands outside `row-final` (see the open items) |
+| `make ci` | the test command: function checks, coverage and mutants of both levels, the tile through scan stitching, `signoff --early` at both levels, the floorplan check with its failing case, and the known misses |
+| `make signoff` | both levels of release 2.0 from a clean checkout to GDS, the sign-off command at each level, and every own check with its failing case, outside CI. The tile's stages run at 8 threads (`THREADS`), the row's at 12 (`ROW_THREADS`). The row's layout runs beside the tile's sign-off, the tile's own checks and the tile's views, and the own checks and the row's views beside the row's sign-off. Each step's log and result are in `build/signoff/logs` |
+| `make tile-final`, `make row-final` | a level through clock tree, routing and GDS; the tile with its ECO (slew, setup and hold repair on the routed and extracted database, detailed route again from the guides) and its SLVT setup swaps, the row with its route-fix stage and its Vt stage (clock balance by buffer flavour, slew and setup to SLVT, hold to RVT, no wire changed). `make row-eco`, the row's ECO with changed-net routing, stands outside `row-final` (see the open items) |
 | `make tile-check`, `make tile-layout-check`, `make row-layout-check` | floorplan and layout figures: utilization, SLVT share, keep-out, pin sides, layers, chains |
 | `make scan-sim-tile`, `make scan-sim-row` | scan shift through every chain of the final netlists (Icarus) |
 | `make fourstate-tile`, `make fourstate-row` | four-state reset simulation of the final netlists (Icarus) |
@@ -511,10 +480,10 @@ virtual environment under `build/`.
 | `make views` | the hand-off views of both levels from their final databases, in `build/views/tile` and `build/views/row` (`make tile-views` and `make row-views-handoff` do one level): a copy of the GDS, a LEF abstract, Liberty at SS, TT and FF (check arcs with the 5% derates at two input slews, and at FF the earliest clock-to-output arrival), the scan-inserted netlist, SPEF at the max and min corners, the SDC of the func and shift modes and the scan chains, and for the tile its monitor keep-out. It ends by checking that every file is there and not empty, and that the abstracts hold their supply pins (M6 for the tile, open M9 for the row) and the tile's keep-out obstruction on M1 to M4 |
 | `make views-sums` | the SHA-256 of every hand-off file, in `build/views/SHA256SUMS` |
 | `make virus-check` | the length and toggle rates of each level's power-virus run, from the activity that sign-off recorded |
-| `make known-misses` | the tile bench's tests of review findings D1 and D2, which must each still fail on the frozen RTL with its own message, the 1.1 bench's test of finding F1, which must fail on the 1.1 RTL, and the 1.2 row bench's per-core count under row-wide multicasts (`+test=claim_span`, finding H8), which must fail on the 1.2 RTL |
+| `make known-misses` | the row bench's per-core count under row-wide multicasts (`+test=claim_span`, finding H8), which must fail on release 2.0, and the tests of earlier faults, each of which must fail with its own message on the RTL before its fix: the five tests of release 2.0's mends on the RTL before them (`tests/cases/pre_mend.patch`), F1's test on release 1.1's RTL and D1's and D2's on release 1.0's (that patch, then `eco/rtl2.patch` and `eco/rtl.patch` taken back) |
 | `make strap-fails` | the benches' assertions that `tile_index` and `row_id` change only in reset, each seen to fail on a pulsed strap |
 | `make clock-gate-case` | one clock gate with SE at 1 in sta, with the kit's view and with the run-time copy that flat timing reads |
-| `make model` | the Murphi models (outside CI): the credit protocol, the allocator of release 1.1 and of release 1.2 (rule 6, with claims), and three variants that must each fail on their own property (release 1.1's rule on F1, a claim that holds the local output, no turn) |
+| `make model` | the Murphi models (outside CI): the credit protocol, the allocator of release 1.1 and of release 2.0 (rule 6, with claims and data flits first), and three variants that must each fail on their own property (release 1.1's rule on F1, a claim that holds the local output, no turn) |
 
 Each own check has a `*-fails` target that plants a fault and passes only if
 the check fails on it. Each flow stage keeps a hash of its inputs beside its
@@ -528,7 +497,7 @@ result.
 | `doc/` | the specification (`spec.rst`), ports and registers (`interface.rst`), integration notes, the models and the review table |
 | `rtl/` | the RTL, one module per file |
 | `tb/`, `tests/cases/` | the two benches, the case tables that `model/rtr_ref.py` generates, and the planted faults of the own checks |
-| `eco/` | the ECOs: release 1.1's RTL and bench patches and release 1.2's (`rtl2.patch`, `tb2.patch`, `tb_row2.patch`), applied in that order to a copy, the patch and route scripts of the tile (`tile/patch.tcl` and `route.tcl` for 1.1, `tile/patch2.tcl`, `hold_nets.py`, `route_held.tcl`, `splice_nets.py` and `splice.tcl` for 1.2) and the worst-path script |
+| `eco/` | the ECOs of releases 1.1 and 1.2, which run at commit 99d02eb: their RTL and bench patches (release 2.0's `rtl/` and `tb/` hold both), the patch and route scripts of the tile (`tile/patch.tcl` and `route.tcl` for 1.1, `tile/patch2.tcl`, `hold_nets.py`, `route_held.tcl`, `splice_nets.py`, `splice.tcl` and `repair.tcl` for 1.2) and the worst-path script (`tile/paths.tcl`) |
 | `model/` | the Python reference model and the Murphi models |
 | `flow/` | constraints by mode and the flow stages of each level, and the make rules of the own checks |
 | `scripts/` | the own checks, `make signoff`, the picture scripts and the tree-stage probe (`mirroring_probe.sh`) |
