@@ -4,7 +4,7 @@ Run rel2-t1: release 2.0's tile from synthesis
 Release 2.0 lays both levels out again from its RTL. This run built the tile
 with ``make tile-final TILE_THREADS=8`` from an empty build folder on a new
 machine, from commit 24daa42 (the mended RTL) with release 1.0's tile scripts
-unchanged. Helpers' bench builds and the function checks of both levels ran
+unchanged. Bench builds and the function checks of both levels ran
 beside it, so the stage times are longer than in run release-1.0b.
 
 .. list-table:: Stages (first pass)
