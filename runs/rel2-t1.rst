@@ -96,16 +96,47 @@ The ECO stage repaired slew and hold but never setup, because release 1.0's
 routed tile met setup. It now runs ``repair_timing -setup`` with a 10 ps
 margin on the extracted wires before the hold repair, so that the fanout
 trees are sized for their routed load before the reroute (commit 652f6cf).
-The second pass of the ECO stage ran from this run's routed database. Its
-setup repair took the tile from -49.9 ps to +10.0 ps by the resizer's own
-estimate, with 31 cells resized (13 up, 18 to SLVT) and pins swapped on 13.
-Its reroute from the guides had reached its third pass (10,665, 1,838 and
-1,406 violations) when the run was stopped, so the pass has no extracted
-figure.
+The second pass of the ECO stage ran from this run's routed database, with
+every earlier stage's inputs unchanged, so stages 1 to 10 were not run
+again.
+
+.. list-table:: Stages (second pass)
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Notes
+   * - ECO (slew, setup and hold repair, every signal net routed again
+       from its guides)
+     - 4,734
+     - -4.4
+     - +2.5
+     - 79 buffers for slew; the setup repair took the tile from -49.9 to
+       +10.0 ps by the resizer's own estimate (31 cells resized, 13 up
+       and 18 to SLVT, pins swapped on 13); 92 hold buffers; 10,665
+       violations after the first route pass, 0 after the fifth
+   * - Vt stage
+     - 99
+     - +0.3
+     - +2.5
+     - 24 cells to SLVT in one round
+   * - final
+     - 117
+     - +0.3
+     - +2.5
+     - 4,661 um2 at 53%; clock latency 234.7 ps mean at SS (227.7 to
+       240.7), 142.3 ps at FF, over 555 registers
+
+The figures after the ECO stage come from its extracted wires
+(``11_eco.spef``). Between the resizer's estimate and the extracted route
+the tile lost 14.4 ps, against 21.8 ps in the first pass, and the Vt stage
+closed the rest with 24 swaps where the first pass had needed 542.
 
 Not run
 -------
 
-The tile's sign-off, its own checks and the row's layout did not run on
-either pass. The second pass of the ECO stage ran paused for 19 minutes,
-while a CI trial's row function checks ran alone.
+The second pass of the ECO stage ran paused for 19 minutes while a CI
+trial's row function checks ran alone, which lengthens its time. The
+tile's sign-off and the row's layout follow in the release run.
