@@ -289,14 +289,24 @@ stay empty until a run reaches global and detailed routing.
      - 
      - the repair is judged by the checker, as the sign-off's routing check, and routes no kept net
    * - rel2-t1
-     - tile, release 2.0 from synthesis at 24daa42 with release 1.0's scripts
-     - final, first pass; the ECO stage's second pass with setup repair at 652f6cf stopped in its reroute
-     - -27.1
-     - -1,354
-     - +1.6
+     - tile, release 2.0 from synthesis at 24daa42 with release 1.0's scripts; the ECO stage again at 652f6cf
+     - final, second pass
+     - +0.3
+     - 0
+     - +2.5
      - 0
      - 0
-     - 4,643 (global route)
-     - on the routed tile the crossbar selects' fanout trees miss by 46 ps and the full reroute by 72; the ECO stage repairs setup on the extracted wires
+     - 4,626.0
+     - on the routed tile the crossbar selects' fanout trees miss by 46 ps and the first pass's full reroute by 72; the ECO stage repairs setup on the extracted wires, and the second pass closes at +0.3 ps with 24 SLVT swaps
+   * - release-2.0
+     - both, make signoff at 31fd111 in run rel2-t1's build
+     - sign-off of both levels and every own check
+     - +0.5 (row), +0.3 (flat)
+     - 0
+     - +5.5 (row), +3.3 (flat)
+     - 0
+     - 0
+     - 4,124.8 (row)
+     - tile SIGNOFF PASS; row SIGNOFF OPEN on its mutant draw (25 of 30 against 26) only; flat timing fails only on the X link skew at FF (22.6 ps against 20)
 
 Each run's record is the file of its name. The pictures are in ``pictures/``.

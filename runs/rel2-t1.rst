@@ -139,4 +139,5 @@ Not run
 
 The second pass of the ECO stage ran paused for 19 minutes while a CI
 trial's row function checks ran alone, which lengthens its time. The
-tile's sign-off and the row's layout follow in the release run.
+tile's sign-off and the row's layout follow in run release-2.0
+(``runs/release-2.0.rst``), which reused this build.

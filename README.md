@@ -12,21 +12,21 @@ both in ASAP7 at 1.125 GHz (888.9 ps).
 
 ![tile placed, cells by unit](runs/pictures/tile-units.png)
 
-The tile after placement (`rtr_tile/7_placed.odb` of run release-1.0c),
+The tile after placement (`rtr_tile/7_placed.odb` of run rel2-t1),
 its cells coloured by the unit whose registers they reach, with the pins by
 group on each side and the monitor keep-out at the southwest corner.
 
 ![row floorplan](runs/pictures/row-floorplan.png)
 
-The row (`rtr_row/final.odb` of run release-1.0c): the eight tiles, the
+The row (`rtr_row/final.odb` of run release-2.0): the eight tiles, the
 north and south strips of row logic with the X link stages of each ring, the
 configuration stations and the port buffers, and the clock from its pin
 through the trunk and taps to each tile and to the strips' trees.
 
-<img src="runs/pictures/tile-release-1.0c.png" width="30%"> <img src="runs/pictures/row-release-1.0c.png" width="68%">
+<img src="runs/pictures/tile-rel2-t1.png" width="30%"> <img src="runs/pictures/row-release-2.0.png" width="68%">
 
-The routed tile and row of run release-1.0c (`rtr_tile/final.def` and
-`rtr_row/final.def`, drawn by `scripts/layout_picture.py`). At this scale
+The routed tile of run rel2-t1 and row of run release-2.0 (`rtr_tile/final.def`
+and `rtr_row/final.def`, drawn by `scripts/layout_picture.py`). At this scale
 the wires merge into solid areas, so the pictures show the outlines, the pin
 edges, the monitor keep-out and the tiles' abstracts between the two strips
 rather than single routes.
@@ -38,37 +38,49 @@ is release 1.2's, which fixes review finding F1 with X VC claims, and two
 mends: data flits of a packet in progress now go ahead of heads, so each VC's
 credit loop keeps its stated length when both VCs of an output are busy, and
 the station flit counters clear in step with their tile, so a one-cycle reset
-leaves them at zero. Release 2.0 is **not signed off**: its tile has been laid
-out once, in trial run rel2-t1, whose Vt stage left setup at -27.1 ps at SS,
-and its row has not been laid out, so neither level has a sign-off verdict.
-Release 1.1 (run release-1.1b) stays the last release whose closing run passed
-both levels, with every own check passing except the flat timing's X link skew
-at FF. Release 1.2's tile ECO never passed its sign-off and is replaced by
-release 2.0.
+leaves them at zero. Figures below come from run release-2.0
+(`runs/release-2.0.rst`, `make signoff` at commit 31fd111 in the build of
+run rel2-t1) unless another run is named.
 
-- Function checks (`signoff run ... --only lock,design,bench,coverage,mutants`):
-  the benches and coverage pass at both levels. The tile's mutants are 28 of
-  30 and 18 of 20 (survivors 4, 18, 105 and 108, release 1.1's survivors at
-  the same lines; the project's CI trial at commit 7038318). The row's draw
-  catches 25 of 30 against a bar of 26, and 20 of 20 (the CI trial at commit
-  652f6cf), so its mutant check fails and stands in the pending list
+- The tile is **signed off**: SIGNOFF PASS rtr_tile, 27 checks passed,
+  setup +0.3 ps at SS and hold +2.5 ps at FF.
+- The row is **not signed off**: SIGNOFF OPEN rtr_row. 29 checks pass,
+  setup +0.5 ps and hold +5.5 ps among them, and only the mutant check is
+  open, through the pending row `rtr_row:mutants` (below).
+- Own checks: every step of `make signoff` passes except `flat-timing`,
+  which fails only on the X link skew at FF, 22.6 ps against 20 ps (19.5 ps
+  at SS). Flat setup is +0.3 ps at SS and hold +3.3 ps at FF. Flat static
+  IR at 1.25 times virus power is 0.991% on VDD and 1.020% on VSS against
+  3%, and the virus check, scan shift, four-state reset, layout checks,
+  hand-off views and every failing case pass.
+
+Release 1.1 (run release-1.1b) was the last release whose closing run passed
+both levels. Release 1.2's tile ECO never passed its sign-off and is replaced
+by release 2.0.
+
+- Function checks: the benches and coverage pass at both levels. The tile's
+  mutants are 28 of 30 and 18 of 20 (survivors 4, 18, 105 and 108, release
+  1.1's survivors at the same lines). The row's draw catches 25 of 30
+  against a bar of 26, and 20 of 20, with survivors 10, 13, 18, 20 and 21,
+  so its mutant check is open and stands in the pending list
   (`rtr_row:mutants`). The check's proof replaced mutant 20 within its CPU
   limit of 50 s on release 1.2's RTL (24 to 38 s), and on release 2.0's it
   had not ended after 400 s. No test can catch the five survivors, as argued
-  below.
-- `make known-misses` passes (commit 7038318): each of the five new tests
+  below. The same draws and survivors came out of the project's CI trials
+  at commits 7038318 (tile) and 652f6cf (row).
+- `make known-misses` passes (run release-2.0, and at commit 7038318): each of the five new tests
   fails on the RTL before the mend, F1's test on release 1.1's RTL, D1's and
   D2's tests on release 1.0's, and the per-core count of finding H8 on
   release 2.0.
 - `make model` passes at commit 7038318 (`doc/models.rst`).
 
-Open: the layout and the closing `make signoff` of release 2.0; the X link
-skew (20.8 ps at FF against 20 ps in release 1.1, pending rows `skew` and
-`flat_timing`); the clock-gate arc in flat shift timing (`tool:` row
-`flat_timing_clock_gates`); the row's unfairness under sustained row-wide
-multicasts and its per-core count (finding H8, a listed miss in `make
-known-misses`); the row's mutant draw at 25 of 30 against 26 (pending row
-`rtr_row:mutants`); the surviving
+Open: the row's sign-off, through its mutant draw at 25 of 30 against 26
+(pending row `rtr_row:mutants`); the X link skew (22.6 ps at FF against
+20 ps, pending rows `skew` and `flat_timing`); a `make signoff` of release
+2.0 from a clean clone with an empty build folder, which has not run; the
+clock-gate arc in flat shift timing (`tool:` row `flat_timing_clock_gates`);
+the row's unfairness under sustained row-wide multicasts and its per-core
+count (finding H8, a listed miss in `make known-misses`); the surviving
 mutants listed below; and every open row of the review table
 (`doc/design_review.rst`).
 
@@ -170,28 +182,47 @@ Surviving mutants of release 2.0's draws:
 ### Layout
 
 Run rel2-t1 (`runs/rel2-t1.rst`) laid the tile out with release 1.0's
-scripts at 8 threads, from synthesis at commit 24daa42. Its figures, from the
-flow's own sessions at SS for setup and FF for hold:
+scripts at 8 threads, from synthesis at commit 24daa42, and its ECO stage
+again with the setup repair of commit 652f6cf. Run release-2.0
+(`runs/release-2.0.rst`) took that tile, laid the row out at 12 threads and
+ran both sign-offs and every own check. Figures from the flow's own
+sessions, setup at SS and hold at FF:
 
 | Stage | Setup (ps) | Hold (ps) | Notes |
 |---|---|---|---|
-| synthesis | | | 26,510 cells, 3,591.5 um2 |
-| repair after placement | +0.1 | +6.1 | |
-| clock tree, after its repair | +1.8 | +3.3 | 2,223 hold buffers |
-| global route, after its repair | -3.2 | +6.0 | no overflow, 4,643 um2 at 53% |
-| detailed route, extracted | -46.0 | +1.8 | clean after 7 passes |
-| ECO, every signal net routed again from its guides | -71.7 | +1.6 | clean |
-| Vt stage | -27.1 | +1.6 | 542 cells to SLVT |
+| tile: global route, after its repair | -3.2 | +6.0 | no overflow, 4,643 um2 at 53% |
+| tile: detailed route, extracted | -46.0 | +1.8 | clean after 7 passes |
+| tile: ECO, first pass (no setup repair) | -71.7 | +1.6 | |
+| tile: ECO, second pass (setup repair, 10 ps margin) | -4.4 | +2.5 | clean after 5 passes |
+| tile: Vt stage | +0.3 | +2.5 | 24 cells to SLVT |
+| tile: sign-off | +0.3 | +2.5 | SIGNOFF PASS |
+| row: global route, after its repair | -9.2 | +12.0 | no overflow; the misses end at tiles' `yp_peer_rdy` pins |
+| row: Vt stage | +6.7 | +5.3 | clean after 7 passes of detailed route |
+| row: sign-off | +0.5 | +5.5 | SIGNOFF OPEN, mutants only |
+| flat, both levels | +0.3 | +3.3 | X link skew 22.6 ps at FF, FAIL |
 
 On the routed tile the repair's fanout trees of the crossbar selects, BUFx2
 cells that drive 24 loads and up to 52 fF of wire at 90 to 150 ps a stage,
 set the worst paths, where the global route's estimate had them met.
 Release 1.0's ECO stage repaired slew and hold but not setup, because its
 routed tile met setup. It now also repairs setup on the extracted wires
-before its reroute (commit 652f6cf). That second pass repaired the routed
-tile from -49.9 ps to +10.0 ps by its own estimate, with 31 cells resized
-(13 up, 18 to SLVT) and pins swapped on 13, and had not ended its reroute
-when the run was stopped.
+before its reroute (commit 652f6cf), which left 24 swaps for the Vt stage
+where the first pass needed 542.
+
+Both levels close with less than 1 ps of setup in hand at SS. The row's
+worst paths, at global route and at sign-off (+0.5 ps into tile 7), end at
+the tiles' `yp_peer_rdy` pins: in the
+tile a partner's ready runs unregistered into the allocator's head requests
+and the output's `vc_free` register, behind a hold buffer at the pin, and
+the row's Y budget counts from its own registers' mean arrival, about 68 ps
+after the tile's registers (`runs/release-2.0.rst`).
+
+| Release 2.0 file | Where |
+|---|---|
+| Hand-off views, as for release 1.0 below | `build/views` after `make signoff` |
+| SHA-256 of each file, plain and date-free | `runs/release-2.0.sha256`, `runs/release-2.0.content.sha256` |
+| IR maps at 1.25 times virus power (0.991% VDD, 1.020% VSS) | `runs/pictures/ir-release-2.0-flat-VDD.png`, `-VSS.png` |
+| Run records | `runs/rel2-t1.rst` (the tile's stages), `runs/release-2.0.rst` |
 
 ## Release 1.2
 
