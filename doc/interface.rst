@@ -511,10 +511,9 @@ for each entry of the core's write buffer. The token can be granted in the
 cycle after the core returns the last of their credits on ``loc_wr_credit``.
 Under round-robin its X output may first take its own turn as described
 above, which serves one head for that output's other VC, and data flits on
-that VC that the output ranks higher can go first. Meanwhile its X VC carries
-nothing else at this tile, so a core must complete writes without waiting on
-its own injection, or a token that waits for those writes holds the VC for
-good. Under static priority the token holds the reservation in the same way,
+that VC go first. Meanwhile its X VC carries nothing else at this tile, so a
+core must complete writes without waiting on its own injection, or a token
+that waits for those writes holds the VC for good. Under static priority the token holds the reservation in the same way,
 and higher-priority heads for the local output then wait for the core's
 writes as well.
 
@@ -592,8 +591,8 @@ outputs, chosen by the first of these rules that applies.
    recently goes first. Here a multicast counts as wanting the local output
    only.
 5. Otherwise the VC other than the one of the input's last flit through the
-   crossbar goes first, so the flits of two packets bound for different
-   outputs alternate.
+   crossbar goes first, so two packets bound for different outputs take
+   turns.
 
 When both flits fall under rule 1, or both under rule 2, VC 1 goes first.
 After reset, VC 0 goes first under rules 4 and 5. Under static priority no X
@@ -609,12 +608,12 @@ per cycle, and a head waits while the output carries the data flits of packets
 that it granted earlier. Only a reservation granted in between delays a data
 flit, by one cycle.
 
-For example, ``ym`` holds a head on VC 0 for ``xe`` and a head on VC 1 for
-``yp``, both waiting for credits, and the last flit that ``ym`` sent was on
-VC 1. When both outputs get their credits back in the same cycle, the head on
-VC 0 crosses first and the head on VC 1 one cycle later, and the data flits of
-the two packets then alternate. Had both heads been for ``xe``, the VC that
-``xe`` served less recently would have gone first.
+For example, ``ym`` holds two-flit packets, a head on VC 0 for ``xe`` and a
+head on VC 1 for ``yp``, both waiting for credits, and the last flit that
+``ym`` sent was on VC 1. When both outputs get their credits back in the same
+cycle, the head on VC 0 crosses first, then its data flit (rule 2), and then
+the head on VC 1 and its data flit. Had both heads been for ``xe``, the VC
+that ``xe`` served less recently would have gone first.
 
 Latency and throughput
 ----------------------

@@ -372,11 +372,14 @@ VCs, and each output then picks among the inputs that chose it. A head also
 needs its output VC, which it gets when that VC is unowned and its counter
 equals ``VC_DEPTH``. The output VC then belongs to the packet until its tail
 leaves. ``CTRL.arb`` selects static priority (``PRIO``, ties to the lower port
-number) or round-robin. Under round-robin each output ranks the input VCs
-that wait for it, least recently granted first, and an input whose two VCs
-want the same output offers the one ranked higher. The grant and the update of
-that order close in one cycle, and this loop is one of the tile's two critical
-paths (see Critical paths).
+number) or round-robin. A data flit of a packet in progress goes ahead of
+heads, both at its input and at its output, after multicast data flits and
+reservations ("Ports and registers", section Two VCs of one input). Under
+round-robin each output ranks the input VCs that wait for it, least recently
+granted first, and an input whose two heads want the same output offers the
+one ranked higher. The grant and the update of that order close in one
+cycle, and this loop is one of the tile's two critical paths (see Critical
+paths).
 
 Multicast
 ~~~~~~~~~

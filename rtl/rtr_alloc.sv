@@ -1,8 +1,8 @@
 // Separable VC and switch allocator
 // Each input offers the front flit of one of its VCs and each output picks one offer with a matrix
 // arbiter. The arbiters rank input VCs, in the static priority order or least recently granted
-// first, and an input whose two VCs want the same output offers the one that output ranks higher,
-// so the two VCs of one input count as two streams. A multicast needs the local output and an X
+// first. An input offers an urgent flit (multicast data, a reservation) first, then a data flit,
+// and of two heads for one output the one that output ranks higher. A multicast needs the local and an X
 // output in the same cycle, so when only the local output picks it we reserve the local output, and
 // the X output serves it first in a later cycle while that X VC stays free with full credits. A
 // multicast that waits for the local output first claims its X VC, which keeps other heads off it.
