@@ -89,7 +89,9 @@ mutants listed below; and every open row of the review table
 Release 2.0 takes the RTL and benches of release 1.2 into `rtl/` and `tb/`
 and lays both levels out again from synthesis with the scripts of release
 1.0, where releases 1.1 and 1.2 patched the released tile by ECO. Its RTL
-last changed at commit 24daa42.
+last changed at commit 24daa42; commit 2ce94ea changed only the header comment
+of `rtl/rtr_alloc.sv`, and the tile's synthesis from it gives the same
+netlist and database, byte for byte, as run release-2.0's.
 
 What changed against release 1.1:
 
@@ -484,7 +486,8 @@ release 1.1 are above, and `signoff/pending` holds the current figures):
 
 Release 2.0's RTL last changed at commit 24daa42, the mend of the link VC
 loop and the station counters, on release 1.2's RTL and benches, which
-commit a3d6f81 took into `rtl/` and `tb/`. Release 1.0's RTL was frozen at
+commit a3d6f81 took into `rtl/` and `tb/`. Commit 2ce94ea changed only a
+comment. Release 1.0's RTL was frozen at
 commit 1f8c2f4, and releases 1.1 and 1.2 changed it only by the patches in
 `eco/`. An RTL change needs a reason from a report, a review finding or a
 failing test. Coverage runs in CI.
