@@ -368,7 +368,8 @@ tail has left takes its next head from the next cycle on (section Decisions).
    * - Token leaves
      - a token that holds the reservation with every write credit back is
        granted within two cycles: one for a data flit that its yielding X
-       output ranks higher, one for the head that the X output then serves
+       output serves first (any data flit with ``DATA_FIRST``, else one that
+       it ranks higher), one for the head that the X output then serves
        first
    * - Token after the writes
      - a barrier token is applied only when every earlier write has its
